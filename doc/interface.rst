@@ -1,0 +1,735 @@
+Ruvuma-RDE interface
+====================
+
+Ruvuma-RDE connects the host store stream of one 400G port to its MAC. It
+numbers each store per destination, keeps the payload until the destination
+acknowledges it, and retransmits from selective acknowledgments. This note
+gives everything that is seen at the ports and registers of the two levels,
+``rde_top`` and the hardened ``rde_slice``. Sizes follow the in-flight window
+``W`` = 16 unless a row says otherwise.
+
+Conventions
+-----------
+
+- Every port except those of the AHB-Lite slave is on ``clk``. The AHB-Lite
+  slave is on ``hclk``, which is asynchronous to ``clk``.
+- A valid/ready interface transfers in a cycle where both are 1 at the rising
+  edge of its clock. Once a sender raises valid it holds valid and every field
+  stable until the transfer. Ready may change at any time.
+- Sequence numbers are 16 bits and wrap modulo 2^16. Every comparison of two
+  sequence numbers is an offset from the destination's ``una`` modulo 2^16.
+- A destination ``d`` (9 bits) is owned by slice ``d[1:0]`` and is local
+  destination ``d[8:2]`` in that slice.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Main clock, 1.0625 GHz (941 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asserted asynchronously
+   * - ``hclk``
+     - in
+     - 1
+     - Fabric clock for AHB-Lite, 400 MHz (2.5 ns)
+   * - ``hresetn``
+     - in
+     - 1
+     - Fabric reset, active low, asserted asynchronously
+   * - ``host_valid``
+     - in
+     - 1
+     - Store stream beat valid
+   * - ``host_ready``
+     - out
+     - 1
+     - Engine takes the beat
+   * - ``host_data``
+     - in
+     - 512
+     - Beat payload, 64 bytes, byte ``i`` at bits ``8i+7:8i``
+   * - ``host_first``
+     - in
+     - 1
+     - First beat of a packet; the descriptor is valid with it
+   * - ``host_last``
+     - in
+     - 1
+     - Last beat of a packet
+   * - ``host_op``
+     - in
+     - 2
+     - Descriptor: operation (see below)
+   * - ``host_dest``
+     - in
+     - 9
+     - Descriptor: destination of a store
+   * - ``host_ctx``
+     - in
+     - 5
+     - Descriptor: issuing context
+   * - ``host_done_valid``
+     - out
+     - 1
+     - One-cycle pulse: a fence or quiet has completed
+   * - ``host_done_ctx``
+     - out
+     - 5
+     - Context of the completed command
+   * - ``host_done_kind``
+     - out
+     - 1
+     - 0 fence, 1 quiet
+   * - ``mac_valid``
+     - out
+     - 1
+     - Egress beat valid
+   * - ``mac_ready``
+     - in
+     - 1
+     - MAC takes the beat
+   * - ``mac_data``
+     - out
+     - 512
+     - Egress payload, same byte order as ``host_data``
+   * - ``mac_first``
+     - out
+     - 1
+     - First beat of a packet
+   * - ``mac_last``
+     - out
+     - 1
+     - Last beat of a packet
+   * - ``mac_dest``
+     - out
+     - 9
+     - Header: global destination
+   * - ``mac_seq``
+     - out
+     - 16
+     - Header: sequence number
+   * - ``mac_retx``
+     - out
+     - 1
+     - Header: 1 for a retransmission
+   * - ``mac_path``
+     - out
+     - 6
+     - Header: path label from the peer table
+   * - ``mac_hdr``
+     - out
+     - 16
+     - Header: header field from the peer table
+   * - ``mac_gen``
+     - out
+     - 3
+     - Header: connection generation (``CTRL.gen``)
+   * - ``ack_valid``
+     - in
+     - 1
+     - Acknowledgment word valid
+   * - ``ack_ready``
+     - out
+     - 1
+     - Engine takes the word
+   * - ``ack_data``
+     - in
+     - 64
+     - Acknowledgment word (see below)
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - AHB-Lite slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - Byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - Transfer type; NONSEQ and SEQ are served, IDLE and BUSY are not
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - 1 write, 0 read
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - Only 3'b010 (32 bits) is served
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - Write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - Previous transfer on the bus has ended
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - This slave ends the data phase
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - Read data
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - 0 OKAY, 1 ERROR (two-cycle response)
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode: reset synchronizers bypassed, clock gates open
+   * - ``scan_in``
+     - in
+     - 40
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 40
+     - Scan chain outputs
+
+The host, egress and acknowledgment interfaces use ``clk`` and the core reset
+``rst_n``. In functional mode ``scan_en`` and ``test_mode`` are 0.
+
+Host store stream
+-----------------
+
+A packet is one to four beats from a beat with ``host_first`` = 1 to a beat
+with ``host_last`` = 1 (a one-beat packet has both). The descriptor
+(``host_op``, ``host_dest``, ``host_ctx``) is read on the first beat only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``host_op``
+     - Operation
+     - Beats
+   * - 2'b00
+     - Store of 64 to 256 bytes to ``host_dest``
+     - 1 to 4
+   * - 2'b01
+     - Fence for ``host_ctx``
+     - 1
+   * - 2'b10
+     - Quiet for ``host_ctx``
+     - 1
+   * - 2'b11
+     - Reserved: the packet is dropped and counted in ``HOST_DROPPED``
+     - any
+
+Beats that the engine takes but does not forward are dropped and counted in
+``HOST_DROPPED`` (one count per beat):
+
+- the fifth and later beats of a store (the store is sent with its first four),
+- the second and later beats of a fence or quiet,
+- every beat of a reserved operation,
+- after a core reset, or while ``CTRL.enable`` was 0, beats up to the next
+  beat with ``host_first`` = 1.
+
+``host_ready`` is 0 while the core is in reset, while ``CTRL.enable`` is 0, and
+whenever the engine cannot take a beat. A store waits (``host_ready`` = 0 on its
+first beat) while its destination already has ``W`` packets in flight, while
+its slice has no free payload slot and its buffering is full, and while a fence
+is pending for its context. A fence or quiet waits while another fence or quiet
+of the same context is pending. These are head-of-line stalls: later beats for
+other destinations or contexts wait too.
+
+A store is given the next sequence number of its destination. Its payload and
+descriptor go out on the egress once, and again on every retransmission, until
+the destination's cumulative acknowledgment passes it.
+
+Fence and quiet
+---------------
+
+A fence or quiet for context ``c`` completes when every store of context ``c``
+that entered before the command has been acknowledged cumulatively: the
+destination's ``una`` has passed it. Completion is one ``host_done_valid``
+pulse with ``host_done_ctx`` = ``c`` and ``host_done_kind`` for the command.
+While a fence of context ``c`` is pending, a store of context ``c`` at the head
+of the stream waits. A quiet holds nothing. At most one fence or quiet is
+pending per context. Completions of different contexts come out one per cycle
+in an order that is not specified. A command whose context has no store in
+flight completes within 20 cycles. A core reset discards pending commands
+without a completion.
+
+Egress to the MAC
+-----------------
+
+A packet leaves as one to four beats from ``mac_first`` to ``mac_last``. Once
+its first beat has been offered, the following beats are offered in
+consecutive cycles unless ``mac_ready`` is 0, and no other packet's beats come
+in between. The header fields (``mac_dest``, ``mac_seq``, ``mac_retx``,
+``mac_path``, ``mac_hdr``, ``mac_gen``) are valid and constant on every beat of
+the packet.
+
+- ``mac_path`` is label ``p`` of the destination's peer-table entry, where the
+  path index is ``p = (seq + retransmissions) mod 8``, so every retransmission
+  takes the next path.
+- ``mac_hdr`` is the header field of the destination's peer-table entry, read
+  when the packet's first beat is merged.
+- Packets of one destination leave in sequence order on first transmission.
+  Packets of different slices are merged packet by packet, round robin. A
+  retransmission may overtake first transmissions of its slice.
+
+Acknowledgment word
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:62
+     - ``kind``
+     - 2'b01 for an acknowledgment; any other value is malformed
+   * - 61:59
+     - ``gen``
+     - Connection generation; must equal ``CTRL.gen``
+   * - 58:50
+     - ``dest``
+     - Global destination
+   * - 49:34
+     - ``cum``
+     - Cumulative point: next sequence number the receiver expects
+   * - 33:32
+     - reserved
+     - Must be 0; otherwise malformed
+   * - 31:0
+     - ``sack``
+     - Bit ``i`` set: sequence ``cum + 1 + i`` has been received
+
+``ack_ready`` is 1 whenever the core is out of reset, so the engine takes one
+word per cycle. The top drops a malformed word (counted in ``ACK_MALFORMED``)
+and a word whose ``gen`` differs from ``CTRL.gen`` (counted in
+``ACK_WRONG_GEN``). Every other word goes to the slice that owns ``dest``,
+which retires it as follows, with ``una`` and ``nxt`` the destination's oldest
+unacknowledged and next sequence numbers:
+
+1. ``off = (cum - una) mod 2^16``. If ``off`` >= 2^15 the word is stale: only
+   its selective bits are used, and it is counted in ``ACK_STALE``. Otherwise,
+   if ``off > nxt - una``, the word is dropped and counted in ``ACK_DROPPED``.
+2. Positions ``[una, cum)`` (for a word that is not stale) and each selective
+   position that lies in ``[una, nxt)`` are marked acknowledged. A word with a
+   selective bit at or beyond ``nxt`` is counted once in ``SACK_BEYOND``, and
+   those bits are ignored.
+3. The new ``una`` is the first unmarked position from ``una``, or ``nxt`` when
+   every position in ``[una, nxt)`` is marked.
+4. The slots of positions ``[old una, new una)`` return to the free pool.
+5. If ``una`` is still unmarked and at least ``FR_THRESH`` later positions are
+   marked, the packet at ``una`` is retransmitted once. It is not fast
+   retransmitted again until ``una`` moves. ``FR_THRESH`` = 0 turns this off.
+
+A duplicate word changes nothing. The time from a word's transfer on the
+acknowledgment port to its slots being free for new stores is at most 10
+cycles without contention (8 in this design).
+
+Timed retransmission
+--------------------
+
+Each slice checks its transmitted, unacknowledged slots in turn. A slot whose
+last transmission is older than ``TIMEOUT`` x 16 cycles is retransmitted. A
+slot whose position is selectively acknowledged is not. ``TIMEOUT`` = 0 turns
+timed retransmission off. A slot is checked at least once every 256 cycles
+while egress is not saturated.
+
+Registers
+---------
+
+The AHB-Lite slave serves 32-bit aligned accesses only (``ahb_hsize`` =
+3'b010 and ``ahb_haddr[1:0]`` = 0). Any other access, an access to an unmapped
+address, and any access while the core is in reset end with an ERROR response
+and have no effect. A write to a read-only register is ignored with an OKAY
+response. Counters are 32 bits, wrap, and clear on core reset. Every register
+in this table is on ``clk`` and resets with the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5244_4501
+     - Design identifier
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``enable``: host beats are taken only while 1. [6:4] ``gen``:
+       connection generation carried in ``mac_gen`` and checked in
+       acknowledgments. Other bits read 0.
+   * - 0x0010
+     - ``HOST_STORES``
+     - RO
+     - 0
+     - Stores taken
+   * - 0x0014
+     - ``HOST_DROPPED``
+     - RO
+     - 0
+     - Host beats dropped
+   * - 0x0018
+     - ``ACK_TAKEN``
+     - RO
+     - 0
+     - Acknowledgment words passed to a slice
+   * - 0x001C
+     - ``ACK_MALFORMED``
+     - RO
+     - 0
+     - Words dropped for ``kind`` or reserved bits
+   * - 0x0020
+     - ``ACK_WRONG_GEN``
+     - RO
+     - 0
+     - Words dropped for ``gen``
+   * - 0x0024
+     - ``MAC_PACKETS``
+     - RO
+     - 0
+     - Packets sent on the egress, retransmissions included
+   * - 0x0028
+     - ``DONE_COUNT``
+     - RO
+     - 0
+     - Fence and quiet completions
+   * - 0x0100 + 0x40 s + 0x00
+     - ``TIMEOUT``
+     - RW
+     - 0x0100
+     - [15:0] retransmission timeout of slice ``s`` in units of 16 cycles
+   * - 0x0100 + 0x40 s + 0x04
+     - ``FR_THRESH``
+     - RW
+     - 3
+     - [5:0] fast-retransmit threshold of slice ``s``
+   * - 0x0100 + 0x40 s + 0x08
+     - ``SENT``
+     - RO
+     - 0
+     - First transmissions
+   * - 0x0100 + 0x40 s + 0x0C
+     - ``RETX``
+     - RO
+     - 0
+     - Retransmissions, fast and timed
+   * - 0x0100 + 0x40 s + 0x10
+     - ``ACK_RETIRED``
+     - RO
+     - 0
+     - Acknowledgment words retired
+   * - 0x0100 + 0x40 s + 0x14
+     - ``ACK_DROPPED``
+     - RO
+     - 0
+     - Words dropped for ``cum`` beyond ``nxt``
+   * - 0x0100 + 0x40 s + 0x18
+     - ``ACK_STALE``
+     - RO
+     - 0
+     - Stale words
+   * - 0x0100 + 0x40 s + 0x1C
+     - ``SACK_BEYOND``
+     - RO
+     - 0
+     - Words with selective bits at or beyond ``nxt``
+   * - 0x0100 + 0x40 s + 0x20
+     - ``RETX_DROPPED``
+     - RO
+     - 0
+     - Retransmit requests dropped because the slot had moved on
+   * - 0x0100 + 0x40 s + 0x24
+     - ``SLOTS_FREE``
+     - RO
+     - 64
+     - [6:0] free payload slots
+   * - 0x1000 + 8 p
+     - ``PEER_LO`` (p)
+     - RW
+     - none
+     - Bits 31:0 of peer ``p``'s entry
+   * - 0x1004 + 8 p
+     - ``PEER_HI`` (p)
+     - RW
+     - none
+     - Bits 63:32 of peer ``p``'s entry
+
+Slice ``s`` runs from 0 to 3 and peer ``p`` from 0 to 511. Words 0x0100 +
+0x40 s + 0x28 to + 0x3C read 0.
+
+The peer table keeps its contents through reset and is not initialised. A
+write of ``PEER_LO`` is held in a staging register; a write of ``PEER_HI``
+writes the whole entry, its low half from the staging register. A read of
+either word reads the entry. Entry layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``6i+5:6i``, i = 0 to 7
+     - Label of path ``i``
+   * - 63:48
+     - Header field
+
+AHB-Lite timing
+---------------
+
+Every served access inserts wait states while it crosses to ``clk`` and back.
+An access ends within 24 ``hclk`` cycles; peer-table accesses may wait up to
+two further ``clk`` cycles for an egress lookup. The AHB-Lite slave resets with
+``hresetn`` alone.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Destination state in a slice
+     - A store and an acknowledgment for one destination in one cycle
+     - The acknowledgment retires first. The store is served at least every
+       second cycle. Back-to-back operations on one destination give the same
+       result as if done one at a time in their order.
+   * - Peer-table bank
+     - An egress lookup and an AHB-Lite access in one cycle
+     - The lookup goes first; the access takes the next cycle, and the
+       following lookup waits a cycle. A lookup and a write of the same entry
+       in one cycle: the lookup sees the old entry.
+   * - Payload bank
+     - A row write of a store and a row read of a packet in one cycle
+     - The read goes first while a packet is being read. Writes go first only
+       when the slice's two-row write buffer is full. They never address the
+       same slot.
+   * - Payload slot
+     - A release and an allocation in one cycle
+     - A released slot is allocatable from the next cycle. A slot still queued
+       for transmission, or being read, is released when its read ends.
+   * - Replay-ring row
+     - A store's ring write and an acknowledgment's ring read of one row
+     - The write is held a cycle and its byte is merged into the read, so the
+       acknowledgment sees the store's entry.
+   * - Retransmission of a slot
+     - A retransmit request and the release of the slot
+     - A request whose slot no longer holds that destination and sequence
+       number is dropped and counted in ``RETX_DROPPED``.
+   * - Counter
+     - An increment and an AHB-Lite read
+     - The read returns the value before or after the increment; either is
+       correct.
+   * - ``TIMEOUT``, ``FR_THRESH``
+     - A write during traffic
+     - Takes effect within 4 cycles; checks in flight may use either value.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in the top; registers use synchronous reset from the
+synchronizer's output. In ``test_mode`` the synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - The core restarts: every destination at sequence 0, every slot free,
+       every FIFO empty, pending commands discarded, counters 0, ``TIMEOUT``,
+       ``FR_THRESH`` and ``CTRL`` at reset values. ``host_ready``,
+       ``ack_ready``, ``mac_valid`` and ``host_done_valid`` are 0 from the
+       first ``clk`` edge of reset. After release, host beats are dropped up to
+       the next first beat. AHB-Lite accesses to registers end with ERROR
+       while the core is in reset. The peer table and register files keep
+       their contents.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - The AHB-Lite slave and its half of the bridge return to idle. The core
+       is unaffected. An access cut by the reset takes effect at most once and
+       never with mixed bits. The first access after release is served
+       normally.
+
+A core reset restarts sequence numbers, so receivers must learn of it:
+software writes a new ``CTRL.gen`` before it sets ``CTRL.enable``, receivers
+restart at sequence 0 on a new generation, and the engine drops
+acknowledgments of any other generation.
+
+The neighbours on ``clk`` (host interface, MAC and receive pipeline) share
+``rst_n``.
+
+Slice ports
+-----------
+
+``rde_slice`` is instantiated four times as ``u_slice_0`` to ``u_slice_3``.
+Every input is captured in a register at the slice edge and every output comes
+from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Main clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous core reset, active low, from a register in the top
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - Scan chains
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 1, 1
+     - Ingress link handshake
+   * - ``in_data``
+     - in
+     - 256
+     - Half beat: low half (bits 255:0 of the beat) first, then high half
+   * - ``in_first``, ``in_last``
+     - in
+     - 1, 1
+     - First half of a packet, last half of a packet
+   * - ``in_op``
+     - in
+     - 2
+     - Operation, as ``host_op``; valid with ``in_first``
+   * - ``in_dest``
+     - in
+     - 7
+     - Local destination; valid with ``in_first``
+   * - ``in_ctx``
+     - in
+     - 5
+     - Context; valid with ``in_first``
+   * - ``eg_valid``, ``eg_ready``
+     - out, in
+     - 1, 1
+     - Egress link handshake
+   * - ``eg_data``
+     - out
+     - 512
+     - One beat
+   * - ``eg_first``, ``eg_last``
+     - out
+     - 1, 1
+     - Packet framing
+   * - ``eg_dest``
+     - out
+     - 7
+     - Local destination
+   * - ``eg_seq``
+     - out
+     - 16
+     - Sequence number
+   * - ``eg_retx``
+     - out
+     - 1
+     - Retransmission
+   * - ``eg_pidx``
+     - out
+     - 3
+     - Path index ``(seq + retransmissions) mod 8``
+   * - ``ak_valid``
+     - in
+     - 1
+     - Acknowledgment for this slice (no ready: one per cycle is always taken)
+   * - ``ak_dest``
+     - in
+     - 7
+     - Local destination
+   * - ``ak_cum``
+     - in
+     - 16
+     - Cumulative point
+   * - ``ak_sack``
+     - in
+     - 32
+     - Selective bits
+   * - ``done_valid``, ``done_ctx``
+     - out
+     - 1, 5
+     - One pulse per fence or quiet once this slice has no live slot of the
+       context from before the command
+   * - ``rb_valid``, ``rb_write``
+     - in
+     - 1, 1
+     - Register bus request (one-cycle pulse)
+   * - ``rb_addr``
+     - in
+     - 4
+     - Word index within the slice's 0x40-byte block
+   * - ``rb_wdata``
+     - in
+     - 32
+     - Write data
+   * - ``rb_rvalid``, ``rb_rdata``
+     - out
+     - 1, 32
+     - Response, exactly 2 cycles after the request, for reads and writes
+
+A fence or quiet reaches a slice as a single ingress transfer with
+``in_first`` = ``in_last`` = 1 and carries only ``in_op`` and ``in_ctx``. A
+store of ``n`` beats is ``2n`` transfers. Once a slice has offered the first
+beat of a packet on ``eg_valid``, it offers every later beat of that packet in
+consecutive cycles while ``eg_ready`` is 1.
+
+Scan chains
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``scan_in`` / ``scan_out``
+     - Chains
+     - Clock
+   * - ``8s+7:8s``, s = 0 to 3
+     - Eight chains of slice ``s``
+     - ``clk``
+   * - 38:32
+     - Seven chains of the top
+     - ``clk``
+   * - 39
+     - One chain of the top
+     - ``hclk``
+
+The chains are stitched after placement. Until then ``scan_out`` is 0.
