@@ -194,7 +194,7 @@ Top ports
    * - ``test_mode``
      - in
      - 1
-     - Test mode: reset synchronizers bypassed, clock gates open
+     - Test mode: reset synchronizers bypassed (clock gates open on ``scan_en``)
    * - ``scan_in``
      - in
      - 40
@@ -531,8 +531,10 @@ Where requests meet
        for transmission, or being read, is released when its read ends.
    * - Replay-ring row
      - A store's ring write and an acknowledgment's ring read of one row
-     - The write is held a cycle and its byte is merged into the read, so the
-       acknowledgment sees the store's entry.
+     - The write is held until a cycle whose read is of another row, and its
+       byte is merged into every read of that row meanwhile, so the
+       acknowledgment sees the store's entry. No row is read in a cycle in
+       which it is written.
    * - Retransmission of a slot
      - A retransmit request and the release of the slot
      - A request whose slot no longer holds that destination and sequence
@@ -576,7 +578,8 @@ synchronizer's output. In ``test_mode`` the synchronizers are bypassed.
        normally.
 
 A core reset restarts sequence numbers, so receivers must learn of it:
-software writes a new ``CTRL.gen`` before it sets ``CTRL.enable``, receivers
+software writes a new ``CTRL.gen`` before it sets ``CTRL.enable`` (``CTRL.gen``
+resets to 0, so software keeps the last generation it used), receivers
 restart at sequence 0 on a new generation, and the engine drops
 acknowledgments of any other generation.
 

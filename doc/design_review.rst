@@ -1,0 +1,156 @@
+Ruvuma-RDE design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it step by step, recomputed its budgets, and reported only
+faults that they could show with a failing case. The plan was then fixed, and
+the specification carries every fix. DR-16 and DR-17 come from a second review
+of the fixed plan, made the same way.
+
+Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-01
+     - With writes first on the single-port payload banks and stores
+       alternating over two slices, a packet's rows leave every second cycle.
+       The packet-atomic merge cannot fill the gaps, so egress falls near 670
+       beats per 1,000 cycles and ingress stalls once the slots fill.
+     - serious
+     - Reads go first while a packet is read. ``slice_ingress`` holds two
+       assembled rows, and writes go first only when they are full.
+     - ``+test=workload``, and the no-gap check on slice egress in every run
+   * - DR-02
+     - A full window of 16 whose oldest packet is lost and later acknowledged
+       sets every map bit. Find-first-zero finds no zero, ``una`` never moves
+       and the host stream stalls for good.
+     - serious
+     - The map reads zero outside ``[una, nxt)``, no zero gives
+       ``una = nxt``, and released positions are cleared.
+     - ``+test=full_window``, Murphi replay model
+   * - DR-03
+     - Only flops were reset. After a core reset in mid-traffic a state row
+       still holds old ``una``, ``nxt`` and ring slots, so a later
+       acknowledgment frees slots that new stores own. A random power-up row
+       can hold ``in_ready`` low for good.
+     - serious
+     - A 128-bit row-valid vector per slice, cleared by reset. A row whose bit
+       is clear reads as zero, and every destination restarts at 0.
+     - ``+test=reset_core``, from a random start state
+   * - DR-04
+     - A fabric reset clears the bridge's request, address and data one
+       ``hclk`` edge late while the core half captures them, giving a write
+       of mixed bits. An access just after reset can complete on the old
+       acknowledge.
+     - serious
+     - Holding registers have no reset. After either reset the fabric half
+       waits for the acknowledge low before its first request.
+     - ``+test=reset_fabric``, ``+test=reset_core``
+   * - DR-05
+     - With ``mac_ready`` low, an acknowledgment frees slots still queued for
+       first transmission. New stores reuse and queue them again, the FIFO
+       overflows, and packets go out twice or from freed slots.
+     - serious
+     - Per-slot queued bit. A released slot returns only when its queued read
+       ends. The timer skips untransmitted slots.
+     - ``+test=exhaust_backpressure``
+   * - DR-06
+     - With ``una`` = 100 and ``nxt`` = 110, ``cum`` = 108 retires before
+       ``cum`` = 104. A signed compare accepts the second, the range wraps,
+       and 108 and 109 are freed unacknowledged.
+     - serious
+     - Every compare is an offset from ``una`` modulo 2^16. An offset of 2^15
+       or more is stale, and only its in-window selective bits are merged.
+     - ``+test=stale_wrap``, Murphi replay and dest_pipe models
+   * - DR-07
+     - Upright payload banks stood in a row, three pin edges facing the next
+       bank's back. About 800 nets crossed the banks on M5 and M6, filling 92%
+       of the free M6 tracks.
+     - serious
+     - Banks turned ``R90`` and ``R270`` in two facing pairs, each pair
+       sharing a channel open toward the logic, supply pins joined by M6
+       straps.
+     - floorplan check in CI, slice global route with no overflow
+   * - DR-08
+     - The top's registers come to about 9,000 scan flops, 3,300 um2 of flops
+       against 1,800 um2 estimated for the whole top. A 30 um arm has no
+       room for them and the vertical buses.
+     - serious
+     - Top area estimated from flop area, egress merged 2:1 per half then 2:1
+       at the centre, arm planned at 36 to 40 um.
+     - first synthesis cell count, top placement with no overflow
+   * - DR-09
+     - Two beats of ingress buffering per slice with a registered
+       ``host_ready`` stall every 4-beat store a cycle, capping the stream
+       at 800 beats per 1,000 cycles.
+     - minor
+     - At least four beats per slice, or a shared pool that gives the same.
+     - ``+test=workload``
+   * - DR-10
+     - With one destination per slice, a window of 16 held for about 525
+       cycles allows only about 490 beats per 1,000 cycles.
+     - minor
+     - The workload rotates over at least four destinations per slice.
+     - ``+test=workload``
+   * - DR-11
+     - At ``W`` = 32 the state word needs 65 bits in a 64-bit row, and one
+       acknowledgment can release 32 slots.
+     - minor
+     - ``nxt - una`` kept in 6 bits (55 bits at ``W`` = 32), release width
+       following ``W``.
+     - builds at ``W`` = 8, 16 and 32
+   * - DR-12
+     - Slots stay live until ``una`` passes them, so when a hole's
+       retransmission is lost too, the timer resends up to 15 packets the
+       receiver already has.
+     - minor
+     - A 64-bit acknowledged map, and the timer skips acknowledged slots.
+     - ``+test=loss``, counting retransmissions
+   * - DR-13
+     - Streams framed by ``last`` alone turn beat 3 of a packet cut by a core
+       reset into a descriptor.
+     - minor
+     - ``host_first`` added. After a core reset beats are dropped up to the
+       next first beat, and the neighbours on ``clk`` share ``rst_n``.
+     - ``+test=reset_core``, in mid-packet
+   * - DR-14
+     - 400 Gb/s over 1.3 us is 65,000 B against a 65,536 B pool, and slots
+       are also held about 18 cycles inside the engine, so a 1.3 us fabric
+       delay runs out of slots.
+     - minor
+     - The sizing round trip is the slot hold time from allocation to return,
+       1.31 us.
+     - ``+test=rate_400g``
+   * - DR-15
+     - Slice port delays split 50/50 leave flat timing no room for up to
+       100 ps of skew and about 60 ps of derate across the two trees.
+     - minor
+     - Slice input and output delays of 565 ps (60%). The top's side is a
+       register and the 2:1 merge.
+     - flat timing at both corners
+   * - DR-16
+     - A core reset restarts sequence numbers at 0 but the remote receivers
+       do not, so stores are lost or never complete, and delayed
+       acknowledgments from before the reset can free undelivered stores.
+     - serious
+     - Connection generation in every header and acknowledgment. Software
+       sets a new ``CTRL.gen`` after each core reset before ``CTRL.enable``,
+       receivers restart on a new generation, and the engine drops
+       acknowledgments of any other generation.
+     - ``+test=reset_core``, ``+test=malformed``, Murphi replay model
+   * - DR-17
+     - An acknowledgment can read a replay-ring row in the cycle a store
+       writes it, which only the memory model's old-data behaviour made safe.
+     - serious
+     - The colliding ring write waits in a holding register, is merged into
+       the read and reaches the macro in a later cycle. The memory models
+       return unknown data on such a collision.
+     - Murphi dest_pipe model, every four-state bench run

@@ -1,0 +1,698 @@
+Ruvuma-RDE specification
+========================
+
+Ruvuma-RDE is the reliable-delivery engine between the host store stream and
+the MAC of one 400G port. It gives every store the next sequence number of its
+destination, sends it over one of eight fabric paths, keeps its payload until
+the destination acknowledges it, and retransmits from selective
+acknowledgments. It also completes fence and quiet commands for 32 issuing
+contexts. The NIC carries two engines, one per port.
+
+The engine is four identical hardened slices, each owning 128 of the 512
+destinations, around a central cross of top logic. It is built in ASAP7 for a
+main clock of 1.0625 GHz (941 ps). What is seen at the ports and registers is
+fixed in the Ruvuma-RDE interface. This note gives the structure behind it and
+derives the sizes and margins that the implementation rests on.
+
+Levels and names
+----------------
+
+================  =============  ================================  =============
+Level             Module         Instances                         Sign-off name
+================  =============  ================================  =============
+top               ``rde_top``    one                               ``rde_top``
+slice (hardened)  ``rde_slice``  ``u_slice_0`` to ``u_slice_3``    ``rde_slice``
+================  =============  ================================  =============
+
+Destination ``d`` (9 bits) belongs to slice ``d[1:0]`` and is local
+destination ``d[8:2]`` there, so consecutive peer numbers fall in different
+slices. A slice carries no identity of its own. The top rebuilds the global
+number on egress from the link that a packet came on.
+
+Clocks and modes
+----------------
+
+=========  ========  ========  ================================================
+Clock      Port      Period    Domain
+=========  ========  ========  ================================================
+``clk``    ``clk``   0.941 ns  everything except the AHB-Lite slave
+``hclk``   ``hclk``  2.5 ns    AHB-Lite slave and the fabric half of the bridge
+=========  ========  ========  ================================================
+
+The two clocks are asynchronous. The only crossing is the AHB-Lite bridge, a
+four-phase request and acknowledge in which address and data are held stable
+while the request is up. Each direction of the handshake passes a two-flop
+synchronizer.
+
+There are two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0. In
+``shift`` both are 1 by case analysis and both clocks run at 10 ns. Every clock
+carries 28 ps of setup and 8 ps of hold uncertainty. Timing is signed at SS
+(0.63 V, 100 C) with 5% OCV, and hold also at FF.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is released
+through a two-flop synchronizer in the top, and every register takes a
+synchronous reset from the synchronizer output, because ASAP7 has no scan flop
+with an asynchronous reset. The slices get a registered copy of the core reset
+on their ``rst_n`` port and register it again at their edge. ``test_mode``
+bypasses both synchronizers.
+
+A core reset (``rst_n``) restarts every destination at sequence 0 and frees
+every slot. The register files keep their contents, so each slice holds a
+128-bit row-valid vector that reset clears. A state row read while its bit is
+clear is taken as all zero, and the first write-back of the row sets the bit.
+After release the engine drops host beats up to the next ``host_first``. The
+host interface, the MAC and the receive pipeline run on ``clk`` and share
+``rst_n``. A fabric reset (``hresetn``) returns the AHB-Lite slave and both
+halves of the bridge to idle and leaves the core untouched. The port behaviour
+in each reset is given in the Ruvuma-RDE interface, Resets.
+
+The bridge's address, write-data and read-data holding registers have no
+reset. After either reset the fabric half waits to see the acknowledge low
+before it raises its first request, so a transfer cut by a reset takes effect
+at most once and never with mixed bits.
+
+Core reset length
+~~~~~~~~~~~~~~~~~
+
+We count ``clk`` edges from the assertion of ``rst_n``. The synchronizer output
+falls at once.
+
+- Edge 1 clears every top register. This includes the port registers behind
+  ``host_ready``, ``ack_ready`` and ``mac_valid``, the core half of the bridge,
+  the core-in-reset flag and the reset copy sent to the slices.
+- Edge 2 clears the slice's reset register, and edge 3 every other slice
+  register. Every pipeline register takes the reset directly, so no pipeline
+  has to drain.
+- The fabric half must see the core in reset, end its transfer with ERROR and
+  drop its request. The flag crosses a two-flop synchronizer on ``hclk``, which
+  takes up to three ``hclk`` periods (7.5 ns, 8 ``clk`` cycles), so the request
+  is low by edge 9.
+- The core half must see that request low before it leaves reset, or it would
+  act on a stale request after release. The request crosses a two-flop
+  synchronizer on ``clk`` in up to three edges, which gives edge 12.
+
+The longest chain is 12 edges. We specify 16 ``clk`` cycles, so that one more
+register in the slices' reset distribution or a third synchronizer stage does
+not change the figure.
+
+Fabric reset length
+~~~~~~~~~~~~~~~~~~~
+
+We count ``hclk`` edges from the assertion of ``hresetn``.
+
+- Edge 1 clears the AHB-Lite slave and the fabric half. The request falls.
+- The core half sees the request low within three ``clk`` edges (2.8 ns) and
+  drops its acknowledge one ``clk`` cycle later, 3.8 ns after edge 1, which is
+  between ``hclk`` edges 2 and 3.
+- The fabric half's synchronizer samples the low acknowledge at edge 3 and
+  presents it at edge 4.
+
+At 4 ``hclk`` cycles both halves are idle when the fabric half leaves reset,
+so the first access after release is served without a wait.
+
+Top units
+---------
+
+The top units sit in the cross.
+
+- ``host_ingress`` registers the host port, decodes the descriptor, buffers
+  beats ahead of the four slice links and splits each beat into two 256-bit
+  halves on the link. Fence and quiet commands are sent to all four slice
+  buffers in stream order.
+- ``ack_parse`` registers the acknowledgment port, checks ``kind``, the
+  reserved bits and ``gen``, and routes each good word to the owning slice.
+- ``egress_merge`` takes the four 512-bit slice egress links packet by packet
+  in round robin. The two slices on each side of the channel are merged 2:1 in
+  their half of the arm and the halves 2:1 at the centre, so only 512 bits run
+  along each half. It looks up the peer table at each packet's first beat,
+  adds the header fields and registers the MAC port.
+- ``peer_table`` holds two single-port 256x64 banks with each peer's eight path
+  labels and header field. ``egress_merge`` makes at most one lookup a cycle,
+  and an AHB-Lite access takes a cycle from it with a bounded wait.
+- ``ctx_complete`` completes a fence or quiet once all four slices have
+  reported it.
+- ``ahb_slave`` (on ``hclk``), ``ahb_bridge`` and ``top_regs`` (configuration,
+  counters and a register bus to the slices).
+
+Slice units
+-----------
+
+- ``slice_ingress`` registers the link, decodes the descriptor, assembles two
+  halves into a 512-bit row and writes the payload. A store is admitted only
+  while a slot is free. It holds up to two assembled rows while the payload
+  banks are busy with a read.
+- ``slot_pool`` keeps the 64-bit free map with lowest-free allocation, releases
+  up to ``W`` slots a cycle, and holds each slot's tag (context and epoch), a
+  64-bit acknowledged map and a queued bit per slot. The acknowledged map is set
+  from the ring entries of newly acknowledged positions, so the timer skips
+  them. A released slot reaches the free map one cycle after the release is
+  decided. A slot that is still queued for transmission or being read returns
+  when that read ends, so no slot is ever in the transmit FIFOs twice.
+- ``dest_pipe`` serves sequence assignment for stores and retirement of
+  acknowledgments, one operation a cycle. Acknowledgments go first, and a
+  waiting store wins at least every second cycle. A store whose window is full
+  (``nxt - una`` = ``W``) is not given a number and is offered again, and the
+  slice holds ``in_ready`` low meanwhile.
+- ``tx_sched`` keeps the first-transmission FIFO (64 slot numbers, which with
+  the queued bit cannot overflow) and the retransmit FIFO, reads the metadata,
+  reads one 512-bit payload row a cycle and registers the egress link. A
+  packet's rows leave in consecutive cycles. A retransmit request carries slot,
+  destination and sequence number, and it is dropped when the metadata no
+  longer matches. The path index is ``(seq + retransmit count) mod 8``.
+- ``retx_timer`` walks the slots on idle metadata-read cycles and requests a
+  retransmission of a live, transmitted, unacknowledged slot whose last
+  transmission is older than the timeout.
+- ``ctx_track`` keeps each context's epoch and pending bit and reports
+  completions to the top.
+- ``slice_regs`` holds the timeout, the fast-retransmit threshold and the
+  slice's counters.
+
+Memories
+--------
+
+Every macro sits behind a wrapper (``mem_1r1w_128x64``, ``mem_1r1w_64x64``,
+``mem_sp_256x128``, ``mem_sp_256x64``) with a behavioral model of our own,
+because the kit's register-file models have the wrong ports. The models return
+unknown data for a read of a row that is written in the same cycle, so the
+design must never use such data.
+
+=========================  ======================  =========  ====
+Role                       Macro                   Per slice  Top
+=========================  ======================  =========  ====
+state and acknowledgment   ``fakeregfile_128x64``  1
+replay ring                ``fakeregfile_128x64``  2
+metadata and timers        ``fakeregfile_64x64``   1
+payload                    ``fakeram_256x128``     4
+peer table                 ``fakeram_256x64``                 2
+=========================  ======================  =========  ====
+
+That is 8 macros a slice and 34 in all at ``W`` = 16. The macros' Liberty
+views are typical-only, so every timing and power figure that rests on them is
+an estimate.
+
+State word
+~~~~~~~~~~
+
+One row per local destination. At ``W`` = 16 the word is 39 bits, and bits
+63:39 are written as zero.
+
+========  =====  ======================================================
+Bits      Field  Contents
+========  =====  ======================================================
+15:0      una    oldest unacknowledged sequence number
+21:16     span   ``nxt - una``, 0 to ``W``
+37:22     map    acknowledged bit of each position, in ring order
+38        fr     fast retransmit done for this ``una``
+========  =====  ======================================================
+
+Bit ``i`` of ``map`` belongs to the position whose sequence number is ``i``
+modulo ``W``. ``nxt`` is ``una + span``.
+
+Replay ring
+~~~~~~~~~~~
+
+One row of ``W`` entries per local destination, entry ``seq mod W`` for the
+packet with that sequence number. At ``W`` = 16 the row is 128 bits across the
+two macros, entries 0 to 7 in the first and 8 to 15 in the second. A store
+writes its one entry by byte mask.
+
+======  ==========================
+Bits    Field
+======  ==========================
+5:0     payload slot
+7:6     beats minus one
+======  ==========================
+
+Metadata
+~~~~~~~~
+
+One row per payload slot, written when a store is given its number and
+updated at each transmission.
+
+========  ==================================================
+Bits      Field
+========  ==================================================
+6:0       local destination
+22:7      sequence number
+24:23     beats minus one
+29:25     context
+30        epoch
+33:31     retransmit count, modulo 8
+34        transmitted at least once
+50:35     time of last transmission, in units of 16 cycles
+63:51     zero
+========  ==================================================
+
+Payload
+~~~~~~~
+
+Slot ``s`` is rows ``4s`` to ``4s+3``, beat ``i`` of its store in row
+``4s+i``. Bank ``b`` holds bits ``128b+127:128b`` of every row, so one row
+access reaches all four banks. The banks are single port, so a row write and a
+row read cannot share a cycle. While a packet is being read its reads go
+first, so its rows leave in consecutive cycles and the packet-atomic merge
+loses no cycle. ``slice_ingress`` holds up to two assembled rows meanwhile,
+and writes go first only when that buffer is full. With at most one half-beat
+a cycle on the link, a slice needs a write at most every second cycle.
+
+Window and sizing
+-----------------
+
+The in-flight window ``W`` per destination sets the area. It is planned at 16
+and the design builds at 8, 16 and 32. Sequence numbers are 16 bits, and since
+``W`` divides 2^16 the ring position ``seq mod W`` is continuous across the
+wrap.
+
+===================================  ======  ======  ======
+Quantity                             W = 8   W = 16  W = 32
+===================================  ======  ======  ======
+state word bits (16 + 6 + W + 1)     31      39      55
+ring row bits (8 W)                  64      128     256
+ring macros per slice                1       2       4
+macros per slice                     7       8       10
+slots released per acknowledgment    8       16      32
+find-first-zero width                8       16      32
+===================================  ======  ======  ======
+
+``span`` has 6 bits at every ``W``, so the state word fits a 64-bit row even at
+``W`` = 32. The release logic, the find-first-zero and the ring shape follow
+``W``. Everything else, the payload pool included, is independent of it.
+
+Payload pool
+~~~~~~~~~~~~
+
+A slot is held from allocation to its return to the free map. The pool holds
+64 slots of 256 B in each slice, 256 slots or 65,536 B in all. Stores of 256 B
+at 400 Gb/s (50 B/ns) arrive every 5.12 ns, so a hold of 1.31 us keeps 256
+slots (65,500 B) in use, just inside the pool. The hold includes about 18
+cycles of the engine's own latency, so the fabric round trip that the pool
+covers is about 1.29 us. The sizing round trip is therefore the hold time, not
+the fabric delay.
+
+Throughput
+~~~~~~~~~~
+
+The engine takes one 512-bit beat a cycle, 544 Gb/s at 1.0625 GHz, which
+leaves 36% over the port rate. Each slice link carries one half-beat a cycle,
+so a 4-beat store enters in four cycles and leaves on its link in eight. The
+buffering ahead of each link must hold four beats (or a shared pool that gives
+the same):
+
+- A beat takes two cycles on the link and starts a cycle after it arrives, so
+  during a store's four cycles of entry only one whole beat leaves, and three
+  are held at the end of entry.
+- ``host_ready`` is registered, so it is decided a cycle ahead on the
+  occupancy it sees then, which needs one entry more.
+
+With stores spread over the slices each slice then takes a whole store while
+the previous one drains, and the stream enters at one beat a cycle.
+
+A store holds its window position for the round trip, about 525 cycles in the
+workload run. With 4-beat stores and one destination a slice, ``W`` = 16 allows
+only about 490 beats per 1,000 cycles (4 x 16 x 4 / 525), so the run spreads
+its stores over at least four destinations a slice.
+
+Acknowledgment retirement
+-------------------------
+
+The rule seen at the ports is given in the Ruvuma-RDE interface, Acknowledgment
+word. The slice carries it out as follows.
+
+1. ``off = (cum - una) mod 2^16``. An offset of 2^15 or more is stale (a
+   reordered, older acknowledgment), and only its selective bits are used. An
+   offset beyond ``span`` drops the word (``ACK_DROPPED``).
+2. Positions ``[una, cum)`` and the selective bits that fall in ``[una, nxt)``
+   are marked in the ring-ordered map. The map reads zero outside
+   ``[una, nxt)``. A selective bit at or beyond ``nxt`` is ignored and counted.
+3. A rotating find-first-zero from position ``una mod W`` gives the new
+   ``una``. When there is no zero in ``[una, nxt)`` the new ``una`` is ``nxt``.
+   Without this case a full window whose oldest packet was lost and then
+   acknowledged would never move.
+4. Positions ``[old una, new una)`` are released and their map bits cleared.
+   Their ring entries give up to ``W`` slots, decoded into a 64-bit release
+   mask for ``slot_pool``.
+5. If position ``una`` is still unmarked while at least ``FR_THRESH`` later
+   positions are marked and ``fr`` is clear, the packet at ``una`` is queued for
+   retransmission and ``fr`` is set. ``fr`` clears when ``una`` moves. The
+   count and compare run beside the find-first-zero.
+
+Acknowledgment pipeline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A retirement reads the state row and both ring rows, merges, and writes the
+state row back. The merge stage is a one-cycle loop: destination compare and
+forward from the previous operation, bitmap merge, rotating find-first-zero
+and new ``una``. Released slots reach the free pool a cycle later.
+
+=====  =====  ================================================
+Cycle  Level  Work
+=====  =====  ================================================
+1      top    ``ack_data`` port register
+2      top    decode, route, register to the slice
+3      slice  port register
+4      slice  arbitration, state and ring read
+5      slice  read data registered
+6      slice  merge loop, state write
+7      slice  ring entries to 64-bit release mask
+8      slice  slots in the free map
+=====  =====  ================================================
+
+An acknowledgment therefore frees its slots 8 cycles after its transfer,
+without contention, against the 10 allowed. The two spare cycles may go to a
+further register on the top's route if the floorplan needs it.
+
+The operation in the merge stage read its row two cycles before. The operation
+one ahead has just been merged, and the one two ahead wrote the row in the very
+cycle of the read, which the models return as unknown. The merge stage
+therefore takes its state word from the loop register when the operation one
+ahead had the same destination, else from a register of the word written two
+cycles before when that one had the same destination, else from the read data.
+The forwarded word replaces the read word entirely, so unknown read data never
+reaches the merge.
+
+Replay-ring collisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+A store writes its ring entry in the merge stage. An acknowledgment two
+operations behind may read that row in the same cycle, and one that is one
+operation behind has read it the cycle before. Each ring macro therefore has a
+one-entry holding register (row, byte mask and data):
+
+- At most one write reaches the macro a cycle, and never to the row being read.
+- A held write goes first when its row is not being read. A new write that
+  cannot go to the macro takes the holding register, merged with the held
+  bytes when it is for the same row.
+- Every ring read of the held row has the held bytes merged into its data.
+- A ring write in the cycle after a read of its row is merged into that read's
+  registered data.
+
+An acknowledgment's ring data thus holds the entries of every store ahead of
+it. At most one new ring write arrives a cycle and a cycle reads one row, so of
+a held and a new write for different rows one can always go, and one entry is
+enough. The held write normally reaches the macro the next cycle. It waits
+longer only while acknowledgments of its destination follow back to back.
+
+Fence and quiet
+---------------
+
+A fence or quiet for context ``c`` completes once every store of ``c`` issued
+before it has been acknowledged, meaning each destination's ``una`` has passed
+that store. A fence also holds the context's later stores while it is pending.
+This is a head-of-line stall, stated in the Ruvuma-RDE interface. One command
+may be pending per context, and a second one for the same context stalls the
+stream until the first completes.
+
+Each slot carries a tag of context and epoch (one bit per context in each
+slice). The command reaches every slice in stream order, and ``ctx_track``
+flips the context's epoch there after every earlier store of that context has
+been tagged and before any later one. The slice reports done for ``c`` once no
+allocated slot carries ``c`` with the old epoch. ``ctx_complete`` completes the
+command when all four slices have reported. One bit of epoch is enough because
+only one command per context is pending, so no slot of the epoch before the
+old one can still be live when the epoch flips again. A slot counts as
+allocated until it returns to the free map, so a slot whose release waits for
+its queued read delays the completion rather than advancing it.
+
+Connection generation
+---------------------
+
+A core reset restarts every destination at sequence 0, but the receivers keep
+their own state. Without a marker the receivers would discard the new packets
+as duplicates or wait for numbers that never come, and a delayed
+acknowledgment from before the reset could free stores that were never
+delivered. The engine therefore carries ``CTRL.gen`` (3 bits) in ``mac_gen``
+on every packet, and ``ack_parse`` drops every acknowledgment whose ``gen``
+differs (``ACK_WRONG_GEN``). ``CTRL`` itself resets to 0, so software keeps
+the generation and writes a new one before it sets ``CTRL.enable`` after each
+core reset. A receiver restarts at sequence 0 when it sees a new generation.
+An old acknowledgment can be taken for a new one only if it outlives eight
+core resets in the fabric.
+
+Ordering at shared resources
+----------------------------
+
+The outcome wherever two requests meet on one resource (destination state,
+peer-table bank, payload bank and slot, replay-ring row, retransmission,
+counters and configuration) is given in the Ruvuma-RDE interface, Where
+requests meet. The replay-ring rule above and the bank priority under Payload
+are how the slice meets it.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The slice is a portrait rectangle, 1.3 high to 1 wide, at 54% utilization
+(cells, taps and macros over the core area). The first outline comes from the
+planned cell count.
+
+=====================================================  ==========
+Item                                                   Area (um2)
+=====================================================  ==========
+24,000 cells at about 0.12 um2                         2,880
+4 banks of 16.72 x 84 um                               5,618
+3 register files of 8.36 x 33.6 um, 1 of 8.36 x 28 um  1,077
+core at 54% utilization                                17,730
+=====================================================  ==========
+
+A 1.3:1 core of 17,730 um2 is sqrt(17,730 / 1.3) = 117 um wide and 152 um
+high.
+
+The outline is recomputed from the first synthesis and frozen at RTL freeze.
+
+The cross is a vertical arm holding all top logic and the peer table, and a
+horizontal plain channel of at most 12 um between the north and south slices.
+The top is mostly flops (about 9,000 scan flops in ingress buffers, link
+registers and egress stages at about 0.36 um2 each), so its area is estimated
+from flop area rather than from a cell count:
+
+- flops 3,240 um2, about 6,000 other cells 720 um2, peer-table banks
+  2 x 702 um2, 5,360 um2 in all,
+- at 54% that is 9,930 um2, or 31 um across the 316 um arm,
+- each half of the arm also carries about 1,100 vertical bus wires (512
+  egress bits, two 256-bit ingress links and the acknowledgment links).
+
+We plan the arm at 36 to 40 um. At 36 um it offers about 2,300 vertical tracks
+on M3, M5 and M7, which leaves room for the buses over the logic. The first
+die estimate is 2 x 117 + 40 = 274 um wide and 2 x 152 + 12 = 316 um high.
+
+Slice placement and pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============  ===========
+Slice          Orientation
+=============  ===========
+north-west     ``R0``
+south-west     ``MX``
+north-east     ``MY``
+south-east     ``R180``
+=============  ===========
+
+In ``R0`` all slice pins lie on the east edge, facing the arm, and the
+master's south end becomes each copy's inner corner. Pins are placed on M4 and
+M6 in the order of the top logic opposite them, with the 256-bit ingress and
+512-bit egress pins nearest the inner corner. The edge carries about 970
+signal pins on 152 um, well inside its M4 and M6 tracks.
+
+Die pins follow the data flow. Host pins are on the west edge around the
+channel, egress and acknowledgment pins on the east edge around it, AHB-Lite
+on the north end of the arm, test pins on the south end, and ``clk`` at the
+centre.
+
+Macros in the slice
+~~~~~~~~~~~~~~~~~~~
+
+The payload banks have all their pins on one long edge on M4. Two upright
+banks would need 168 um of a 152 um slice, and a row of four leaves three pin
+edges facing the backs of their neighbours, so about 800 nets would have to
+cross the banks on M5 and M6. The banks are therefore turned (``R90`` and
+``R270``) in two facing pairs along the west edge, about 84 x 93 um in all.
+Each pair shares a channel about 13 um wide that opens east toward the logic.
+The turned banks' M4 supply pins run north to south, and the slice's macro
+grid joins them with M6 straps. The state, ring and metadata register files sit
+near ``dest_pipe`` with their pins toward it. Data-path logic lies between the
+banks and the pin edge.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The slices route M1 to M6 and leave every third M6 track free, and their
+abstract shows those tracks open. The top routes M1 to M7 and crosses the
+slices only on the free M6 tracks and on M7. The host, egress and
+acknowledgment buses reach the arm over the slices that way (about 120 um of
+M6, about 20 ps of wire). M8 and M9 carry power.
+
+Clocking
+--------
+
+``clk`` enters at the die centre. A scripted H-tree runs a vertical M7 trunk
+along the arm's centre line to two points level with the slices' middles,
+82 um north and south of the centre, and M6 legs of about 20 um from there to
+the four slice clock pins, each at the middle of the slice's arm-facing edge.
+Every tap is 102 um from the root by the same route, so the taps differ only
+by placement and load, and the slices are identical. The script places the
+tree's buffers and uses double width and spacing on its wires. The tree
+builder is kept off it.
+
+- Tap arrivals lie within 15 ps of each other.
+- Insertion delay at slice flops is at most 595 ps.
+- Skew is at most 100 ps, port registers included, measured flat.
+- The top's own registers hang on a separate tree from the root, balanced to
+  the slices' register latency, because hold must close on every slice-to-top
+  path.
+- The SRAM clock pins take their own branch about 50 ps ahead of the flops.
+  The macros' 50 ps input hold is then met by the tree rather than by buffers,
+  and the macro inputs give up the same 50 ps of setup.
+
+``hclk`` gets an ordinary tree in the arm's north end.
+
+Timing budgets at the slice
+---------------------------
+
+Every slice port is registered on the slice side. In the top, an input to a
+slice is driven straight from a register, and an egress link passes only the
+2:1 merge before its register. The slice budgets let each level close alone
+first, and flat timing on extracted parasitics across both levels is the final
+check.
+
+A port path between the levels crosses two clock trees. Flat timing adds up to
+100 ps of skew between them and about 60 ps of derate (5% of about 595 ps of
+insertion delay on launch and on capture). A 50/50 split would leave none of
+that margin. We give it to the top side, whose share of the work is short:
+
+===========================================  ======
+Share of the 941 ps period                   ps
+===========================================  ======
+setup uncertainty                            28
+skew and derate between the trees            160
+top work (register, wire, 2:1 merge)         405
+slice work (pin to port register)            348
+===========================================  ======
+
+Input and output delays at the slice are therefore 565 ps (60% of the period)
+against the mean clock arrival, which holds the top's 405 ps and the 160 ps
+margin, and the slice closes its side in the remaining 348 ps after
+uncertainty.
+
+Cell mix and hold
+-----------------
+
+We estimate the merge loop at about 22 gate levels, near 890 ps in RVT and
+765 ps in LVT at the slow corner. The period less uncertainty and the
+register's own overhead leaves less than 890 ps, so the loop is built in LVT.
+SLVT is kept for the paths that still fail after placement, and the limit of
+28% of cells leaves wide room for that.
+
+Hold buffers stay under 10% of cell area because the two large sources of hold
+are met by the clock structure: the SRAM inputs by the early branch, and the
+slice-to-top paths by the top tree balanced to the slices. What remains is
+short register-to-register paths at the fast corner.
+
+Power and IR drop
+-----------------
+
+Static IR drop stays within 3% of the supply on each rail. The slice and top
+drops add, so the budget is shared as 1% inside the slice grid and 2% in the
+top grid. Macro power is taken as 4 mW per 256x128, 2.5 mW per 256x64 and
+1.5 mW per other shape, which gives each slice about 22 mW in macros alone
+(16 + 4 x 1.5) and the top 5 mW.
+
+The slice grid is M1 rails with M5 and M6 straps, its supply pins on M6 between
+the reserved tracks. The top grid is M8 and M9 over the whole die, joined to
+the slice pins through M7 with a macro grid, and fed from a bump array on M9.
+
+The bump pitch follows from the top's 2% (12.6 mV at 0.63 V). This is a first
+estimate, to be replaced by the static analysis of the first routed top:
+
+- We take the logic at about as much power as the macros until the workload
+  run gives activity, so a slice draws about 47 mW over 17,730 um2, or about
+  4.2 uA/um2 on each rail at 0.63 V.
+- We take the M8 and M9 straps of one rail at a quarter of each layer, at
+  about 0.3 ohm/sq (the kit's M6 and M7 wire resistance scaled by pitch), an
+  effective sheet of about 1.2 ohm/sq.
+- A sheet fed from a square array of pitch ``p`` drops about
+  ``J R p^2 / 4`` at its worst point, so ``p`` must stay under about 100 um for
+  each rail.
+
+We plan VDD and VSS bumps alternating on a 50 um grid, which puts each rail on
+a lattice of about 71 um and uses half the budget, leaving the rest for the via
+stacks and the error of the estimate.
+
+Test
+----
+
+The design has full scan with synchronous-reset scan flops (``SDFHx1``, which
+has only QN, so chains invert). Each slice has 8 chains on ``clk``. The top has
+7 on ``clk`` and 1 on ``hclk`` and brings all 40 out on ``scan_in`` and
+``scan_out``. Chains never mix domains and never end on a synchronizer's first
+stage. They are stitched by location after the first global placement.
+
+Clock gates sit behind a wrapper (``clock_gate``, on ``ICGx1``) whose test
+enable is ``scan_en``, so every gate is open during shift. Two simulations of
+our own check the test structure. A shift simulation flushes a pattern through
+every chain, and a short four-state simulation shows no control output unknown
+after reset.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. The reference
+model is a transaction-level model of the engine, from host stores and
+acknowledgments to the packets and completions expected at the MAC and host
+ports. The testbench scoreboard compares the design against it.
+
+One self-checking top-level testbench, written from this specification and
+the interface independently of the RTL, tests the slices where they stand. Its
+fabric model delivers the engine's packets with a set round trip and can lose,
+reorder and duplicate them and their acknowledgments.
+
+======================  ==========================================================
+Run                     What it covers
+======================  ==========================================================
+workload                one beat a cycle, 4-beat stores to at least four
+                        destinations a slice rotating over the slices, 500-cycle
+                        round trip. Prints ``FIGURE ingress_beats_per_kcycle N``
+                        over at least 4,000 cycles after the first 1,000, and
+                        gives the activity for power
+ack_latency             alone, the worst time from the acknowledgment port to
+                        freed slots without contention. Prints
+                        ``FIGURE ack_latency_cycles N``
+loss                    loss, reordering and duplication, counting retransmissions
+full_window             a full window whose oldest packet is lost
+stale_wrap              stale acknowledgments behind ``una`` and sequence wrap
+rate_400g               1.31 us slot hold at 400 Gb/s with no ingress stall
+exhaust_backpressure    window and slot exhaustion, egress backpressure with
+                        acknowledgments for queued packets
+fence_quiet             fence and quiet, with and without stores in flight
+malformed               malformed, wrong-generation and out-of-window words
+ahb_peer                AHB-Lite registers and the peer table during traffic
+reset_core              core reset alone and with the fabric reset, in
+                        mid-traffic and mid-packet, at its minimum length, from
+                        a random start state, with an access in the first cycle
+                        after release
+reset_fabric            fabric reset alone in each cycle of an AHB-Lite
+                        transfer, at its minimum length, with an access in the
+                        first cycle after release
+======================  ==========================================================
+
+Every run checks that a slice never leaves a gap inside an egress packet. The
+memory models return unknown data when a row is read as it is written, so any
+collision that the design fails to avoid shows up in the four-state runs.
+Every figure that rests on the typical-only SRAM views, timing, power and IR
+drop among them, is an estimate.
+
+Protocol models
+---------------
+
+The replay protocol (sequence numbers, selective acknowledgment,
+retransmission, slot release, fence and quiet) and the ``dest_pipe`` pipeline
+with its forwarding and ring holding register are each model-checked in Murphi
+before their RTL, at the smallest size at which requests collide. The models
+check ownership of slots, payload data, order and freedom from deadlock, and
+``make model`` runs them outside CI. Their sizes, what each leaves out, the
+decisions their writing forced and the tests drawn from their counterexamples
+follow.
