@@ -243,12 +243,18 @@ Beats that the engine takes but does not forward are dropped and counted in
   beat with ``host_first`` = 1.
 
 ``host_ready`` is 0 while the core is in reset, while ``CTRL.enable`` is 0, and
-whenever the engine cannot take a beat. A store waits (``host_ready`` = 0 on its
-first beat) while its destination already has ``W`` packets in flight, while
-its slice has no free payload slot and its buffering is full, and while a fence
-is pending for its context. A fence or quiet waits while another fence or quiet
-of the same context is pending. These are head-of-line stalls: later beats for
-other destinations or contexts wait too.
+whenever the engine cannot take a beat. It comes from a register, so it falls
+one cycle after the condition that stops the stream, and the beat taken in that
+cycle waits in the port register. A store waits there while its destination
+already has ``W`` packets in flight, while its slice has no free payload slot
+and its buffering is full, and while a fence is pending for its context. A
+fence or quiet waits while another fence or quiet of the same context is
+pending. These are head-of-line stalls: later beats for other destinations or
+contexts wait too.
+
+A store that is cut short, by a beat with ``host_first`` = 1 before its
+``host_last`` or by ``CTRL.enable`` falling, is sent with the beats already
+taken, the last of them marked ``mac_last``.
 
 A store is given the next sequence number of its destination. Its payload and
 descriptor go out on the egress once, and again on every retransmission, until
@@ -315,8 +321,8 @@ Acknowledgment word
      - ``sack``
      - Bit ``i`` set: sequence ``cum + 1 + i`` has been received
 
-``ack_ready`` is 1 whenever the core is out of reset, so the engine takes one
-word per cycle. The top drops a malformed word (counted in ``ACK_MALFORMED``)
+``ack_ready`` is 1 whenever the core is out of reset (it rises one cycle after
+the release), so the engine takes one word per cycle. The top drops a malformed word (counted in ``ACK_MALFORMED``)
 and a word whose ``gen`` differs from ``CTRL.gen`` (counted in
 ``ACK_WRONG_GEN``). Every other word goes to the slice that owns ``dest``,
 which retires it as follows, with ``una`` and ``nxt`` the destination's oldest
@@ -568,7 +574,9 @@ synchronizer's output. In ``test_mode`` the synchronizers are bypassed.
        ``ack_ready``, ``mac_valid`` and ``host_done_valid`` are 0 from the
        first ``clk`` edge of reset. After release, host beats are dropped up to
        the next first beat. AHB-Lite accesses to registers end with ERROR
-       while the core is in reset. The peer table and register files keep
+       while the core is in reset, and for up to 2 ``clk`` plus 2 ``hclk``
+       cycles after ``rst_n`` rises, while the release crosses the
+       synchronizers. The peer table and register files keep
        their contents.
    * - ``hresetn``
      - 4 ``hclk`` cycles
@@ -709,6 +717,9 @@ from a register.
      - out
      - 1, 32
      - Response, exactly 2 cycles after the request, for reads and writes
+
+The header fields ``eg_dest``, ``eg_seq``, ``eg_retx`` and ``eg_pidx`` are
+read on the beat with ``eg_first`` = 1 only.
 
 A fence or quiet reaches a slice as a single ingress transfer with
 ``in_first`` = ``in_last`` = 1 and carries only ``in_op`` and ``in_ctx``. A
