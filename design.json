@@ -1,19 +1,82 @@
 {
   "top": "rde_top",
-  "files": [],
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/mem_1r1w_128x64.sv",
+    "rtl/common/mem_1r1w_64x64.sv",
+    "rtl/common/mem_sp_256x128.sv",
+    "rtl/common/mem_sp_256x64.sv",
+    "rtl/slice/ctx_track.sv",
+    "rtl/slice/dest_pipe.sv",
+    "rtl/slice/retx_timer.sv",
+    "rtl/slice/slice_ingress.sv",
+    "rtl/slice/slice_regs.sv",
+    "rtl/slice/slot_pool.sv",
+    "rtl/slice/tx_sched.sv",
+    "rtl/slice/rde_slice.sv",
+    "rtl/top/ack_parse.sv",
+    "rtl/top/ahb_bridge_core.sv",
+    "rtl/top/ahb_bridge_fabric.sv",
+    "rtl/top/ahb_slave.sv",
+    "rtl/top/ctx_complete.sv",
+    "rtl/top/egress_half.sv",
+    "rtl/top/egress_merge.sv",
+    "rtl/top/host_ingress.sv",
+    "rtl/top/ingress_lane.sv",
+    "rtl/top/peer_table.sv",
+    "rtl/top/top_regs.sv",
+    "rtl/top/rde_top.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": null,
   "spec": "doc/spec.rst",
   "model": null,
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "rde_slice"
+  ],
   "platform": "asap7",
-  "flow": null,
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "mk/top.mk",
+    "sdc": [
+      "constraints/rde_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,91 @@
+{
+  "top": "rde_slice",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/mem_1r1w_128x64.sv",
+    "rtl/common/mem_1r1w_64x64.sv",
+    "rtl/common/mem_sp_256x128.sv",
+    "rtl/slice/ctx_track.sv",
+    "rtl/slice/dest_pipe.sv",
+    "rtl/slice/retx_timer.sv",
+    "rtl/slice/slice_ingress.sv",
+    "rtl/slice/slice_regs.sv",
+    "rtl/slice/slot_pool.sv",
+    "rtl/slice/tx_sched.sv",
+    "rtl/slice/rde_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rde_tb",
+    "files": [
+      "rtl/common/sync_2ff.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/common/mem_sp_256x64.sv",
+      "rtl/top/ack_parse.sv",
+      "rtl/top/ahb_bridge_core.sv",
+      "rtl/top/ahb_bridge_fabric.sv",
+      "rtl/top/ahb_slave.sv",
+      "rtl/top/ctx_complete.sv",
+      "rtl/top/egress_half.sv",
+      "rtl/top/egress_merge.sv",
+      "rtl/top/host_ingress.sv",
+      "rtl/top/ingress_lane.sv",
+      "rtl/top/peer_table.sv",
+      "rtl/top/top_regs.sv",
+      "rtl/top/rde_top.sv",
+      "rtl/models/fakeram_256x64.sv",
+      "tb/rde_tb_pkg.sv",
+      "tb/rde_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=ack_latency",
+      "+test=loss",
+      "+test=full_window",
+      "+test=stale_wrap",
+      "+test=rate400",
+      "+test=exhaust",
+      "+test=fence",
+      "+test=malformed",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "mk/slice.mk",
+    "sdc": [
+      "constraints/rde_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

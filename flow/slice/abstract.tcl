@@ -1,0 +1,88 @@
+source [file dirname [info script]]/../common/libs.tcl
+read_db $::env(FLOW_IN)
+
+# ABSTRACT
+# The slice as a block for the top: its pins, its M6 supply straps as supply
+# pins, and obstructions over M1 to M5 and the cuts below M6.  On M6 only the
+# two slice tracks between reserved ones are obstructed, so every third M6
+# track (y = 0.016 + 0.192 k) stays open over the whole slice for the top.
+# The obstructions stop short of the pins on the east edge.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+proc um {value} {
+    format %.3f [expr {double($value) / [[ord::get_db_block] getDefUnits]}]
+}
+
+set pin_edge [$die xMax]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set pin_edge [expr {min($pin_edge, [$box xMin])}]
+        }
+    }
+}
+set open_edge [expr {$pin_edge - round(0.048 * $dbu)}]
+
+set lef [open $::env(FLOW_OUT).lef w]
+puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+puts $lef "MACRO [$block getName]"
+puts $lef "  CLASS BLOCK ;"
+puts $lef "  ORIGIN 0 0 ;"
+puts $lef "  FOREIGN [$block getName] 0 0 ;"
+puts $lef "  SIZE [um [$die dx]] BY [um [$die dy]] ;"
+puts $lef "  SYMMETRY X Y ;"
+
+# PINS
+set supply_tracks {}
+foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+    set bterm [$block findBTerm $name]
+    set use [$bterm getSigType]
+    if {$use ni {POWER GROUND}} {
+        set use [expr {$name eq "clk" ? "CLOCK" : "SIGNAL"}]
+    }
+    puts $lef "  PIN $name"
+    puts $lef "    DIRECTION [$bterm getIoType] ;"
+    puts $lef "    USE $use ;"
+    if {$use in {POWER GROUND}} {
+        puts $lef "    SHAPE ABUTMENT ;"
+    }
+    puts $lef "    PORT"
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            puts $lef "      LAYER [[$box getTechLayer] getName] ;"
+            puts $lef "        RECT [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] ;"
+            if {$use in {POWER GROUND}} {
+                lappend supply_tracks [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+    puts $lef "    END"
+    puts $lef "  END $name"
+}
+
+# OBSTRUCTIONS
+puts $lef "  OBS"
+foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5} {
+    puts $lef "    LAYER $layer ;"
+    puts $lef "      RECT 0.000 0.000 [um $open_edge] [um [$die yMax]] ;"
+}
+puts $lef "    LAYER M6 ;"
+set pitch [expr {round(0.192 * $dbu)}]
+set below [expr {round(0.048 * $dbu)}]
+set above [expr {round(0.144 * $dbu)}]
+for {set track [expr {round(0.016 * $dbu)}]} {$track + $above <= [$die yMax]} {incr track $pitch} {
+    set strapped 0
+    foreach supply $supply_tracks {
+        if {$supply > $track && $supply < $track + $pitch} {
+            set strapped 1
+        }
+    }
+    if {!$strapped} {
+        puts $lef "      RECT 0.000 [um [expr {$track + $below}]] [um $open_edge] [um [expr {$track + $above}]] ;"
+    }
+}
+puts $lef "  END"
+puts $lef "END [$block getName]\n\nEND LIBRARY"
+close $lef

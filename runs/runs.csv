@@ -1,0 +1,11 @@
+run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2),cells
+slice-01,rde_slice,global placement and repair_design,-229.1,-108266.0,-6.2,not routed,not routed,4057.3,24943
+slice-02,rde_slice,global placement and repair_design,-225.8,-66474.3,-6.4,not routed,not routed,4127.2,25603
+slice-03,rde_slice,global placement and timing repair,+35.9,0.0,-6.4,not routed,not routed,4132.5,25664
+slice-04,rde_slice,global placement and timing repair,+45.4,0.0,-6.2,not routed,not routed,4138.6,25501
+top-01,rde_top,global placement and repair_design,-102.3,-154.1,+2.6,not routed,not routed,7234.5,34275
+top-02,rde_top,global placement and repair_design,-50.1,-156.3,+2.6,not routed,not routed,7275.1,34949
+top-03,rde_top,global placement and repair_design,-16.4,-121.6,-2.2,not routed,not routed,7274.0,34938
+top-04,rde_top,global placement and repair_design,+9.1,0.0,+9.7,not routed,not routed,7285.6,35405
+slice-05,rde_slice,global placement and timing repair,+17.7,0.0,-6.3,not routed,not routed,4131.3,25407
+slice-06,rde_slice,global placement and timing repair,+51.9,0.0,-6.3,7 (trial global route),not routed,4141.3,25465
