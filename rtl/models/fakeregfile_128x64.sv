@@ -1,0 +1,36 @@
+// Behavioral model of the fakeregfile_128x64 register-file macro with one read and one write port.
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] storage [128];
+
+  // WRITE
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      storage[waddr_in] <= (storage[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // READ
+  // A read of the row written at the same edge returns unknown data
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= 'x;
+      end
+      else begin
+        rdata_out <= storage[raddr_in];
+      end
+    end
+  end
+
+endmodule
