@@ -6,7 +6,8 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it step by step, recomputed its budgets, and reported only
 faults that they could show with a failing case. The plan was then fixed, and
 the specification carries every fix. DR-16 and DR-17 come from a second review
-of the fixed plan, made the same way.
+of the fixed plan, made the same way, and DR-18 from the review of a change
+made while the slice was written.
 
 Bench runs are named by their ``+test`` argument.
 
@@ -150,7 +151,17 @@ Bench runs are named by their ``+test`` argument.
      - An acknowledgment can read a replay-ring row in the cycle a store
        writes it, which only the memory model's old-data behaviour made safe.
      - serious
-     - The colliding ring write waits in a holding register, is merged into
-       the read and reaches the macro in a later cycle. The memory models
-       return unknown data on such a collision.
+     - An acknowledgment whose ring read would meet a store's write of the
+       same row waits one cycle, so no row is read while it is written. The
+       memory models return unknown data on such a collision.
      - Murphi dest_pipe model, every four-state bench run
+   * - DR-18
+     - The plan serves a waiting store at least every second cycle, yet a
+       slice takes one acknowledgment every cycle with no ready. Under a
+       sustained acknowledgment stream to one slice, the slice's acknowledgment
+       queue would overflow.
+     - minor
+     - Acknowledgments win whenever two or more wait, so the four-entry queue
+       never overflows; stores are served in every other cycle. The interface
+       states that a sustained acknowledgment stream holds stores back.
+     - slice queue assertion in every bench run, ``+test=workload``

@@ -341,6 +341,8 @@ unacknowledged and next sequence numbers:
 5. If ``una`` is still unmarked and at least ``FR_THRESH`` later positions are
    marked, the packet at ``una`` is retransmitted once. It is not fast
    retransmitted again until ``una`` moves. ``FR_THRESH`` = 0 turns this off.
+   A fast retransmission that finds the slice's retransmit queue (four
+   entries) full is not made, and the timer sends the packet later.
 
 A duplicate word changes nothing. The time from a word's transfer on the
 acknowledgment port to its slots being free for new stores is at most 10
@@ -444,7 +446,8 @@ in this table is on ``clk`` and resets with the core reset.
      - ``ACK_RETIRED``
      - RO
      - 0
-     - Acknowledgment words retired
+     - Acknowledgment words retired (every word not dropped, stale words
+       included)
    * - 0x0100 + 0x40 s + 0x14
      - ``ACK_DROPPED``
      - RO
@@ -459,7 +462,7 @@ in this table is on ``clk`` and resets with the core reset.
      - ``SACK_BEYOND``
      - RO
      - 0
-     - Words with selective bits at or beyond ``nxt``
+     - Words with selective bits at or beyond ``nxt``, stale words included
    * - 0x0100 + 0x40 s + 0x20
      - ``RETX_DROPPED``
      - RO
@@ -518,9 +521,11 @@ Where requests meet
      - Outcome
    * - Destination state in a slice
      - A store and an acknowledgment for one destination in one cycle
-     - The acknowledgment retires first. The store is served at least every
-       second cycle. Back-to-back operations on one destination give the same
-       result as if done one at a time in their order.
+     - The acknowledgment retires first. A waiting store is served in every
+       cycle in which fewer than two acknowledgments wait, so a sustained
+       stream of acknowledgments to one slice holds its stores back.
+       Back-to-back operations on one destination give the same result as if
+       done one at a time in their order.
    * - Peer-table bank
      - An egress lookup and an AHB-Lite access in one cycle
      - The lookup goes first; the access takes the next cycle, and the
@@ -537,10 +542,9 @@ Where requests meet
        for transmission, or being read, is released when its read ends.
    * - Replay-ring row
      - A store's ring write and an acknowledgment's ring read of one row
-     - The write is held until a cycle whose read is of another row, and its
-       byte is merged into every read of that row meanwhile, so the
-       acknowledgment sees the store's entry. No row is read in a cycle in
-       which it is written.
+     - The acknowledgment's read waits one cycle, so no row is read in a
+       cycle in which it is written, and the acknowledgment sees the store's
+       entry.
    * - Retransmission of a slot
      - A retransmit request and the release of the slot
      - A request whose slot no longer holds that destination and sequence
@@ -598,8 +602,10 @@ Slice ports
 -----------
 
 ``rde_slice`` is instantiated four times as ``u_slice_0`` to ``u_slice_3``.
-Every input is captured in a register at the slice edge and every output comes
-from a register.
+Every input except ``eg_ready`` is captured in a register at the slice edge and
+every output comes from a register. ``eg_ready`` comes from a register in the
+top and loads the slice's output and skid registers directly, as a valid/ready
+sender with registered data must.
 
 .. list-table::
    :header-rows: 1
