@@ -9,3 +9,4 @@ top-03,rde_top,global placement and repair_design,-16.4,-121.6,-2.2,not routed,n
 top-04,rde_top,global placement and repair_design,+9.1,0.0,+9.7,not routed,not routed,7285.6,35405
 slice-05,rde_slice,global placement and timing repair,+17.7,0.0,-6.3,not routed,not routed,4131.3,25407
 slice-06,rde_slice,global placement and timing repair,+51.9,0.0,-6.3,7 (trial global route),not routed,4141.3,25465
+top-05,rde_top,global placement and repair_design,-1.6,-2.3,+8.3,not routed,not routed,7414.1,35665
