@@ -46,6 +46,7 @@ bench-run:
 include mk/slice.mk
 -include mk/top.mk
 -include model/model.mk
+-include mk/checks.mk
 
 # CI
 # What every landing runs: the sign-off checks on the sources of each level,

@@ -377,12 +377,19 @@ module tx_sched (
     end
   end
 
+  // Framing outputs are control, so the output header is reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_header <= '0;
+    end
+    else if (out_load) begin
+      out_header <= skid_valid ? skid_header : fetch_header;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (read_go) begin
       fetch_header <= {a_row == 2'd0, a_finish, a_dest, a_seq, a_retx, a_pidx};
-    end
-    if (out_load) begin
-      out_header <= skid_valid ? skid_header : fetch_header;
     end
     if (skid_load) begin
       skid_header <= fetch_header;

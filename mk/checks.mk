@@ -1,0 +1,139 @@
+include tools/checks.mk
+
+# PROJECT CHECKS
+# Scan shift through every chain of the placed netlists, and four-state runs
+# in which no control output stays unknown after reset.  Each check has a
+# target that shows it refusing a spoilt input.
+CHECKS := build/checks
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS := $(wildcard rtl/models/fake*.sv)
+CELL_MODELS := $(CHECKS)/cells.v
+
+.PHONY: checks scan-shift-slice scan-shift-top xreset-top xreset-top-netlist xreset-slice \
+        scan-shift-fails scan-shift-top-fails xreset-slice-fails xreset-top-fails
+
+# CELL MODELS
+# A run-time copy of the kit's models with every threshold flavour.
+$(CELL_MODELS): scripts/cell_models.py
+	mkdir -p $(@D)
+	python3 scripts/cell_models.py $(KIT_MODELS) > $@
+
+# NETLISTS
+# The slice's placed netlist comes from its own flow.  The top's is written
+# here from its placed and stitched database.
+TOP_PLACED := $(CHECKS)/top/placed.v
+
+$(TOP_PLACED): $(TOP_PNR)/9_repair.odb
+	mkdir -p $(@D)
+	$(call layout_netlist,$<,$@)
+
+# CHAIN TABLES
+# Lengths and inversions traced from each netlist, for the shift testbench.
+TRACE := python3 scripts/scan_chains.py $(foreach file,$(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) $(MACRO_MODELS),--cells $(file))
+
+$(CHECKS)/slice/scan_chains.svh: $(SLICE_PNR)/placed.v scripts/scan_chains.py
+	mkdir -p $(@D)
+	$(TRACE) --top rde_slice --chains 8 --svh $@ $< > $(@D)/scan_chains.txt \
+	    || { cat $(@D)/scan_chains.txt; exit 1; }
+
+$(CHECKS)/top/scan_chains.svh: $(TOP_PLACED) $(SLICE_PNR)/placed.v scripts/scan_chains.py
+	mkdir -p $(@D)
+	$(TRACE) --top rde_top --chains 40 --block rde_slice=$(SLICE_PNR)/placed.v --svh $@ $< > $(@D)/scan_chains.txt \
+	    || { cat $(@D)/scan_chains.txt; exit 1; }
+
+# SCAN SHIFT
+SHIFT_BENCH := tb/scan_shift_check.sv
+
+scan-shift-slice: $(CHECKS)/slice/scan_chains.svh $(CELL_MODELS)
+	grep -h '^SCAN' $(CHECKS)/slice/scan_chains.txt
+	@$(call simulate_check,scan_shift_slice_tb,+incdir+$(CHECKS)/slice $(CELL_MODELS) $(MACRO_MODELS) \
+	    $(SLICE_PNR)/placed.v $(SHIFT_BENCH) tb/scan_shift_slice_tb.sv,,$(CHECKS)/slice/scan_shift.log,SCAN SHIFT)
+
+scan-shift-top: $(CHECKS)/top/scan_chains.svh $(CELL_MODELS)
+	grep -h '^SCAN' $(CHECKS)/top/scan_chains.txt
+	@$(call simulate_check,scan_shift_top_tb,+incdir+$(CHECKS)/top $(CELL_MODELS) $(MACRO_MODELS) \
+	    $(SLICE_PNR)/placed.v $(TOP_PLACED) $(SHIFT_BENCH) tb/scan_shift_top_tb.sv,,$(CHECKS)/top/scan_shift.log,SCAN SHIFT)
+
+# RESET FROM THE UNKNOWN STATE
+# The top runs three orders of release on its RTL and on its netlist.
+RESET_ORDERS := none core fabric
+
+xreset-top:
+	mkdir -p $(CHECKS)/rtl
+	@$(foreach late,$(RESET_ORDERS),$(call simulate_check,xreset_top_tb,$(wildcard rtl/models/*.sv) $(TOP_RTL) \
+	    tb/xreset_top_tb.sv,+late=$(late),$(CHECKS)/rtl/xreset_top_$(late).log,XRESET) &&) true
+
+xreset-top-netlist: $(TOP_PLACED) $(SLICE_PNR)/placed.v $(CELL_MODELS)
+	@$(foreach late,$(RESET_ORDERS),$(call simulate_check,xreset_top_tb,$(CELL_MODELS) $(MACRO_MODELS) \
+	    $(SLICE_PNR)/placed.v $(TOP_PLACED) tb/xreset_top_tb.sv,+late=$(late),$(CHECKS)/top/xreset_$(late).log,XRESET) &&) true
+
+xreset-slice: $(SLICE_PNR)/placed.v $(CELL_MODELS)
+	mkdir -p $(CHECKS)/slice
+	@$(call simulate_check,xreset_slice_tb,$(CELL_MODELS) $(MACRO_MODELS) $(SLICE_PNR)/placed.v tb/xreset_slice_tb.sv,, \
+	    $(CHECKS)/slice/xreset.log,XRESET)
+
+# SPOILT INPUTS
+# A chain cut in the middle must be refused by the trace, and by the shift
+# run that holds the netlist to the intact netlist's table, with that one
+# chain failing.
+scan-shift-fails: $(CHECKS)/slice/scan_chains.svh $(CELL_MODELS)
+	mkdir -p $(CHECKS)/slice_cut
+	python3 tests/cases/cut_scan_chain.py < $(SLICE_PNR)/placed.v > $(CHECKS)/slice_cut/placed.v
+	! $(TRACE) --top rde_slice --chains 8 $(CHECKS)/slice_cut/placed.v > $(CHECKS)/slice_cut/scan_chains.txt
+	grep '^SCAN CHAINS FAIL rde_slice: chain [0-7] is broken' $(CHECKS)/slice_cut/scan_chains.txt
+	cp $(CHECKS)/slice/scan_chains.svh $(CHECKS)/slice_cut/scan_chains.svh
+	@! $(call simulate_check,scan_shift_slice_tb,+incdir+$(CHECKS)/slice_cut $(CELL_MODELS) $(MACRO_MODELS) \
+	    $(CHECKS)/slice_cut/placed.v $(SHIFT_BENCH) tb/scan_shift_slice_tb.sv,,$(CHECKS)/slice_cut/scan_shift.log,SCAN SHIFT)
+	grep -q '^SCAN SHIFT FAIL rde_slice: 1 of 8 chains' $(CHECKS)/slice_cut/scan_shift.log
+	@echo "SCAN SHIFT FAILS PASS: the cut chain is refused by the trace and by the shift run"
+
+# The fabric chain of the top is made to end on a synchronizer's first stage,
+# one flop longer than the intact netlist's table.
+SYNC_FIRST_STAGE := u_ahb_bridge_fabric.u_acknowledge_sync.first_stage
+
+scan-shift-top-fails: $(CHECKS)/top/scan_chains.svh $(CELL_MODELS)
+	mkdir -p $(CHECKS)/top_sync
+	python3 tests/cases/chain_end_on_synchronizer.py 39 $(SYNC_FIRST_STAGE) < $(TOP_PLACED) > $(CHECKS)/top_sync/placed.v
+	! $(TRACE) --top rde_top --chains 40 --block rde_slice=$(SLICE_PNR)/placed.v $(CHECKS)/top_sync/placed.v \
+	    > $(CHECKS)/top_sync/scan_chains.txt
+	grep '^SCAN CHAINS FAIL rde_top: chain 39 ends on synchronizer first stage' $(CHECKS)/top_sync/scan_chains.txt
+	cp $(CHECKS)/top/scan_chains.svh $(CHECKS)/top_sync/scan_chains.svh
+	@! $(call simulate_check,scan_shift_top_tb,+incdir+$(CHECKS)/top_sync $(CELL_MODELS) $(MACRO_MODELS) \
+	    $(SLICE_PNR)/placed.v $(CHECKS)/top_sync/placed.v $(SHIFT_BENCH) tb/scan_shift_top_tb.sv,, \
+	    $(CHECKS)/top_sync/scan_shift.log,SCAN SHIFT)
+	grep -q '^SCAN SHIFT chain 39: 110 cycles' $(CHECKS)/top_sync/scan_shift.log
+	grep -q '^SCAN SHIFT FAIL rde_top: 1 of 40 chains' $(CHECKS)/top_sync/scan_shift.log
+	@echo "SCAN SHIFT TOP FAILS PASS: the chain ending on a synchronizer is refused by the trace and by the shift run"
+
+# done_valid's register loses its reset in the slice netlist, and ack_ready's
+# in the top's RTL.  Each run must fail on that output.
+xreset-slice-fails: $(SLICE_PNR)/placed.v $(CELL_MODELS)
+	mkdir -p $(CHECKS)/slice_unreset
+	python3 tests/cases/unreset_output.py done_valid < $(SLICE_PNR)/placed.v > $(CHECKS)/slice_unreset/placed.v
+	@! $(call simulate_check,xreset_slice_tb,$(CELL_MODELS) $(MACRO_MODELS) $(CHECKS)/slice_unreset/placed.v \
+	    tb/xreset_slice_tb.sv,,$(CHECKS)/slice_unreset/xreset.log,XRESET)
+	grep -q '^XRESET .*done_valid=x' $(CHECKS)/slice_unreset/xreset.log
+	@echo "XRESET SLICE FAILS PASS: the unreset done_valid is caught"
+
+xreset-top-fails:
+	mkdir -p $(CHECKS)/rtl_unreset
+	python3 tests/cases/unreset_ack_ready.py < rtl/top/ack_parse.sv > $(CHECKS)/rtl_unreset/ack_parse.sv
+	@! $(call simulate_check,xreset_top_tb,$(wildcard rtl/models/*.sv) \
+	    $(filter-out rtl/top/ack_parse.sv,$(TOP_RTL)) $(CHECKS)/rtl_unreset/ack_parse.sv tb/xreset_top_tb.sv,+late=none, \
+	    $(CHECKS)/rtl_unreset/xreset.log,XRESET)
+	grep -q '^XRESET .*ack_ready=x' $(CHECKS)/rtl_unreset/xreset.log
+	@echo "XRESET TOP FAILS PASS: the unreset ack_ready is caught"
+
+# ALL
+# Every check runs, and the target fails if any did.
+CHECK_TARGETS := scan-shift-slice scan-shift-top xreset-top xreset-top-netlist xreset-slice \
+                 scan-shift-fails scan-shift-top-fails xreset-slice-fails xreset-top-fails
+
+checks: FORCE
+	@failed=""; \
+	for target in $(CHECK_TARGETS); do \
+	    echo "== $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "CHECKS PASSED"
