@@ -54,7 +54,30 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "rde_tb",
+    "files": [
+      "tb/rde_tb_pkg.sv",
+      "tb/rde_tb.sv"
+    ],
+    "inc": [],
+    "timescale": "1ns/1ps",
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=ack_latency +seed=2",
+      "+test=loss +seed=3",
+      "+test=full_window +seed=4",
+      "+test=ack_rules +seed=5",
+      "+test=rate400 +seed=6",
+      "+test=exhaust +seed=7",
+      "+test=fence +seed=8",
+      "+test=ahb +seed=9",
+      "+test=reset_core +seed=10",
+      "+test=reset_fabric +seed=11",
+      "+test=reset_core +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": null,
   "macros": [

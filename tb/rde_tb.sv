@@ -1,0 +1,2426 @@
+`timescale 1ns/1ps
+
+module rde_tb;
+  import rde_tb_pkg::*;
+
+  // RUN SETTINGS
+  string test_name;
+  int seed;
+  real period_ns;
+  real clk_high_ns;
+  real clk_low_ns;
+  real hclk_period_ns;
+  longint watchdog_cycles;
+  int errors;
+  longint cycle;                      // clk edges so far
+
+  // CLOCKS AND RESETS
+  logic clk;
+  logic hclk;
+  logic clk_probe;                    // rises 10 ps before each clk edge
+  logic hclk_probe;                   // rises 10 ps before each hclk edge
+  logic rst_n;
+  logic hresetn;
+
+  // DUT PORTS
+  logic host_valid;
+  logic host_ready;
+  logic [511:0] host_data;
+  logic host_first;
+  logic host_last;
+  logic [1:0] host_op;
+  logic [8:0] host_dest;
+  logic [4:0] host_ctx;
+  logic host_done_valid;
+  logic [4:0] host_done_ctx;
+  logic host_done_kind;
+  logic mac_valid;
+  logic mac_ready;
+  logic [511:0] mac_data;
+  logic mac_first;
+  logic mac_last;
+  logic [8:0] mac_dest;
+  logic [15:0] mac_seq;
+  logic mac_retx;
+  logic [5:0] mac_path;
+  logic [15:0] mac_hdr;
+  logic [2:0] mac_gen;
+  logic ack_valid;
+  logic ack_ready;
+  logic [63:0] ack_data;
+  logic ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic scan_en;
+  logic test_mode;
+  logic [39:0] scan_in;
+  logic [39:0] scan_out;
+
+  rde_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .host_valid(host_valid),
+    .host_ready(host_ready),
+    .host_data(host_data),
+    .host_first(host_first),
+    .host_last(host_last),
+    .host_op(host_op),
+    .host_dest(host_dest),
+    .host_ctx(host_ctx),
+    .host_done_valid(host_done_valid),
+    .host_done_ctx(host_done_ctx),
+    .host_done_kind(host_done_kind),
+    .mac_valid(mac_valid),
+    .mac_ready(mac_ready),
+    .mac_data(mac_data),
+    .mac_first(mac_first),
+    .mac_last(mac_last),
+    .mac_dest(mac_dest),
+    .mac_seq(mac_seq),
+    .mac_retx(mac_retx),
+    .mac_path(mac_path),
+    .mac_hdr(mac_hdr),
+    .mac_gen(mac_gen),
+    .ack_valid(ack_valid),
+    .ack_ready(ack_ready),
+    .ack_data(ack_data),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // MODELS
+  rde_model model;
+  receiver remote;
+  rng random;
+
+  // REPORTING
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // CLOCK GENERATION
+  // Inputs change on the falling edge and every port is sampled 10 ps ahead of the rising
+  // edge, so the bench sees exactly what the design samples whatever the flop models do.
+  function automatic void configure_clocks();
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    hclk_period_ns = 2.5;
+  endfunction
+
+  initial begin
+    configure_clocks();
+    clk = 0;
+    clk_probe = 0;
+    #(clk_low_ns - 0.010);
+    forever begin
+      clk_probe = 1;
+      #0.010;
+      clk = 1;
+      #(clk_high_ns);
+      clk = 0;
+      clk_probe = 0;
+      #(clk_low_ns - 0.010);
+    end
+  end
+
+  initial begin
+    configure_clocks();
+    hclk = 0;
+    hclk_probe = 0;
+    #0.613;
+    forever begin
+      #(hclk_period_ns / 2 - 0.010);
+      hclk_probe = 1;
+      #0.010;
+      hclk = 1;
+      #(hclk_period_ns / 2);
+      hclk = 0;
+      hclk_probe = 0;
+    end
+  end
+
+  // CLK DOMAIN STATE
+  int timeout_value;
+  int threshold_value;
+  bit [2:0] run_gen;
+  bit offer_in_reset;                 // host and acknowledgment beats stay offered through a reset
+  bit ahb_immediate;                  // the next transfer starts at once instead of on a falling edge
+  bit background_feed;
+  longint ready_cycles;               // clk edges with mac_ready high
+  bit rst_low_prev;                   // rst_n was low at the previous edge
+  int rst_high_edges;                 // edges since rst_n last rose
+  bit core_started;                   // first core reset has acted
+  int core_resets;
+
+  // host stream
+  host_stream stream;
+  int host_offer_permille;            // 1000 offers whenever a beat is queued
+  longint host_credit;                // rate mode, in millionths of a beat
+  longint host_rate_ppm;              // 0 for no rate limit
+  bit host_drop_until_first;
+  bit host_in_packet;
+  bit [1:0] host_packet_op;
+  int host_packet_beat;
+  longint host_beats_taken;
+  longint host_first_taken_cycle;
+  longint host_stall_run;             // edges in a row with a beat offered and not taken
+  bit host_stall_check;               // an offered beat must always be taken
+  longint host_stall_from;
+  longint host_stalls;
+  longint figure_from;
+  longint figure_to;
+  longint figure_beats;
+  bit ctrl_write_busy;
+  bit host_ready_seen;                // host_ready at the last edge
+  bit skid_active;
+  int skid_ctx;
+  bit skid_for_store;
+  int skid_beats;
+  int skid_worst;                     // most beats taken behind a held store or command
+  localparam int SKID_LIMIT = 4;      // port register and registered host_ready
+
+  // acknowledgment port
+  bit [63:0] ack_fifo[$];
+  bit [63:0] ack_wheel[4096][$];
+  int ack_wheel_count;
+  longint ack_taken_cycle;
+
+  // fabric
+  typedef struct {
+    int dest;
+    int seq;
+    bit [2:0] gen;
+  } flight_t;
+
+  flight_t packet_wheel[4096][$];
+  int packet_wheel_count;
+  int fabric_delay_min;
+  int fabric_delay_max;
+  int fabric_drop_permille;
+  int fabric_dup_permille;
+  int fabric_ack_jitter;
+  int fabric_ack_dup_permille;
+  int fabric_hold;                    // nonzero: acknowledge this many cycles after the store was taken
+  bit fabric_auto_ack;
+  bit fabric_mute[DESTS];
+  int fabric_extra_delay[DESTS];     // added to the acknowledgment's way back
+  int drop_transmissions[int];
+  longint fabric_dropped;
+  longint fabric_duplicated;
+
+  // egress
+  int mac_ready_permille;
+  bit egress_in_packet;
+  int egress_beats;
+  bit [511:0] egress_data[4];
+  bit [8:0] egress_dest;
+  bit [15:0] egress_seq;
+  bit egress_retx;
+  bit [5:0] egress_path;
+  bit [15:0] egress_hdr;
+  bit [2:0] egress_gen;
+  bit egress_prev_valid;
+  bit egress_prev_ready;
+  bit egress_prev_last;
+  bit [575:0] egress_prev_word;
+  longint egress_idle_run;
+
+  typedef struct {
+    int dest;
+    int seq;
+    bit retx;
+    longint cycle;
+  } egress_event_t;
+
+  egress_event_t egress_log[$];
+  bit egress_logging;
+
+  typedef struct {
+    int ctx;
+    int kind;
+    longint cycle;
+  } done_event_t;
+
+  done_event_t done_log[$];
+
+  // next values, applied on the falling edge
+  bit next_host_valid;
+  host_beat_t next_host_beat;
+  bit next_ack_valid;
+  bit [63:0] next_ack_data;
+  bit next_mac_ready;
+
+  // HOST SAMPLING
+  function automatic bit command_pending(int ctx, bit fence_only);
+    for (int i = 0; i < model.cmds[ctx].size(); i++)
+      if (!fence_only || model.cmds[ctx][i].kind == 0)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void host_sample();
+    host_beat_t beat;
+    host_ready_seen = (host_ready === 1'b1);
+    if (!(host_valid && host_ready)) begin
+      if (host_valid) begin
+        host_stall_run++;
+        if (host_stall_check && cycle >= host_stall_from) begin
+          host_stalls++;
+          if (host_stalls <= 3)
+            fail("ingress stall: host_ready low with a beat offered");
+        end
+      end
+      return;
+    end
+    host_stall_run = 0;
+    if (stream.queue.size() == 0) begin
+      fail("bench: host transfer with nothing queued");
+      return;
+    end
+    beat = stream.queue.pop_front();
+    host_beats_taken++;
+    if (cycle >= figure_from && cycle < figure_to)
+      figure_beats++;
+
+    // head-of-line stalls behind a fence or a pending command
+    if (skid_active) begin
+      skid_beats++;
+      if (skid_beats > skid_worst)
+        skid_worst = skid_beats;
+      if (skid_beats == SKID_LIMIT + 1)
+        fail($sformatf("host port takes beats behind a %s of context %0d that waits for a pending command",
+                       skid_for_store ? "store" : "command", skid_ctx));
+    end else if (beat.first && model.enable) begin
+      if (beat.op == OP_STORE && command_pending(beat.ctx, 1)) begin
+        skid_active = 1;
+        skid_ctx = beat.ctx;
+        skid_for_store = 1;
+        skid_beats = 0;
+      end else if ((beat.op == OP_FENCE || beat.op == OP_QUIET) && command_pending(beat.ctx, 0)) begin
+        skid_active = 1;
+        skid_ctx = beat.ctx;
+        skid_for_store = 0;
+        skid_beats = 0;
+      end
+    end
+
+    if (host_drop_until_first && !beat.first) begin
+      model.host_dropped++;
+      return;
+    end
+    if (beat.first) begin
+      host_drop_until_first = 0;
+      host_in_packet = 1;
+      host_packet_op = beat.op;
+      host_packet_beat = 0;
+      host_first_taken_cycle = cycle;
+      case (beat.op)
+        OP_STORE: void'(model.accept_store(beat.dest, beat.ctx, beat.beats, beat.id, cycle));
+        OP_FENCE: void'(model.accept_cmd(0, beat.ctx, cycle));
+        OP_QUIET: void'(model.accept_cmd(1, beat.ctx, cycle));
+        default: ;
+      endcase
+    end else if (!host_in_packet) begin
+      fail("bench: host beat without a packet");
+    end
+    case (host_packet_op)
+      OP_STORE: if (host_packet_beat >= 4) model.host_dropped++;
+      OP_FENCE, OP_QUIET: if (host_packet_beat >= 1) model.host_dropped++;
+      default: model.host_dropped++;
+    endcase
+    host_packet_beat++;
+    if (beat.last)
+      host_in_packet = 0;
+  endfunction
+
+  function automatic void skid_update();
+    if (skid_active && !command_pending(skid_ctx, skid_for_store))
+      skid_active = 0;
+  endfunction
+
+  // ACKNOWLEDGMENT SAMPLING
+  function automatic void ack_sample();
+    if (ack_valid && ack_ready) begin
+      model.ack(ack_fifo.pop_front(), cycle, ready_cycles);
+      ack_taken_cycle = cycle;
+    end
+    if (rst_high_edges > 8 && ack_ready !== 1'b1)
+      fail("ack_ready low while the core is out of reset");
+  endfunction
+
+  // FABRIC
+  function automatic void fabric_send(store_rec rec, int dest, int seq, bit [2:0] packet_gen);
+    int key = seq_key(dest, seq);
+    int copies = 1;
+    flight_t flight;
+    if (fabric_mute[dest]) begin
+      fabric_dropped++;
+      return;
+    end
+    if (drop_transmissions.exists(key) && drop_transmissions[key] > 0) begin
+      drop_transmissions[key]--;
+      fabric_dropped++;
+      return;
+    end
+    if (random.chance(fabric_drop_permille)) begin
+      fabric_dropped++;
+      return;
+    end
+    if (random.chance(fabric_dup_permille)) begin
+      copies = 2;
+      fabric_duplicated++;
+    end
+    flight.dest = dest;
+    flight.seq = seq;
+    flight.gen = packet_gen;
+    for (int copy = 0; copy < copies; copy++) begin
+      longint delay;
+      if (fabric_hold > 0 && rec != null)
+        delay = rec.accept_cycle + fabric_hold - 11 - cycle;
+      else
+        delay = random.range(fabric_delay_min, fabric_delay_max);
+      if (delay < 1)
+        delay = 1;
+      if (delay > 4000) begin
+        fail("bench: fabric delay beyond its wheel");
+        delay = 4000;
+      end
+      packet_wheel[(cycle + delay) % 4096].push_back(flight);
+      packet_wheel_count++;
+    end
+  endfunction
+
+  function automatic void schedule_ack(bit [63:0] word, int delay);
+    if (delay <= 0)
+      ack_fifo.push_back(word);
+    else begin
+      ack_wheel[(cycle + delay) % 4096].push_back(word);
+      ack_wheel_count++;
+    end
+  endfunction
+
+  function automatic void fabric_step();
+    int slot = int'(cycle % 4096);
+    for (int i = 0; i < packet_wheel[slot].size(); i++) begin
+      bit [63:0] word;
+      packet_wheel_count--;
+      if (remote.arrive(packet_wheel[slot][i].dest, packet_wheel[slot][i].seq, packet_wheel[slot][i].gen, word)
+          && fabric_auto_ack && rst_n) begin
+        int extra = fabric_extra_delay[packet_wheel[slot][i].dest];
+        schedule_ack(word, random.range(0, fabric_ack_jitter) + extra);
+        if (random.chance(fabric_ack_dup_permille))
+          schedule_ack(word, random.range(0, fabric_ack_jitter) + extra);
+      end
+    end
+    packet_wheel[slot].delete();
+    for (int i = 0; i < ack_wheel[slot].size(); i++) begin
+      ack_wheel_count--;
+      if (rst_n)
+        ack_fifo.push_back(ack_wheel[slot][i]);
+    end
+    ack_wheel[slot].delete();
+  endfunction
+
+  // EGRESS SAMPLING
+  function automatic void egress_complete();
+    store_rec rec;
+    string message;
+    message = model.egress(egress_dest, egress_seq, egress_retx, egress_path, egress_hdr, egress_gen,
+                           egress_beats, egress_data, cycle, ready_cycles, rec);
+    if (message != "")
+      fail(message);
+    if (egress_logging) begin
+      egress_event_t event_entry;
+      event_entry.dest = egress_dest;
+      event_entry.seq = egress_seq;
+      event_entry.retx = egress_retx;
+      event_entry.cycle = cycle;
+      egress_log.push_back(event_entry);
+    end
+    if (rec != null)
+      fabric_send(rec, egress_dest, egress_seq, egress_gen);
+  endfunction
+
+  function automatic void mac_sample();
+    bit [575:0] word;
+    word = {mac_data, mac_first, mac_last, mac_dest, mac_seq, mac_retx, mac_path, mac_hdr, mac_gen};
+    if (mac_ready)
+      ready_cycles++;
+    if (egress_prev_valid && egress_prev_ready && !egress_prev_last && egress_in_packet && mac_valid !== 1'b1)
+      fail("egress gap: mac_valid low inside a packet");
+    if (egress_prev_valid && !egress_prev_ready && (mac_valid !== 1'b1 || word !== egress_prev_word))
+      fail("egress beat changed or withdrawn while mac_ready was low");
+    if (mac_valid === 1'b1) begin
+      egress_idle_run = 0;
+      if ($isunknown({mac_first, mac_last, mac_dest, mac_seq, mac_retx, mac_gen}))
+        fail("egress header unknown while mac_valid is high");
+    end else
+      egress_idle_run++;
+    if (mac_valid === 1'b1 && mac_ready) begin
+      if (mac_first) begin
+        if (egress_in_packet)
+          fail("egress: first beat inside a packet");
+        egress_in_packet = 1;
+        egress_beats = 0;
+        egress_dest = mac_dest;
+        egress_seq = mac_seq;
+        egress_retx = mac_retx;
+        egress_path = mac_path;
+        egress_hdr = mac_hdr;
+        egress_gen = mac_gen;
+      end else if (!egress_in_packet) begin
+        fail("egress: beat without a first beat");
+      end else if ({egress_dest, egress_seq, egress_retx, egress_path, egress_hdr, egress_gen} !==
+                   {mac_dest, mac_seq, mac_retx, mac_path, mac_hdr, mac_gen}) begin
+        fail("egress: header changed inside a packet");
+      end
+      if (egress_in_packet) begin
+        if (egress_beats >= 4)
+          fail("egress: packet longer than four beats");
+        else
+          egress_data[egress_beats] = mac_data;
+        egress_beats++;
+        if (mac_last) begin
+          egress_complete();
+          egress_in_packet = 0;
+        end
+      end
+    end
+    egress_prev_valid = (mac_valid === 1'b1);
+    egress_prev_ready = mac_ready;
+    egress_prev_last = mac_last;
+    egress_prev_word = word;
+  endfunction
+
+  // COMPLETION SAMPLING
+  function automatic void done_sample();
+    done_event_t entry;
+    string message;
+    if (host_done_valid !== 1'b1)
+      return;
+    if ($isunknown({host_done_ctx, host_done_kind})) begin
+      fail("completion context or kind unknown");
+      return;
+    end
+    message = model.done(int'(host_done_ctx), int'(host_done_kind), cycle);
+    if (message != "")
+      fail(message);
+    entry.ctx = host_done_ctx;
+    entry.kind = host_done_kind;
+    entry.cycle = cycle;
+    done_log.push_back(entry);
+  endfunction
+
+  // RESET BEHAVIOUR AT THE PORTS
+  function automatic void reset_checks();
+    if (rst_low_prev) begin
+      if (host_ready !== 1'b0)
+        fail("host_ready not low in core reset");
+      if (ack_ready !== 1'b0)
+        fail("ack_ready not low in core reset");
+      if (mac_valid !== 1'b0)
+        fail("mac_valid not low in core reset");
+      if (host_done_valid !== 1'b0)
+        fail("host_done_valid not low in core reset");
+    end else if (core_started && rst_n) begin
+      if ($isunknown({host_ready, ack_ready, mac_valid, host_done_valid}))
+        fail("control output unknown after reset");
+      if (host_ready === 1'b1 && !model.enable && !ctrl_write_busy)
+        fail("host_ready high while CTRL.enable is 0");
+    end
+  endfunction
+
+  // NEXT INPUTS
+  function automatic void host_next();
+    bit offer;
+    if (!rst_n && !offer_in_reset) begin
+      next_host_valid = 0;
+      return;
+    end
+    if (host_valid && !host_ready && stream.queue.size() > 0) begin
+      next_host_valid = 1;
+      next_host_beat = stream.queue[0];
+      return;
+    end
+    offer = stream.queue.size() > 0;
+    if (offer && host_rate_ppm > 0) begin
+      host_credit += host_rate_ppm;
+      if (host_credit > 4000000)
+        host_credit = 4000000;
+      offer = host_credit >= 1000000;
+    end
+    if (offer && host_offer_permille < 1000)
+      offer = random.chance(host_offer_permille);
+    if (offer) begin
+      if (host_rate_ppm > 0)
+        host_credit -= 1000000;
+      next_host_beat = stream.queue[0];
+    end
+    next_host_valid = offer;
+  endfunction
+
+  function automatic void ack_next();
+    if (!rst_n && !offer_in_reset) begin
+      next_ack_valid = 0;
+      return;
+    end
+    next_ack_valid = ack_fifo.size() > 0;
+    if (next_ack_valid)
+      next_ack_data = ack_fifo[0];
+  endfunction
+
+  function automatic void mac_next();
+    if (!rst_n)
+      next_mac_ready = random.chance(500);
+    else
+      next_mac_ready = (mac_ready_permille >= 1000) ? 1'b1 : random.chance(mac_ready_permille);
+  endfunction
+
+  // CLK STEP
+  always @(posedge clk_probe) begin
+    cycle++;
+    reset_checks();
+    if (rst_n) begin
+      rst_high_edges++;
+      if (core_started) begin
+        host_sample();
+        ack_sample();
+        mac_sample();
+        done_sample();
+        skid_update();
+      end
+    end else begin
+      rst_high_edges = 0;
+      if (rst_low_prev)
+        core_started = 1;
+    end
+    rst_low_prev = !rst_n;
+    fabric_step();
+    host_next();
+    ack_next();
+    mac_next();
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      finish_run();
+    end
+  end
+
+  always @(negedge clk) begin
+    host_valid <= next_host_valid;
+    host_first <= next_host_beat.first;
+    host_last <= next_host_beat.last;
+    host_op <= next_host_beat.op;
+    host_dest <= next_host_beat.dest;
+    host_ctx <= next_host_beat.ctx;
+    host_data <= next_host_beat.data;
+    ack_valid <= next_ack_valid;
+    ack_data <= next_ack_data;
+    mac_ready <= next_mac_ready;
+  end
+
+  // HCLK DOMAIN CHECKS
+  longint hcycle;
+  bit hrst_low_prev;
+  bit fabric_started;
+  int hrst_high_edges;
+
+  always @(posedge hclk_probe) begin
+    hcycle++;
+    if (hrst_low_prev) begin
+      fabric_started = 1;
+      if (ahb_hreadyout !== 1'b1)
+        fail("ahb_hreadyout not high in fabric reset");
+    end else if (fabric_started && hresetn && $isunknown({ahb_hreadyout, ahb_hresp}))
+      fail("ahb_hreadyout or ahb_hresp unknown after reset");
+    hrst_low_prev = !hresetn;
+    hrst_high_edges = hresetn ? hrst_high_edges + 1 : 0;
+  end
+
+  // AHB-LITE MASTER
+  typedef struct {
+    bit [15:0] addr;
+    bit write;
+    bit [2:0] size;
+    bit [1:0] trans;
+    bit [31:0] wdata;
+    int ticket;
+  } ahb_request_t;
+
+  typedef struct {
+    bit [31:0] rdata;
+    bit error;
+    bit cut;
+    int waits;
+  } ahb_response_t;
+
+  ahb_request_t ahb_requests[$];
+  ahb_response_t ahb_results[int];
+  int ahb_next_ticket;
+  bit ahb_data_phase;
+  int fabric_resets;
+  event ahb_kick;
+
+  assign ahb_hready = ahb_data_phase ? ahb_hreadyout : 1'b1;
+
+  task automatic ahb_idle();
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 0;
+  endtask
+
+  // Runs the queued requests back to back, the next address phase overlapping each data phase.
+  task automatic ahb_execute();
+    ahb_request_t batch[$];
+    int issued;
+    int completed;
+    bit phase;
+    bit hready_now;
+    bit error_first;
+    int waits;
+    ahb_request_t current;
+    ahb_response_t response;
+    batch = ahb_requests;
+    ahb_requests.delete();
+    issued = 0;
+    completed = 0;
+    phase = 0;
+    waits = 0;
+    error_first = 0;
+    while (completed < batch.size()) begin
+      if (!ahb_immediate)
+        @(negedge hclk);
+      ahb_immediate = 0;
+      if (issued < batch.size() && hresetn) begin
+        ahb_hsel = 1;
+        ahb_haddr = batch[issued].addr;
+        ahb_htrans = batch[issued].trans;
+        ahb_hwrite = batch[issued].write;
+        ahb_hsize = batch[issued].size;
+      end else
+        ahb_idle();
+      if (phase && current.write)
+        ahb_hwdata = current.wdata;
+      ahb_data_phase = phase;
+      @(posedge hclk_probe);
+      if (!hresetn) begin
+        response.rdata = 0;
+        response.error = 0;
+        response.cut = 1;
+        response.waits = waits;
+        for (int i = completed; i < batch.size(); i++)
+          ahb_results[batch[i].ticket] = response;
+        completed = batch.size();
+        break;
+      end
+      hready_now = phase ? (ahb_hreadyout === 1'b1) : 1'b1;
+      if (phase) begin
+        waits++;
+        if (ahb_hreadyout === 1'b1) begin
+          if (ahb_hresp === 1'b1 && !error_first)
+            fail("AHB-Lite ERROR response without its first cycle");
+          if (ahb_hresp !== 1'b1 && error_first)
+            fail("AHB-Lite ERROR response's second cycle missing");
+          response.rdata = ahb_hrdata;
+          response.error = (ahb_hresp === 1'b1);
+          response.cut = 0;
+          response.waits = waits;
+          ahb_results[current.ticket] = response;
+          completed++;
+          phase = 0;
+        end else begin
+          if (ahb_hreadyout !== 1'b0)
+            fail("ahb_hreadyout unknown in a data phase");
+          if (ahb_hresp === 1'b1)
+            error_first = 1;
+          else if (error_first)
+            fail("AHB-Lite ERROR response's second cycle missing");
+          if (waits > 400) begin
+            fail($sformatf("AHB-Lite transfer to 0x%04h does not end", current.addr));
+            response.rdata = 0;
+            response.error = 1;
+            response.cut = 1;
+            for (int i = completed; i < batch.size(); i++)
+              ahb_results[batch[i].ticket] = response;
+            completed = batch.size();
+            break;
+          end
+        end
+      end
+      if (hready_now && issued < batch.size()) begin
+        current = batch[issued];
+        issued++;
+        phase = 1;
+        waits = 0;
+        error_first = 0;
+      end
+    end
+    @(negedge hclk);
+    ahb_idle();
+    ahb_data_phase = 0;
+  endtask
+
+  initial begin
+    forever begin
+      if (ahb_requests.size() == 0)
+        @(ahb_kick);
+      else
+        ahb_execute();
+    end
+  end
+
+  function automatic int ahb_submit(input bit [15:0] addr, input bit write, input bit [31:0] wdata,
+                                    input bit [2:0] size = 3'b010, input bit [1:0] trans = 2'b10);
+    ahb_request_t request;
+    request.addr = addr;
+    request.write = write;
+    request.size = size;
+    request.trans = trans;
+    request.wdata = wdata;
+    request.ticket = ahb_next_ticket++;
+    ahb_requests.push_back(request);
+    return request.ticket;
+  endfunction
+
+  task automatic ahb_wait(input int ticket, output ahb_response_t response);
+    -> ahb_kick;
+    while (!ahb_results.exists(ticket))
+      @(negedge hclk);
+    response = ahb_results[ticket];
+    ahb_results.delete(ticket);
+  endtask
+
+  task automatic ahb_access(input bit [15:0] addr, input bit write, input bit [31:0] wdata,
+                            output ahb_response_t response, input bit [2:0] size = 3'b010,
+                            input bit [1:0] trans = 2'b10);
+    ahb_wait(ahb_submit(addr, write, wdata, size, trans), response);
+  endtask
+
+  // NEIGHBOURS IN RESET
+  // The host, the receive pipeline and the bus master share the resets, so they drop their
+  // requests at once rather than on the next falling edge.
+  always @(negedge rst_n) begin
+    if (!offer_in_reset) begin
+      host_valid <= 0;
+      ack_valid <= 0;
+    end
+  end
+
+  always @(negedge hresetn) begin
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_data_phase = 0;
+  end
+
+  function automatic int wait_limit(bit [15:0] addr);
+    return (addr >= PEER_BASE && addr < 16'h2000) ? 25 : 24;
+  endfunction
+
+  int ahb_worst_waits;
+  bit retired_counts_dropped;
+  bit retired_reported;
+
+  task automatic check_waits(bit [15:0] addr, ahb_response_t response, int resets_before);
+    if (!response.cut && response.waits > ahb_worst_waits)
+      ahb_worst_waits = response.waits;
+    if (!response.cut && resets_before == core_resets + fabric_resets && response.waits > wait_limit(addr))
+      fail($sformatf("AHB-Lite access to 0x%04h took %0d hclk cycles", addr, response.waits));
+  endtask
+
+  task automatic reg_write(input bit [15:0] addr, input bit [31:0] data);
+    ahb_response_t response;
+    int resets = core_resets + fabric_resets;
+    ahb_access(addr, 1, data, response);
+    if (response.error || response.cut)
+      fail($sformatf("write of 0x%04h ended with %s", addr, response.cut ? "a reset" : "ERROR"));
+    check_waits(addr, response, resets);
+  endtask
+
+  task automatic reg_read(input bit [15:0] addr, output bit [31:0] data);
+    ahb_response_t response;
+    int resets = core_resets + fabric_resets;
+    ahb_access(addr, 0, 0, response);
+    if (response.error || response.cut)
+      fail($sformatf("read of 0x%04h ended with %s", addr, response.cut ? "a reset" : "ERROR"));
+    check_waits(addr, response, resets);
+    data = response.rdata;
+  endtask
+
+  task automatic reg_check(input bit [15:0] addr, input bit [31:0] expected, input bit [31:0] mask,
+                           input string name);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s (0x%04h) reads 0x%08h, expected 0x%08h", name, addr, data & mask, expected & mask));
+  endtask
+
+  task automatic expect_error(input bit [15:0] addr, input bit write, input bit [2:0] size = 3'b010);
+    ahb_response_t response;
+    ahb_access(addr, write, 32'hA5A5_5A5A, response, size);
+    if (!response.error)
+      fail($sformatf("%s of 0x%04h size %0d ended OKAY, expected ERROR", write ? "write" : "read", addr, size));
+  endtask
+
+  // SOFTWARE STEPS
+  task automatic set_ctrl(input bit [2:0] new_gen, input bit new_enable);
+    if (new_enable && !model.enable)
+      host_drop_until_first = 1;
+    ctrl_write_busy = 1;
+    reg_write(REG_CTRL, {25'b0, new_gen, 3'b0, new_enable});
+    model.gen = new_gen;
+    model.enable = new_enable;
+    @(negedge clk);
+    ctrl_write_busy = 0;
+  endtask
+
+  function automatic bit [63:0] make_peer();
+    bit [63:0] entry;
+    int base = int'(random.below(64));
+    int step = 1 + 2 * int'(random.below(32));
+    for (int i = 0; i < 8; i++)
+      entry[6*i +: 6] = 6'(base + i * step);
+    entry[63:48] = 16'(random.next());
+    return entry;
+  endfunction
+
+  task automatic peer_write(input int peer, input bit [63:0] entry);
+    reg_write(PEER_BASE + 16'(8 * peer), entry[31:0]);
+    model.peer_stage = entry[31:0];
+    reg_write(PEER_BASE + 16'(8 * peer) + 16'h4, entry[63:32]);
+    model.peer[peer] = {entry[63:32], model.peer_stage};
+    model.peer_valid[peer] = 1;
+  endtask
+
+  task automatic set_timers(input int timeout, input int threshold);
+    for (int s = 0; s < SLICES; s++) begin
+      reg_write(slice_reg(s, SLICE_TIMEOUT), 32'(timeout));
+      reg_write(slice_reg(s, SLICE_FR_THRESH), 32'(threshold));
+    end
+    timeout_value = timeout;
+    threshold_value = threshold;
+  endtask
+
+
+  function automatic bit [2:0] next_gen(bit [2:0] old_gen);
+    return (old_gen == 7) ? 3'd1 : old_gen + 3'd1;
+  endfunction
+
+  // WAITING
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_host_idle(input int limit, input string where);
+    int waited = 0;
+    @(negedge clk);
+    while (stream.queue.size() > 0 || host_valid) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: host stream still holds %0d beats", where, stream.queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_host_ready(input int limit, input string where);
+    int waited = 0;
+    while (!host_ready_seen) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: host_ready stays low with %0d beats queued", where, stream.queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(input int dest, input int seq_end, input int limit, input string where);
+    int waited = 0;
+    while (model.sent_next[dest] != (seq_end & 16'hFFFF)) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: dest %0d sent up to seq %0d, expected %0d", where, dest, model.sent_next[dest],
+                       seq_end & 16'hFFFF));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_acks_taken(input int limit);
+    int waited = 0;
+    while (ack_fifo.size() > 0 || ack_valid) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail("acknowledgment port does not take words");
+        return;
+      end
+    end
+  endtask
+
+  function automatic string drain_state();
+    string text = "";
+    int shown = 0;
+    for (int d = 0; d < DESTS && shown < 4; d++) begin
+      if (model.in_flight(d) > 0) begin
+        text = {text, $sformatf(" dest %0d una %0d nxt %0d sent %0d;", d, model.una[d], model.nxt[d], model.sent_next[d])};
+        shown++;
+      end
+    end
+    for (int c = 0; c < CONTEXTS; c++)
+      if (model.cmds[c].size() > 0)
+        text = {text, $sformatf(" ctx %0d command pending (%0d stores);", c, model.cmds[c][0].remaining)};
+    return text;
+  endfunction
+
+  task automatic drain(input int limit, input string where);
+    int waited = 0;
+    @(negedge clk);
+    while (stream.queue.size() > 0 || host_valid || model.live_stores() > 0 || ack_fifo.size() > 0 || ack_valid ||
+           ack_wheel_count > 0 || packet_wheel_count > 0 || egress_idle_run < 40 || model.pending_cmds() > 0) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: engine does not drain: host %0d beats, live %0d, acks %0d,%s", where,
+                       stream.queue.size(), model.live_stores(), ack_fifo.size(), drain_state()));
+        return;
+      end
+    end
+  endtask
+
+  // COUNTER AUDIT
+  typedef struct {
+    bit [15:0] addr;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    string name;
+  } reg_expect_t;
+
+  function automatic void expect_reg(ref reg_expect_t list[$], input bit [15:0] addr, input bit [31:0] expected,
+                                     input bit [31:0] mask, input string name);
+    reg_expect_t entry;
+    entry.addr = addr;
+    entry.expected = expected;
+    entry.mask = mask;
+    entry.name = name;
+    list.push_back(entry);
+  endfunction
+
+  // Run only with the engine drained, so that every counter is settled.
+  task automatic audit(input string where);
+    reg_expect_t list[$];
+    bit [31:0] retired;
+    bit [31:0] retx;
+    bit [31:0] retx_dropped;
+    expect_reg(list, REG_HOST_STORES, model.host_stores, '1, "HOST_STORES");
+    expect_reg(list, REG_HOST_DROPPED, model.host_dropped, '1, "HOST_DROPPED");
+    expect_reg(list, REG_ACK_TAKEN, model.ack_taken, '1, "ACK_TAKEN");
+    expect_reg(list, REG_ACK_MALFORMED, model.ack_malformed, '1, "ACK_MALFORMED");
+    expect_reg(list, REG_ACK_WRONG_GEN, model.ack_wrong_gen, '1, "ACK_WRONG_GEN");
+    expect_reg(list, REG_MAC_PACKETS, model.mac_packets, '1, "MAC_PACKETS");
+    expect_reg(list, REG_DONE_COUNT, model.done_count, '1, "DONE_COUNT");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_reg(list, slice_reg(s, SLICE_TIMEOUT), timeout_value, 32'hFFFF, $sformatf("slice %0d TIMEOUT", s));
+      expect_reg(list, slice_reg(s, SLICE_FR_THRESH), threshold_value, 32'h3F, $sformatf("slice %0d FR_THRESH", s));
+      expect_reg(list, slice_reg(s, SLICE_SENT), model.sent[s], '1, $sformatf("slice %0d SENT", s));
+      expect_reg(list, slice_reg(s, SLICE_ACK_DROPPED), model.dropped[s], '1, $sformatf("slice %0d ACK_DROPPED", s));
+      expect_reg(list, slice_reg(s, SLICE_ACK_STALE), model.stale[s], '1, $sformatf("slice %0d ACK_STALE", s));
+      expect_reg(list, slice_reg(s, SLICE_SACK_BEYOND), model.sack_beyond[s], '1, $sformatf("slice %0d SACK_BEYOND", s));
+      expect_reg(list, slice_reg(s, SLICE_SLOTS_FREE), SLOTS, 32'h7F, $sformatf("slice %0d SLOTS_FREE", s));
+    end
+    foreach (list[i])
+      reg_check(list[i].addr, list[i].expected, list[i].mask, {where, ": ", list[i].name});
+    for (int s = 0; s < SLICES; s++) begin
+      reg_read(slice_reg(s, SLICE_ACK_RETIRED), retired);
+      reg_read(slice_reg(s, SLICE_RETX_DROPPED), retx_dropped);
+      reg_read(slice_reg(s, SLICE_RETX), retx);
+      if (model.dropped[s] > 0 && !retired_reported) begin
+        retired_reported = 1;
+        retired_counts_dropped = (retired == model.passed[s]);
+        $display("%s: ACK_RETIRED %s words dropped for cum beyond nxt", where,
+                 retired_counts_dropped ? "counts" : "leaves out");
+      end
+      if (retired != model.passed[s] - model.dropped[s] && retired != model.passed[s])
+        fail($sformatf("%s: slice %0d ACK_RETIRED reads %0d, expected %0d (or %0d counting dropped words)", where, s,
+                       retired, model.passed[s] - model.dropped[s], model.passed[s]));
+      if (retx < model.retx[s] || retx > model.retx[s] + retx_dropped)
+        fail($sformatf("%s: slice %0d RETX reads %0d, egress saw %0d and RETX_DROPPED is %0d", where, s, retx,
+                       model.retx[s], retx_dropped));
+    end
+  endtask
+
+  // RESETS
+  task automatic core_reset_assert();
+    rst_n = 0;
+    core_resets++;
+    model.core_reset();
+    stream.queue.delete();
+    ack_fifo.delete();
+    host_in_packet = 0;
+    host_drop_until_first = 1;
+    skid_active = 0;
+    egress_in_packet = 0;
+    egress_prev_valid = 0;
+    host_stall_run = 0;
+  endtask
+
+  // Asserts rst_n for exactly the given number of clk periods, from a point inside the low phase.
+  task automatic core_reset_pulse(input int periods, input real phase_ns);
+    @(negedge clk);
+    #(phase_ns);
+    core_reset_assert();
+    #(periods * period_ns);
+    rst_n = 1;
+  endtask
+
+  // Software restarts the engine on a new generation; the receivers follow it.
+  task automatic restart_engine();
+    run_gen = next_gen(run_gen);
+    set_ctrl(run_gen, 0);
+    remote.restart(run_gen);
+    timeout_value = 'h100;
+    threshold_value = 3;
+  endtask
+
+  task automatic fabric_reset_assert();
+    hresetn = 0;
+    fabric_resets++;
+  endtask
+
+  // BRING-UP
+  task automatic bring_up();
+    wait_cycles(20);
+    #0.2;
+    hresetn = 1;
+    wait_cycles(3);
+    #0.1;
+    rst_n = 1;
+    wait_cycles(8);
+    run_gen = 3'(1 + seed % 7);
+    set_ctrl(run_gen, 0);
+    remote.restart(run_gen);
+  endtask
+
+  task automatic write_peers(input int dests[$]);
+    foreach (dests[i])
+      peer_write(dests[i], make_peer());
+  endtask
+
+  // DIRECTED ACKNOWLEDGMENTS
+  function automatic bit [63:0] cum_word(int dest, int cum, bit [31:0] sack = 0);
+    return ack_word(2'b01, model.gen, 9'(dest), 16'(cum), 2'b00, sack);
+  endfunction
+
+  // Acknowledges everything sent to a muted destination and moves its receiver along.
+  task automatic ack_all_sent(input int dest);
+    ack_fifo.push_back(cum_word(dest, model.sent_next[dest]));
+    remote.cum[dest] = model.sent_next[dest];
+    remote.got[dest] = 0;
+  endtask
+
+  task automatic push_ack(input bit [63:0] word, input int settle = 12);
+    ack_fifo.push_back(word);
+    wait_acks_taken(200);
+    wait_cycles(settle);
+  endtask
+
+  task automatic wait_commands(input int limit, input string where);
+    int waited = 0;
+    while (model.pending_cmds() > 0) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: commands not completed:%s", where, drain_state()));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int count_transmissions(int dest, int seq);
+    store_rec rec = model.find(dest, seq);
+    return (rec == null) ? -1 : rec.tx_count;
+  endfunction
+
+  function automatic int spread_dest(int slice, int index);
+    return 4 * ((index * 37 + 3) % 128) + slice;
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    int dests[$];
+    int index = 0;
+    longint start;
+    longint rate;
+    for (int k = 0; k < 16; k++)
+      dests.push_back(spread_dest(k % 4, k / 4));
+    bring_up();
+    write_peers(dests);
+    fabric_delay_min = 500;
+    fabric_delay_max = 500;
+    set_ctrl(run_gen, 1);
+    start = cycle;
+    figure_from = start + 1000;
+    figure_to = start + 5000;
+    while (cycle < figure_to + 8) begin
+      while (stream.queue.size() < 16) begin
+        stream.send_store(dests[(index % 4) + 4 * ((index / 4) % 4)], index % CONTEXTS, 4);
+        index++;
+      end
+      @(negedge clk);
+    end
+    drain(4000, "workload");
+    audit("workload");
+    rate = figure_beats * 1000 / (figure_to - figure_from);
+    $display("workload: %0d host beats taken in cycles %0d to %0d", figure_beats, figure_from - start,
+             figure_to - start);
+    $display("FIGURE ingress_beats_per_kcycle %0d", rate);
+    if (model.total_retx > 0)
+      fail($sformatf("%0d retransmissions in a lossless run", model.total_retx));
+  endtask
+
+  // ACKNOWLEDGMENT LATENCY
+  // Measures from the clk edge that transfers an acknowledgment word to the edge that takes the
+  // first beat of a store waiting at the host port for a payload slot of the same slice. The
+  // interval holds the release of the slots plus the engine's own path from a free slot back to
+  // host_ready (admission in the slice, the slice link and the host ingress buffer).
+  task automatic latency_trial(input bit [63:0] word, input string label, inout longint worst);
+    longint taken_before;
+    longint ack_before;
+    longint latency;
+    int waited = 0;
+    while (!(host_stall_run >= 64 && egress_idle_run >= 32 && ack_fifo.size() == 0 && !ack_valid)) begin
+      @(negedge clk);
+      if (++waited > 3000) begin
+        fail($sformatf("ack latency, %s: the host stream never settles into a slot stall", label));
+        return;
+      end
+    end
+    taken_before = host_first_taken_cycle;
+    ack_before = ack_taken_cycle;
+    ack_fifo.push_back(word);
+    waited = 0;
+    while (ack_taken_cycle == ack_before || host_first_taken_cycle == taken_before) begin
+      @(negedge clk);
+      if (++waited > 500) begin
+        fail($sformatf("ack latency, %s: the waiting store is not taken", label));
+        return;
+      end
+    end
+    latency = host_first_taken_cycle - ack_taken_cycle;
+    $display("ack latency, %s: %0d cycles", label, latency);
+    if (latency > worst)
+      worst = latency;
+  endtask
+
+  task automatic test_ack_latency();
+    int full[4] = '{0, 4, 8, 12};
+    int waiting[4] = '{16, 20, 24, 28};
+    int dests[$] = '{0, 4, 8, 12, 16, 20, 24, 28};
+    longint worst = 0;
+    longint taken_before;
+    bring_up();
+    write_peers(dests);
+    set_timers(0, 0);
+    fabric_auto_ack = 0;
+    fabric_delay_min = 10;
+    fabric_delay_max = 10;
+    set_ctrl(run_gen, 1);
+    for (int i = 0; i < 64; i++)
+      stream.send_store(full[i % 4], i % CONTEXTS, 1);
+    for (int d = 0; d < 4; d++)
+      wait_sent(full[d], 16, 2000, "ack latency fill");
+    for (int i = 0; i < 70; i++)
+      stream.send_store(waiting[i % 4], i % CONTEXTS, 1);
+
+    latency_trial(cum_word(0, 1), "one slot by cum", worst);
+    latency_trial(cum_word(4, 16), "16 slots by cum", worst);
+    wait_cycles(64);
+    taken_before = host_first_taken_cycle;
+    push_ack(cum_word(8, 0, 32'h7FFF), 40);
+    if (host_first_taken_cycle != taken_before)
+      fail("a selective acknowledgment behind a hole freed a slot");
+    latency_trial(cum_word(8, 1), "16 slots when a hole fills", worst);
+    latency_trial(cum_word(0, 16), "15 slots by cum", worst);
+    latency_trial(cum_word(12, 8, 32'h7F), "16 slots by cum and selective bits", worst);
+    $display("FIGURE ack_latency_cycles %0d", worst);
+
+    foreach (dests[i])
+      ack_fifo.push_back(remote.current(dests[i]));
+    fabric_auto_ack = 1;
+    drain(4000, "ack latency");
+    audit("ack latency");
+  endtask
+
+  // LOSS, REORDERING AND DUPLICATION
+  task automatic test_loss();
+    int dests[$];
+    int target;
+    longint times[$];
+    int index = 0;
+    for (int k = 0; k < 16; k++)
+      dests.push_back(spread_dest(k % 4, k / 4 + 5));
+    bring_up();
+    write_peers(dests);
+    set_timers(4, 0);
+    fabric_delay_min = 20;
+    fabric_delay_max = 30;
+    set_ctrl(run_gen, 1);
+
+    // the timer resends only the lost packet
+    target = dests[1];
+    drop_transmissions[seq_key(target, 0)] = 3;
+    egress_logging = 1;
+    egress_log.delete();
+    for (int i = 0; i < 8; i++)
+      stream.send_store(target, 1, 1);
+    drain(3000, "timer");
+    egress_logging = 0;
+    for (int s = 1; s < 8; s++)
+      if (count_transmissions(target, s) != 1)
+        fail($sformatf("timer: seq %0d, selectively acknowledged, sent %0d times", s, count_transmissions(target, s)));
+    foreach (egress_log[i])
+      if (egress_log[i].dest == target && egress_log[i].seq == 0)
+        times.push_back(egress_log[i].cycle);
+    if (times.size() != 4)
+      fail($sformatf("timer: lost seq 0 sent %0d times, expected 4", times.size()));
+    for (int i = 1; i < times.size(); i++) begin
+      longint gap = times[i] - times[i-1];
+      if (gap < 4 * 16 - 32 || gap > 4 * 16 + 256 + 64)
+        fail($sformatf("timer: retransmission %0d came %0d cycles after the previous one (TIMEOUT 4)", i, gap));
+    end
+
+    // random loss, duplication and reordering
+    set_timers(48, 3);
+    fabric_drop_permille = 50;
+    fabric_dup_permille = 30;
+    fabric_delay_min = 40;
+    fabric_delay_max = 300;
+    fabric_ack_jitter = 60;
+    fabric_ack_dup_permille = 30;
+    mac_ready_permille = 900;
+    host_offer_permille = 600;
+    while (cycle < 9000) begin
+      while (stream.queue.size() < 8) begin
+        stream.send_store(dests[random.below(16)], int'(random.below(32)), random.range(1, 4));
+        index++;
+      end
+      @(negedge clk);
+    end
+    wait_host_idle(2000, "loss");
+    fabric_drop_permille = 0;
+    fabric_dup_permille = 0;
+    fabric_ack_dup_permille = 0;
+    drain(8000, "loss");
+    audit("loss");
+    $display("loss: %0d stores, %0d packets lost, %0d duplicated, %0d retransmissions, %0d late retransmissions",
+             model.total_stores, fabric_dropped, fabric_duplicated, model.total_retx, model.late_retx);
+    if (model.total_retx < fabric_dropped)
+      fail("fewer retransmissions than lost packets");
+  endtask
+
+  // FULL WINDOW WITH THE OLDEST LOST, AND A STORE MEETING AN ACKNOWLEDGMENT ON ONE RING ROW
+  task automatic test_full_window();
+    int window_dest = spread_dest(2, 9);
+    int trial_dests[6];
+    int filler = spread_dest(3, 30);
+    int dests[$];
+    string offsets = "";
+    for (int j = 0; j < 6; j++) begin
+      trial_dests[j] = spread_dest(3, 20 + j);
+      dests.push_back(trial_dests[j]);
+    end
+    dests.push_back(window_dest);
+    dests.push_back(filler);
+    bring_up();
+    write_peers(dests);
+    set_timers(0, 3);
+    fabric_delay_min = 30;
+    fabric_delay_max = 30;
+    set_ctrl(run_gen, 1);
+
+    for (int round = 0; round < 2; round++) begin
+      int base = model.nxt[window_dest];
+      drop_transmissions[seq_key(window_dest, base)] = 1;
+      for (int i = 0; i < WINDOW + 1; i++)
+        stream.send_store(window_dest, 2, 1);
+      drain(3000, "full window");
+      if (count_transmissions(window_dest, base) != 2)
+        fail($sformatf("full window: lost seq %0d sent %0d times, expected 2 (one fast retransmission)", base,
+                       count_transmissions(window_dest, base)));
+      for (int i = 1; i <= WINDOW; i++)
+        if (count_transmissions(window_dest, base + i) != 1)
+          fail($sformatf("full window: seq %0d sent %0d times", base + i, count_transmissions(window_dest, base + i)));
+    end
+
+    // a 16-cycle timeout keeps the muted packets passing the payload check
+    set_timers(1, 0);
+    foreach (trial_dests[j])
+      fabric_mute[trial_dests[j]] = 1;
+    for (int trial = 0; trial < 23; trial++) begin
+      int dest = trial_dests[trial % 6];
+      int offset = trial - 6;
+      int base;
+      if (model.in_flight(dest) > 0)
+        push_ack(cum_word(dest, model.nxt[dest]), 4);
+      base = model.nxt[dest];
+      for (int i = 0; i < 4; i++)
+        stream.send_store(dest, 3, 1);
+      wait_sent(dest, base + 4, 500, "ring meet");
+      wait_cycles(4);
+      wait_host_ready(200, "ring meet");
+      if (offset < 0) begin
+        schedule_ack(cum_word(dest, base + 1), 0);
+        wait_cycles(-offset);
+        stream.send_store(dest, 3, 1);
+      end else begin
+        stream.send_store(dest, 3, 1);
+        schedule_ack(cum_word(dest, base + 1), offset + 1);
+      end
+      wait_cycles(offset < 0 ? 8 : offset + 8);
+      offsets = {offsets, $sformatf(" %0d", ack_taken_cycle - host_first_taken_cycle)};
+      wait_cycles(20);
+      stream.send_store(filler, 4, 1);
+      wait_cycles(10);
+    end
+    $display("ring meet: acknowledgment taken at these offsets from the store's first beat:%s", offsets);
+    wait_cycles(600);
+    foreach (trial_dests[j]) begin
+      fabric_mute[trial_dests[j]] = 0;
+      ack_all_sent(trial_dests[j]);
+    end
+    drain(4000, "ring meet");
+    audit("full window");
+  endtask
+
+  // MALFORMED INPUT
+  task automatic malformed_input();
+    int dest = spread_dest(1, 11);
+    int host_dest_used = spread_dest(2, 12);
+    bit [2:0] gen;
+    write_peers('{dest, host_dest_used});
+    fabric_mute[dest] = 1;
+    gen = model.gen;
+    for (int i = 0; i < 8; i++)
+      stream.send_store(dest, i, 1);
+    wait_sent(dest, 8, 500, "malformed");
+
+    // words the top drops
+    push_ack(ack_word(2'b00, gen, 9'(dest), 16'd8, 2'b00, 0), 2);
+    push_ack(ack_word(2'b10, gen, 9'(dest), 16'd8, 2'b00, 0), 2);
+    push_ack(ack_word(2'b11, gen, 9'(dest), 16'd8, 2'b00, 0), 2);
+    push_ack(ack_word(2'b01, gen, 9'(dest), 16'd8, 2'b01, 0), 2);
+    push_ack(ack_word(2'b01, gen, 9'(dest), 16'd8, 2'b10, 0), 2);
+    push_ack(ack_word(2'b01, gen, 9'(dest), 16'd8, 2'b11, 0), 2);
+    push_ack(ack_word(2'b01, next_gen(gen), 9'(dest), 16'd8, 2'b00, 0), 2);
+
+    // words the slice drops or counts
+    push_ack(cum_word(dest, 9), 2);
+    push_ack(cum_word(dest, 28), 2);
+    push_ack(cum_word(dest, 32767), 2);
+    push_ack(cum_word(dest, 32768), 2);
+    stream.send_command(OP_QUIET, 0);
+    wait_cycles(60);
+    reg_check(slice_reg(1, SLICE_SLOTS_FREE), SLOTS - 8, 32'h7F, "malformed: SLOTS_FREE after dropped words");
+    push_ack(cum_word(dest, 0, 32'h1 | (32'h1 << 10)), 2);
+    push_ack(cum_word(dest, 0, 32'h8000_0000), 2);
+    push_ack(cum_word(dest, 0, 32'h8000_0000), 2);
+    push_ack(cum_word(dest, 1), 20);
+    wait_commands(100, "malformed quiet");
+    reg_check(slice_reg(1, SLICE_SLOTS_FREE), SLOTS - 6, 32'h7F, "malformed: SLOTS_FREE after a hole filled");
+    stream.send_command(OP_QUIET, 1);
+    wait_commands(100, "malformed quiet");
+    push_ack(cum_word(dest, 8), 20);
+    push_ack(cum_word(dest, 8), 20);
+
+    // host packets with beats to drop
+    stream.send_store(host_dest_used, 0, 5);
+    stream.send_store(host_dest_used, 0, 6);
+    stream.send_command(OP_FENCE, 20, 2);
+    stream.send_command(OP_QUIET, 21, 3);
+    stream.send_command(OP_RESERVED, 22, 1);
+    stream.send_command(OP_RESERVED, 23, 3);
+    stream.send_store(host_dest_used, 0, 1);
+    drain(3000, "malformed");
+  endtask
+
+  // STALE ACKNOWLEDGMENTS, REORDERED CUMULATIVE POINTS, SEQUENCE WRAP AND MALFORMED INPUT
+  task automatic test_ack_rules();
+    int reorder_dest = spread_dest(1, 50);
+    int wrap_a = spread_dest(2, 60);
+    int wrap_b = spread_dest(3, 70);
+    int pushed = 0;
+    bring_up();
+    write_peers('{reorder_dest, wrap_a, wrap_b});
+    set_timers(0, 0);
+    fabric_delay_min = 1;
+    fabric_delay_max = 1;
+    model.done_bound = 64;
+    model.done_bound_empty = 20;
+    set_ctrl(run_gen, 1);
+
+    // una 100, nxt 110: cum 108 retires before cum 104
+    for (int i = 0; i < 100; i++)
+      stream.send_store(reorder_dest, i % 32, 1);
+    drain(3000, "reorder");
+    fabric_mute[reorder_dest] = 1;
+    for (int i = 100; i < 110; i++)
+      stream.send_store(reorder_dest, i % 32, 1);
+    wait_sent(reorder_dest, 110, 500, "reorder");
+    push_ack(cum_word(reorder_dest, 108));
+    push_ack(cum_word(reorder_dest, 104));
+    stream.send_command(OP_QUIET, 107 % 32);
+    stream.send_command(OP_QUIET, 108 % 32);
+    stream.send_command(OP_QUIET, 109 % 32);
+    wait_cycles(60);
+    // a stale word's in-window selective bit counts, one beyond nxt is counted apart
+    push_ack(cum_word(reorder_dest, 104, (32'h1 << 4) | (32'h1 << 7)), 40);
+    push_ack(cum_word(reorder_dest, 109));
+    wait_commands(200, "reorder");
+
+    // sequence wrap
+    while (pushed < 65530 || stream.queue.size() > 0) begin
+      while (stream.queue.size() < 16 && pushed < 65530) begin
+        stream.send_store(wrap_a, 0, 1);
+        pushed++;
+      end
+      @(negedge clk);
+    end
+    drain(3000, "wrap approach");
+    $display("wrap: seq %0d reached after %0d cycles", model.nxt[wrap_a], cycle);
+
+    // una 65530 to nxt 4 across the wrap, with a stale word marking seq 3
+    fabric_mute[wrap_a] = 1;
+    for (int i = 0; i < 10; i++)
+      stream.send_store(wrap_a, (65530 + i) % 32, 1);
+    wait_sent(wrap_a, 4, 500, "wrap");
+    push_ack(cum_word(wrap_a, 2));
+    push_ack(cum_word(wrap_a, 65534, 32'h1 << 4));
+    stream.send_command(OP_QUIET, (65530 + 8) % 32);
+    stream.send_command(OP_QUIET, (65530 + 9) % 32);
+    wait_cycles(60);
+    push_ack(cum_word(wrap_a, 3));
+    wait_commands(200, "wrap");
+    fabric_mute[wrap_a] = 0;
+    remote.cum[wrap_a] = 4;
+    remote.got[wrap_a] = 0;
+    for (int i = 0; i < 40; i++) begin
+      stream.send_store(wrap_a, i % 32, 1);
+      stream.send_store(wrap_b, i % 32, 2);
+    end
+    drain(3000, "wrap");
+    malformed_input();
+    audit("acknowledgment rules");
+  endtask
+
+  // 400 GB/S WITH A 1.31 US SLOT HOLD
+  task automatic test_rate400();
+    int dests[$];
+    int index = 0;
+    longint start;
+    int min_free = 64;
+    bit feeding = 1;
+    for (int k = 0; k < 24; k++)
+      dests.push_back(spread_dest(k % 4, k / 4 + 10));
+    bring_up();
+    write_peers(dests);
+    fabric_hold = $rtoi(1310.0 / period_ns + 0.5);
+    host_rate_ppm = $rtoi(400.0e9 / 512.0 * period_ns * 1.0e-9 * 1.0e6 + 0.5);
+    set_ctrl(run_gen, 1);
+    start = cycle;
+    host_stall_check = 1;
+    host_stall_from = start;
+    fork
+      begin
+        while (cycle < start + fabric_hold + 3200) begin
+          while (stream.queue.size() < 16) begin
+            stream.send_store(dests[(index % 4) + 4 * ((index / 4) % 6)], index % CONTEXTS, 4);
+            index++;
+          end
+          @(negedge clk);
+        end
+        feeding = 0;
+      end
+      begin
+        bit [31:0] value;
+        while (feeding) begin
+          reg_read(slice_reg(index % 4, SLICE_SLOTS_FREE), value);
+          if (cycle > start + fabric_hold && value[6:0] < min_free)
+            min_free = value[6:0];
+        end
+      end
+    join
+    wait_host_idle(2000, "400G");
+    host_stall_check = 0;
+    drain(fabric_hold + 3000, "400G");
+    audit("400G");
+    $display("400G: hold %0d cycles, %0d stores at %0d.%03d beats a cycle, %0d stall cycles, fewest free slots seen %0d",
+             fabric_hold, model.total_stores, host_rate_ppm / 1000000, (host_rate_ppm / 1000) % 1000, host_stalls,
+             min_free);
+  endtask
+
+  // WINDOW AND SLOT EXHAUSTION, EGRESS BACKPRESSURE
+  task automatic test_exhaust();
+    int window_dest = spread_dest(1, 5);
+    int slot_dests[5];
+    int queued_dest = spread_dest(0, 1);
+    int other_dest = spread_dest(0, 2);
+    int dests[$];
+    bit [31:0] value;
+    int taken;
+    for (int j = 0; j < 5; j++) begin
+      slot_dests[j] = spread_dest(2, j + 3);
+      dests.push_back(slot_dests[j]);
+    end
+    dests.push_back(window_dest);
+    dests.push_back(queued_dest);
+    dests.push_back(other_dest);
+    bring_up();
+    write_peers(dests);
+    set_timers(0, 0);
+    fabric_delay_min = 20;
+    fabric_delay_max = 20;
+    set_ctrl(run_gen, 1);
+
+    // window of one destination
+    fabric_mute[window_dest] = 1;
+    for (int i = 0; i < 40; i++)
+      stream.send_store(window_dest, 1, 1);
+    wait_cycles(400);
+    taken = 40 - stream.queue.size();
+    $display("exhaustion: with the window full the host port took %0d one-beat stores", taken);
+    if (model.sent_next[window_dest] != WINDOW)
+      fail($sformatf("window: %0d packets sent with no acknowledgment, expected %0d", model.sent_next[window_dest], WINDOW));
+    if (stream.queue.size() == 0 || host_stall_run < 100)
+      fail("window: host stream not stalled with the window full");
+    push_ack(cum_word(window_dest, 4), 100);
+    if (model.sent_next[window_dest] != WINDOW + 4)
+      fail($sformatf("window: %0d packets sent after 4 were acknowledged, expected %0d", model.sent_next[window_dest],
+                     WINDOW + 4));
+    fabric_mute[window_dest] = 0;
+    ack_all_sent(window_dest);
+    drain(3000, "window");
+
+    // payload slots of one slice
+    foreach (slot_dests[j])
+      fabric_mute[slot_dests[j]] = 1;
+    for (int i = 0; i < WINDOW; i++)
+      for (int j = 0; j < 4; j++)
+        stream.send_store(slot_dests[j], 2, 1);
+    for (int i = 0; i < 8; i++)
+      stream.send_store(slot_dests[4], 2, 1);
+    wait_cycles(400);
+    if (model.sent[2] != SLOTS)
+      fail($sformatf("slots: slice 2 sent %0d packets with none acknowledged, expected %0d", model.sent[2], SLOTS));
+    reg_check(slice_reg(2, SLICE_SLOTS_FREE), 0, 32'h7F, "slots: SLOTS_FREE with every slot held");
+    push_ack(cum_word(slot_dests[0], 1), 100);
+    if (model.sent[2] != SLOTS + 1)
+      fail($sformatf("slots: slice 2 sent %0d packets after one slot was freed, expected %0d", model.sent[2], SLOTS + 1));
+    reg_check(slice_reg(2, SLICE_SLOTS_FREE), 0, 32'h7F, "slots: SLOTS_FREE after the freed slot was taken again");
+    foreach (slot_dests[j]) begin
+      fabric_mute[slot_dests[j]] = 0;
+      ack_all_sent(slot_dests[j]);
+    end
+    drain(3000, "slots");
+
+    // acknowledgments for packets still queued behind mac_ready
+    mac_ready_permille = 0;
+    for (int i = 0; i < 10; i++)
+      stream.send_store(queued_dest, 9, 1);
+    wait_cycles(100);
+    push_ack(cum_word(queued_dest, 6), 20);
+    remote.cum[queued_dest] = 6;
+    remote.got[queued_dest] = 0;
+    for (int i = 0; i < 10; i++)
+      stream.send_store(queued_dest, 10, 1);
+    for (int i = 0; i < 20; i++)
+      stream.send_store(other_dest, 10, 1);
+    stream.send_command(OP_FENCE, 9);
+    stream.send_store(queued_dest, 9, 1);
+    wait_cycles(300);
+    mac_ready_permille = 1000;
+    drain(3000, "backpressure");
+    $display("exhaustion: %0d packets went out after their acknowledgment, before their first transmission",
+             model.late_first);
+    audit("exhaustion");
+  endtask
+
+  // FENCE AND QUIET
+  task automatic test_fence();
+    int dests[$];
+    int later_seq[4];
+    longint quiet_done = -1;
+    for (int k = 0; k < 8; k++)
+      dests.push_back(spread_dest(k % 4, k / 4 + 40));
+    bring_up();
+    write_peers(dests);
+    fabric_delay_min = 300;
+    fabric_delay_max = 300;
+    model.done_bound = 64;
+    model.done_bound_empty = 20;
+    set_ctrl(run_gen, 1);
+
+    // commands with nothing in flight
+    stream.send_command(OP_QUIET, 3);
+    stream.send_command(OP_FENCE, 4);
+    wait_commands(60, "idle commands");
+
+    // a fence holds later stores of its context
+    for (int i = 0; i < 8; i++)
+      stream.send_store(dests[i], 5, 2);
+    stream.send_command(OP_FENCE, 5);
+    for (int i = 0; i < 4; i++)
+      stream.send_store(dests[i], 5, 1);
+    for (int i = 0; i < 4; i++)
+      stream.send_store(dests[4 + i], 6, 1);
+    wait_commands(2000, "fence");
+    drain(2000, "fence");
+
+    // a quiet holds nothing
+    for (int i = 0; i < 4; i++)
+      stream.send_store(dests[i], 7, 1);
+    stream.send_command(OP_QUIET, 7);
+    wait_host_idle(200, "quiet");
+    for (int i = 0; i < 4; i++) begin
+      later_seq[i] = model.nxt[dests[i]];
+      stream.send_store(dests[i], 7, 1);
+    end
+    while (model.pending_cmds() > 0 && cycle < watchdog_cycles)
+      @(negedge clk);
+    if (done_log.size() > 0)
+      quiet_done = done_log[done_log.size() - 1].cycle;
+    for (int i = 0; i < 4; i++) begin
+      store_rec rec = model.find(dests[i], later_seq[i]);
+      if (rec == null || rec.first_tx_cycle < 0 || rec.first_tx_cycle > quiet_done)
+        fail("quiet: a later store of its context was held until the quiet completed");
+    end
+
+    // a second command of one context waits for the first
+    for (int i = 0; i < 4; i++)
+      stream.send_store(dests[i], 8, 1);
+    stream.send_command(OP_QUIET, 8);
+    stream.send_command(OP_QUIET, 8);
+    for (int i = 0; i < 4; i++)
+      stream.send_store(dests[4 + i], 9, 1);
+    stream.send_command(OP_FENCE, 9);
+    stream.send_command(OP_QUIET, 9);
+    stream.send_store(dests[0], 9, 1);
+    wait_commands(3000, "second command");
+    drain(2000, "second command");
+
+    // random mix of stores and commands
+    model.done_bound = 100;
+    model.done_bound_empty = 0;
+    fabric_delay_min = 50;
+    fabric_delay_max = 200;
+    mac_ready_permille = 900;
+    host_offer_permille = 700;
+    while (cycle < 9000) begin
+      while (stream.queue.size() < 8) begin
+        if (random.chance(150))
+          stream.send_command(random.chance(500) ? OP_FENCE : OP_QUIET, int'(random.below(32)));
+        else
+          stream.send_store(dests[random.below(8)], int'(random.below(32)), random.range(1, 4));
+      end
+      @(negedge clk);
+    end
+    drain(4000, "fence mix");
+    audit("fence");
+    $display("fence: %0d completions; worst %0d cycles from the last acknowledgment, %0d for an idle context; %0d beats taken behind a held command",
+             model.total_done, model.worst_done_after_ack, model.worst_done_empty, skid_worst);
+  endtask
+
+  // AHB-LITE AND THE PEER TABLE
+  task automatic test_ahb();
+    int active[$];
+    int label_dest = spread_dest(2, 33);
+    int quiet_peers[$];
+    bit [31:0] value;
+    bit [63:0] entry;
+    bit [63:0] staged;
+    ahb_response_t response;
+    ahb_response_t burst[7];
+    int tickets[$];
+    bit feeding;
+    bit [15:0] unmapped[11] = '{16'h0008, 16'h000C, 16'h002C, 16'h0040, 16'h00FC, 16'h0200, 16'h0800, 16'h0FFC,
+                                 16'h2000, 16'h8000, 16'hFFFC};
+    for (int k = 0; k < 8; k++)
+      active.push_back(spread_dest(k % 4, k / 4 + 50));
+    for (int k = 0; k < 16; k++)
+      quiet_peers.push_back(spread_dest(k % 4, k / 4 + 60));
+    bring_up();
+
+    // registers
+    reg_check(REG_ID, ID_VALUE, '1, "ID");
+    reg_check(REG_CTRL, {25'b0, run_gen, 4'b0}, '1, "CTRL after bring-up");
+    reg_write(REG_CTRL, 32'hFFFF_FF8E);
+    model.gen = 0;
+    reg_check(REG_CTRL, 0, '1, "CTRL after writing reserved bits");
+    reg_write(REG_CTRL, 32'hFFFF_FFF0);
+    model.gen = 7;
+    reg_check(REG_CTRL, 32'h70, '1, "CTRL gen field");
+    set_ctrl(run_gen, 0);
+    for (int s = 0; s < SLICES; s++) begin
+      reg_check(slice_reg(s, SLICE_TIMEOUT), 'h100, 32'hFFFF, "TIMEOUT reset value");
+      reg_check(slice_reg(s, SLICE_FR_THRESH), 3, 32'h3F, "FR_THRESH reset value");
+      reg_check(slice_reg(s, SLICE_SLOTS_FREE), SLOTS, 32'h7F, "SLOTS_FREE reset value");
+      for (bit [15:0] offset = 16'h08; offset <= 16'h20; offset += 4)
+        reg_check(slice_reg(s, offset), 0, '1, $sformatf("slice counter 0x%02h reset value", offset));
+      for (bit [15:0] offset = 16'h28; offset <= 16'h3C; offset += 4)
+        reg_check(slice_reg(s, offset), 0, '1, $sformatf("slice word 0x%02h", offset));
+      reg_write(slice_reg(s, SLICE_TIMEOUT), 32'h0000_BEE0 + s);
+      reg_write(slice_reg(s, SLICE_FR_THRESH), 32'h2A + s);
+      reg_check(slice_reg(s, SLICE_TIMEOUT), 32'hBEE0 + s, 32'hFFFF, "TIMEOUT written");
+      reg_check(slice_reg(s, SLICE_FR_THRESH), 32'h2A + s, 32'h3F, "FR_THRESH written");
+    end
+    set_timers('h100, 3);
+    reg_write(REG_HOST_STORES, 32'h1234);
+    reg_check(REG_HOST_STORES, 0, '1, "HOST_STORES after a write");
+    reg_write(slice_reg(1, SLICE_SENT), 32'h55);
+    reg_check(slice_reg(1, SLICE_SENT), 0, '1, "SENT after a write");
+
+    // ERROR responses
+    foreach (unmapped[i]) begin
+      expect_error(unmapped[i], 0);
+      expect_error(unmapped[i], 1);
+    end
+    expect_error(16'h0006, 0);
+    expect_error(16'h0105, 1);
+    expect_error(REG_ID, 0, 3'b000);
+    expect_error(REG_CTRL, 1, 3'b001);
+    expect_error(REG_CTRL, 1, 3'b011);
+    ahb_access(REG_CTRL, 1, 32'h0000_0071, response, 3'b010, 2'b00);
+    if (response.error || response.waits != 1)
+      fail($sformatf("IDLE transfer got %s after %0d cycles", response.error ? "ERROR" : "OKAY", response.waits));
+    reg_check(REG_CTRL, {25'b0, run_gen, 4'b0}, '1, "CTRL after refused and IDLE writes");
+
+    // back-to-back transfers with a refused one inside
+    tickets.delete();
+    tickets.push_back(ahb_submit(REG_ID, 0, 0, 3'b010, 2'b10));
+    tickets.push_back(ahb_submit(REG_CTRL, 0, 0, 3'b010, 2'b11));
+    tickets.push_back(ahb_submit(slice_reg(1, SLICE_TIMEOUT), 1, 32'h0000_0077, 3'b010, 2'b10));
+    tickets.push_back(ahb_submit(slice_reg(1, SLICE_FR_THRESH), 1, 32'h0000_0005, 3'b010, 2'b11));
+    tickets.push_back(ahb_submit(16'h0030, 0, 0, 3'b010, 2'b10));
+    tickets.push_back(ahb_submit(slice_reg(1, SLICE_TIMEOUT), 0, 0, 3'b010, 2'b10));
+    tickets.push_back(ahb_submit(slice_reg(1, SLICE_FR_THRESH), 0, 0, 3'b010, 2'b11));
+    foreach (tickets[i])
+      ahb_wait(tickets[i], burst[i]);
+    if (burst[0].error || burst[0].rdata != ID_VALUE)
+      fail("burst: ID read wrong");
+    if (burst[1].error || burst[1].rdata != {25'b0, run_gen, 4'b0})
+      fail("burst: CTRL read wrong");
+    if (burst[2].error || burst[3].error)
+      fail("burst: slice register write refused");
+    if (!burst[4].error)
+      fail("burst: unmapped read not refused");
+    if (burst[5].error || burst[5].rdata[15:0] != 16'h0077)
+      fail($sformatf("burst: TIMEOUT reads 0x%08h", burst[5].rdata));
+    if (burst[6].error || burst[6].rdata[5:0] != 6'h05)
+      fail($sformatf("burst: FR_THRESH reads 0x%08h", burst[6].rdata));
+    set_timers('h100, 3);
+
+    // peer table
+    write_peers(quiet_peers);
+    foreach (quiet_peers[i]) begin
+      reg_check(PEER_BASE + 16'(8 * quiet_peers[i]), model.peer[quiet_peers[i]][31:0], '1, "PEER_LO");
+      reg_check(PEER_BASE + 16'(8 * quiet_peers[i]) + 4, model.peer[quiet_peers[i]][63:32], '1, "PEER_HI");
+    end
+    entry = make_peer();
+    reg_write(PEER_BASE + 16'(8 * quiet_peers[0]), entry[31:0]);
+    model.peer_stage = entry[31:0];
+    reg_check(PEER_BASE + 16'(8 * quiet_peers[0]), model.peer[quiet_peers[0]][31:0], '1, "PEER_LO after a staged write");
+    staged = make_peer();
+    reg_write(PEER_BASE + 16'(8 * quiet_peers[1]) + 4, staged[63:32]);
+    model.peer[quiet_peers[1]] = {staged[63:32], entry[31:0]};
+    reg_check(PEER_BASE + 16'(8 * quiet_peers[1]), entry[31:0], '1, "PEER_LO from the staging register");
+    reg_check(PEER_BASE + 16'(8 * quiet_peers[1]) + 4, staged[63:32], '1, "PEER_HI after a staged write");
+
+    // path labels rotate with retransmissions
+    write_peers('{label_dest});
+    write_peers(active);
+    set_timers(1, 0);
+    fabric_delay_min = 20;
+    fabric_delay_max = 20;
+    set_ctrl(run_gen, 1);
+    drop_transmissions[seq_key(label_dest, 0)] = 9;
+    stream.send_store(label_dest, 0, 1);
+    drain(5000, "labels");
+    if (count_transmissions(label_dest, 0) != 10)
+      fail($sformatf("labels: packet sent %0d times, expected 10", count_transmissions(label_dest, 0)));
+
+    // lookups and AHB-Lite accesses meeting in the peer table
+    set_timers('h100, 3);
+    fabric_delay_min = 50;
+    fabric_delay_max = 50;
+    mac_ready_permille = 950;
+    feeding = 1;
+    fork
+      begin
+        longint stop = cycle + 2500;
+        int index = 0;
+        while (cycle < stop) begin
+          while (stream.queue.size() < 8) begin
+            stream.send_store(active[index % 8], index % 32, 1 + index % 4);
+            index++;
+          end
+          @(negedge clk);
+        end
+        feeding = 0;
+      end
+      begin
+        int index = 0;
+        while (feeding) begin
+          int peer = active[index % 8];
+          int spare = quiet_peers[2 + index % 14];
+          reg_check(PEER_BASE + 16'(8 * peer) + 4 * (index % 2), model.peer[peer] >> (32 * (index % 2)), '1,
+                    "peer entry read during traffic");
+          peer_write(spare, make_peer());
+          reg_check(PEER_BASE + 16'(8 * spare), model.peer[spare][31:0], '1, "peer entry written during traffic");
+          index++;
+        end
+      end
+    join
+    drain(3000, "peer table");
+
+    // an entry rewritten between packets
+    peer_write(active[0], make_peer());
+    peer_write(active[1], make_peer());
+    for (int i = 0; i < 8; i++)
+      stream.send_store(active[i % 2], 1, 2);
+    drain(3000, "peer rewrite");
+    audit("ahb");
+  endtask
+
+  // CORE RESET
+
+  task automatic core_reset_now(input int periods);
+    core_reset_assert();
+    #(periods * period_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic wait_fabric_empty(input int limit);
+    int waited = 0;
+    while (packet_wheel_count > 0 || ack_wheel_count > 0 || ack_fifo.size() > 0 || ack_valid) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail("fabric does not empty");
+        return;
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  // Checks every register and the kept peer entries after a core reset with the engine idle.
+  task automatic check_after_core_reset(input string where, input int peers[$]);
+    timeout_value = 'h100;
+    threshold_value = 3;
+    reg_check(REG_CTRL, 0, '1, {where, ": CTRL"});
+    reg_check(REG_ID, ID_VALUE, '1, {where, ": ID"});
+    audit(where);
+    foreach (peers[i])
+      if (model.peer_valid[peers[i]]) begin
+        reg_check(PEER_BASE + 16'(8 * peers[i]), model.peer[peers[i]][31:0], '1, {where, ": PEER_LO kept"});
+        reg_check(PEER_BASE + 16'(8 * peers[i]) + 4, model.peer[peers[i]][63:32], '1, {where, ": PEER_HI kept"});
+      end
+  endtask
+
+  task automatic feed_random(input int dests[$], input longint stop_cycle, input int quiet_ctx = -1);
+    int index = 0;
+    while (cycle < stop_cycle) begin
+      while (stream.queue.size() < 8) begin
+        stream.send_store(dests[random.below(dests.size())], int'(random.below(32)), random.range(1, 4));
+        index++;
+        if (index == 60 && quiet_ctx >= 0)
+          stream.send_command(OP_QUIET, quiet_ctx);
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic test_reset_core();
+    int dests[$];
+    int peer;
+    int late_dest;
+    int duration;
+    int outcome_ok = 0;
+    int outcome_error = 0;
+    longint start;
+    ahb_response_t during;
+    ahb_response_t after;
+    bit during_in_reset;
+    bit egress_cut;
+    for (int k = 0; k < 16; k++)
+      dests.push_back(spread_dest(k % 4, k / 4 + 70));
+    peer = spread_dest(0, 90);
+    late_dest = dests[5];
+    bring_up();
+    write_peers(dests);
+    write_peers('{peer});
+    fabric_delay_min = 100;
+    fabric_delay_max = 200;
+    mac_ready_permille = 800;
+    host_offer_permille = 900;
+    set_ctrl(run_gen, 1);
+
+    // mid-traffic and mid-packet, with a quiet pending
+    feed_random(dests, cycle + 1000);
+    for (int i = 0; i < 3; i++)
+      stream.send_store(dests[i], 5, 4);
+    stream.send_command(OP_QUIET, 5);
+    for (int i = 0; i < 6; i++)
+      stream.send_store(dests[3 + i], 4, 4);
+    start = cycle;
+    while (!(host_in_packet && model.pending_cmds() > 0 && egress_in_packet) && cycle < start + 600)
+      @(negedge clk);
+    if (!host_in_packet || model.pending_cmds() == 0)
+      $display("core reset: traffic not caught in the middle of a host packet with a quiet pending");
+    egress_cut = egress_in_packet;
+    offer_in_reset = 1;
+    #0.13;
+    fork
+      core_reset_now(16);
+      begin
+        stream.send_store(dests[0], 1, 1);
+        ack_fifo.push_back(ack_word(2'b01, run_gen, 9'(dests[0]), 16'd0, 2'b00, 0));
+      end
+      begin
+        ahb_access(REG_CTRL, 0, 0, during);
+        during_in_reset = !rst_n;
+      end
+      begin
+        while (!rst_n)
+          #0.05;
+        ahb_immediate = 1;
+        ahb_access(REG_CTRL, 0, 0, after);
+      end
+    join
+    if (during_in_reset && !during.error)
+      fail("an AHB-Lite access that ended during the core reset was not refused");
+    if (!after.error && after.rdata != 0)
+      fail($sformatf("CTRL read in the first cycle after the core reset gives 0x%08h", after.rdata));
+    $display("core reset: egress packet cut %0d; access during reset %s; access in the first cycle after it %s",
+             egress_cut, during.error ? "ERROR" : "OKAY", after.error ? "ERROR" : "OKAY");
+    wait_cycles(20);
+    offer_in_reset = 0;
+    wait_fabric_empty(1000);
+    check_after_core_reset("after core reset in traffic", '{dests[0], dests[7], peer});
+    restart_engine();
+    set_ctrl(run_gen, 1);
+    drain(2000, "after core reset");
+
+    // mid-packet: the rest of the cut packet is dropped up to the next first beat
+    host_offer_permille = 1000;
+    mac_ready_permille = 1000;
+    stream.send_store(dests[1], 2, 4);
+    while (stream.queue.size() != 2)
+      @(negedge clk);
+    #0.1;
+    core_reset_now(16);
+    stream.send_tail(2);
+    stream.send_store(dests[1], 2, 1);
+    wait_fabric_empty(1000);
+    restart_engine();
+    set_ctrl(run_gen, 1);
+    drain(2000, "mid-packet reset");
+    reg_check(REG_HOST_DROPPED, 2, '1, "HOST_DROPPED after the cut packet's tail");
+
+    // an acknowledgment of the old generation arrives after the reset
+    fabric_delay_min = 20;
+    fabric_delay_max = 20;
+    fabric_extra_delay[late_dest] = 600;
+    for (int i = 0; i < 5; i++)
+      stream.send_store(late_dest, 6, 1);
+    wait_sent(late_dest, 5, 500, "late acknowledgment");
+    wait_cycles(60);
+    core_reset_pulse(16, 0.2);
+    fabric_extra_delay[late_dest] = 0;
+    wait_cycles(10);
+    restart_engine();
+    fabric_mute[late_dest] = 1;
+    set_ctrl(run_gen, 1);
+    for (int i = 0; i < 4; i++)
+      stream.send_store(late_dest, 6, 1);
+    wait_sent(late_dest, 4, 500, "late acknowledgment");
+    stream.send_command(OP_QUIET, 6);
+    wait_fabric_empty(2000);
+    if (model.ack_wrong_gen < 5)
+      fail("bench: the old-generation acknowledgments never arrived");
+    reg_check(slice_reg(slice_of(late_dest), SLICE_SLOTS_FREE), SLOTS - 4, 32'h7F,
+              "SLOTS_FREE after old-generation acknowledgments");
+    push_ack(cum_word(late_dest, 4), 20);
+    wait_commands(100, "late acknowledgment");
+    fabric_mute[late_dest] = 0;
+    remote.cum[late_dest] = 4;
+    drain(2000, "late acknowledgment");
+    audit("late acknowledgment");
+
+    // a peer-table write cut by the core reset in each clk cycle of its transfer
+    start = cycle;
+    peer_write(peer, make_peer());
+    duration = int'(cycle - start) / 2 + 4;
+    for (int k = 0; k <= duration; k++) begin
+      bit [63:0] old_entry = model.peer[peer];
+      bit [63:0] new_entry = make_peer();
+      bit [31:0] low;
+      bit [31:0] high;
+      ahb_response_t response;
+      reg_write(PEER_BASE + 16'(8 * peer), new_entry[31:0]);
+      fork
+        ahb_access(PEER_BASE + 16'(8 * peer) + 4, 1, new_entry[63:32], response);
+        begin
+          while (!ahb_hsel)
+            @(negedge clk);
+          wait_cycles(k);
+          #0.1;
+          core_reset_now(16);
+        end
+      join
+      wait_cycles(30);
+      reg_read(PEER_BASE + 16'(8 * peer), low);
+      reg_read(PEER_BASE + 16'(8 * peer) + 4, high);
+      if (response.error)
+        outcome_error++;
+      else
+        outcome_ok++;
+      if ({high, low} != new_entry && (!response.error || {high, low} != old_entry))
+        fail($sformatf("peer write cut by a core reset %0d cycles in (%s): entry 0x%016h, old 0x%016h, new 0x%016h",
+                       k, response.error ? "ERROR" : "OKAY", {high, low}, old_entry, new_entry));
+      model.peer[peer] = {high, low};
+    end
+    $display("core reset across a peer write: %0d positions, %0d ended OKAY, %0d ended ERROR", duration + 1,
+             outcome_ok, outcome_error);
+
+    restart_engine();
+    set_ctrl(run_gen, 1);
+    feed_random(dests, cycle + 800);
+    drain(3000, "core reset end");
+    audit("core reset end");
+  endtask
+
+  // FABRIC RESET, BOTH RESETS TOGETHER
+
+  task automatic test_reset_fabric();
+    int dests[$];
+    int peer;
+    int duration;
+    bit [15:0] timeouts[SLICES];
+    ahb_response_t response;
+    longint start;
+    int cut_count = 0;
+    for (int k = 0; k < 8; k++)
+      dests.push_back(spread_dest(k % 4, k / 4 + 80));
+    peer = spread_dest(1, 95);
+    bring_up();
+    write_peers(dests);
+    write_peers('{peer});
+    fabric_delay_min = 100;
+    fabric_delay_max = 100;
+    mac_ready_permille = 900;
+    host_offer_permille = 800;
+    set_ctrl(run_gen, 1);
+    for (int s = 0; s < SLICES; s++)
+      timeouts[s] = 'h100;
+    background_feed = 1;
+    fork
+      while (background_feed) begin
+        while (stream.queue.size() < 8)
+          stream.send_store(dests[random.below(8)], int'(random.below(32)), random.range(1, 4));
+        @(negedge clk);
+      end
+    join_none
+    wait_cycles(400);
+
+    // fabric reset alone at its minimum length in traffic, then an access in its first cycle after
+    @(posedge hclk);
+    #0.3;
+    fabric_reset_assert();
+    #(4 * hclk_period_ns);
+    hresetn = 1;
+    ahb_immediate = 1;
+    ahb_access(REG_CTRL, 0, 0, response);
+    if (response.error || response.rdata != {25'b0, run_gen, 3'b0, 1'b1}) begin
+      fail($sformatf("first access after the fabric reset: %s after %0d cycles, CTRL 0x%08h",
+                     response.error ? "ERROR" : "OKAY", response.waits, response.rdata));
+      reg_check(REG_CTRL, {25'b0, run_gen, 3'b0, 1'b1}, '1, "CTRL read again after the fabric reset");
+    end
+
+    // the fabric reset in each clk cycle of a register write, then an access in its first cycle after
+    start = cycle;
+    reg_write(slice_reg(0, SLICE_TIMEOUT), 'h100);
+    duration = int'(cycle - start) + 2;
+    for (int k = 0; k <= duration; k++) begin
+      int slice = k % SLICES;
+      bit [15:0] old_value = timeouts[slice];
+      bit [15:0] new_value = ~old_value;
+      bit [15:0] seen;
+      bit [31:0] settled;
+      ahb_response_t write_response;
+      // the bus's read-data register then holds the ID, which no TIMEOUT value matches
+      reg_check(REG_ID, ID_VALUE, '1, "ID");
+      fork
+        begin
+          ahb_access(slice_reg(slice, SLICE_TIMEOUT), 1, 32'(new_value), write_response);
+        end
+        begin
+          while (!ahb_hsel)
+            @(negedge clk);
+          wait_cycles(k);
+          #0.1;
+          fabric_reset_assert();
+          #(4 * hclk_period_ns);
+          hresetn = 1;
+          ahb_immediate = 1;
+          ahb_access(slice_reg(slice, SLICE_TIMEOUT), 0, 0, response);
+        end
+      join
+      if (write_response.cut)
+        cut_count++;
+      reg_read(slice_reg(slice, SLICE_TIMEOUT), settled);
+      seen = response.rdata[15:0];
+      if (response.error || response.cut || seen != settled[15:0])
+        fail($sformatf("fabric reset %0d cycles into a write: first access after it ended %s after %0d cycles with 0x%08h, TIMEOUT is 0x%04h",
+                       k, response.error ? "ERROR" : "OKAY", response.waits, response.rdata, settled[15:0]));
+      if (settled[15:0] != new_value && (settled[15:0] != old_value || !write_response.cut))
+        fail($sformatf("fabric reset %0d cycles into a write: TIMEOUT is 0x%04h, old 0x%04h, new 0x%04h (write %s)",
+                       k, settled[15:0], old_value, new_value, write_response.cut ? "cut" : "ended"));
+      timeouts[slice] = settled[15:0];
+    end
+    $display("fabric reset across a register write: %0d positions, %0d transfers cut", duration + 1, cut_count);
+    set_timers('h100, 3);
+    background_feed = 0;
+    drain(3000, "fabric reset");
+    audit("fabric reset");
+
+    // both resets together in each clk cycle of a peer-table write
+    cut_count = 0;
+    for (int k = 0; k <= duration; k++) begin
+      bit [63:0] old_entry = model.peer[peer];
+      bit [63:0] new_entry = make_peer();
+      bit [31:0] low;
+      bit [31:0] high;
+      ahb_response_t write_response;
+      ahb_response_t after_fabric;
+      ahb_response_t after_core;
+      reg_write(PEER_BASE + 16'(8 * peer), new_entry[31:0]);
+      reg_check(REG_CTRL, {25'b0, model.gen, 3'b0, model.enable}, '1, "CTRL");
+      fork
+        ahb_access(PEER_BASE + 16'(8 * peer) + 4, 1, new_entry[63:32], write_response);
+        begin
+          while (!ahb_hsel)
+            @(negedge clk);
+          wait_cycles(k);
+          #0.1;
+          fabric_reset_assert();
+          core_reset_assert();
+          fork
+            begin
+              #(4 * hclk_period_ns);
+              hresetn = 1;
+              ahb_immediate = 1;
+              ahb_access(REG_ID, 0, 0, after_fabric);
+            end
+            begin
+              #(16 * period_ns);
+              rst_n = 1;
+            end
+          join
+          ahb_immediate = 1;
+          ahb_access(REG_ID, 0, 0, after_core);
+        end
+      join
+      if (write_response.cut)
+        cut_count++;
+      if (!after_fabric.error && after_fabric.rdata != ID_VALUE)
+        fail($sformatf("both resets, %0d cycles in: first access after the fabric reset ended OKAY after %0d cycles with 0x%08h",
+                       k, after_fabric.waits, after_fabric.rdata));
+      if (after_fabric.cut || after_core.cut || (!after_core.error && after_core.rdata != ID_VALUE))
+        fail($sformatf("both resets, %0d cycles in: access after the core reset %s 0x%08h", k,
+                       after_core.error ? "ERROR" : "OKAY", after_core.rdata));
+      wait_cycles(30);
+      reg_read(PEER_BASE + 16'(8 * peer), low);
+      reg_read(PEER_BASE + 16'(8 * peer) + 4, high);
+      if ({high, low} != new_entry && {high, low} != old_entry)
+        fail($sformatf("both resets %0d cycles into a peer write: entry 0x%016h, old 0x%016h, new 0x%016h", k,
+                       {high, low}, old_entry, new_entry));
+      if (!write_response.cut && !write_response.error && {high, low} != new_entry)
+        fail($sformatf("both resets %0d cycles into a peer write: the write ended OKAY but the entry is old", k));
+      model.peer[peer] = {high, low};
+    end
+    $display("both resets across a peer write: %0d positions, %0d transfers cut", duration + 1, cut_count);
+    wait_fabric_empty(1000);
+    check_after_core_reset("after both resets", '{dests[0], peer});
+    restart_engine();
+    set_ctrl(run_gen, 1);
+    feed_random(dests, cycle + 800);
+    drain(3000, "both resets");
+    audit("both resets");
+  endtask
+
+  // RUN CONTROL
+  function automatic void finish_run();
+    $display("SUMMARY test=%s seed=%0d cycles=%0d stores=%0d packets=%0d retransmissions=%0d acknowledgments=%0d completions=%0d core_resets=%0d fabric_resets=%0d ahb_worst_cycles=%0d errors=%0d",
+             test_name, seed, cycle, model.total_stores, model.total_packets, model.total_retx, model.total_acks,
+             model.total_done, core_resets, fabric_resets, ahb_worst_waits, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  initial begin
+    // every variable is set here, so that a random start leaves the bench itself defined
+    errors = 0;
+    cycle = 0;
+    hcycle = 0;
+    ready_cycles = 0;
+    rst_low_prev = 0;
+    hrst_low_prev = 0;
+    rst_high_edges = 0;
+    hrst_high_edges = 0;
+    core_started = 0;
+    fabric_started = 0;
+    core_resets = 0;
+    fabric_resets = 0;
+    rst_n = 1;
+    hresetn = 1;
+    host_valid = 0;
+    host_data = 0;
+    host_first = 0;
+    host_last = 0;
+    host_op = 0;
+    host_dest = 0;
+    host_ctx = 0;
+    mac_ready = 0;
+    ack_valid = 0;
+    ack_data = 0;
+    ahb_hsel = 0;
+    ahb_haddr = 0;
+    ahb_htrans = 0;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'b010;
+    ahb_hwdata = 0;
+    ahb_data_phase = 0;
+    ahb_next_ticket = 0;
+    ahb_worst_waits = 0;
+    retired_counts_dropped = 0;
+    retired_reported = 0;
+    ahb_immediate = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    next_host_valid = 0;
+    next_host_beat = '{default: 0};
+    next_ack_valid = 0;
+    next_ack_data = 0;
+    next_mac_ready = 0;
+    host_offer_permille = 1000;
+    host_credit = 0;
+    host_rate_ppm = 0;
+    host_drop_until_first = 1;
+    host_in_packet = 0;
+    host_packet_op = 0;
+    host_packet_beat = 0;
+    host_beats_taken = 0;
+    host_first_taken_cycle = 0;
+    host_stall_run = 0;
+    host_stall_check = 0;
+    host_stall_from = 0;
+    host_stalls = 0;
+    figure_from = -1;
+    figure_to = -1;
+    figure_beats = 0;
+    ctrl_write_busy = 0;
+    host_ready_seen = 0;
+    skid_active = 0;
+    skid_ctx = 0;
+    skid_for_store = 0;
+    skid_beats = 0;
+    skid_worst = 0;
+    ack_wheel_count = 0;
+    ack_taken_cycle = 0;
+    packet_wheel_count = 0;
+    fabric_delay_min = 40;
+    fabric_delay_max = 40;
+    fabric_drop_permille = 0;
+    fabric_dup_permille = 0;
+    fabric_ack_jitter = 0;
+    fabric_ack_dup_permille = 0;
+    fabric_hold = 0;
+    fabric_auto_ack = 1;
+    fabric_dropped = 0;
+    fabric_duplicated = 0;
+    for (int d = 0; d < DESTS; d++) begin
+      fabric_mute[d] = 0;
+      fabric_extra_delay[d] = 0;
+    end
+    mac_ready_permille = 1000;
+    egress_in_packet = 0;
+    egress_beats = 0;
+    egress_prev_valid = 0;
+    egress_prev_ready = 0;
+    egress_prev_last = 0;
+    egress_prev_word = 0;
+    egress_idle_run = 0;
+    egress_logging = 0;
+    timeout_value = 'h100;
+    threshold_value = 3;
+    run_gen = 1;
+    offer_in_reset = 0;
+    background_feed = 0;
+
+    // both resets fall before the first edge, so that their asynchronous assertion is an event
+    #0.1;
+    rst_n = 0;
+    hresetn = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    model = new();
+    remote = new();
+    random = new(longint'(seed) * 1000003 + 17);
+    stream = new(random);
+    watchdog_cycles = (test_name == "ack_rules") ? 400000 : 60000;
+    $display("rde_tb: test %s, seed %0d, clk period %0.3f ns, hclk period %0.3f ns", test_name, seed, period_ns,
+             hclk_period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "ack_latency": test_ack_latency();
+      "loss": test_loss();
+      "full_window": test_full_window();
+      "ack_rules": test_ack_rules();
+      "rate400": test_rate400();
+      "exhaust": test_exhaust();
+      "fence": test_fence();
+      "ahb": test_ahb();
+      "reset_core": test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(10);
+    finish_run();
+  end
+
+endmodule
