@@ -2288,6 +2288,15 @@ module rde_tb;
     $finish;
   endfunction
 
+  // The design's own checks start once both resets have acted, because from a
+  // random start state its registers, the slices' reset copy among them, hold
+  // values that no reset has cleared yet.
+  initial begin
+    $assertoff;
+    repeat (10) @(posedge clk);
+    $asserton;
+  end
+
   initial begin
     // every variable is set here, so that a random start leaves the bench itself defined
     errors = 0;
