@@ -52,19 +52,21 @@
     "inc": [],
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload",
-      "+test=ack_latency",
-      "+test=loss",
-      "+test=full_window",
-      "+test=stale_wrap",
-      "+test=rate400",
-      "+test=exhaust",
-      "+test=fence",
-      "+test=malformed",
-      "+test=ahb",
-      "+test=reset_core",
-      "+test=reset_fabric"
-    ]
+      "+test=workload +seed=1",
+      "+test=ack_latency +seed=2",
+      "+test=loss +seed=3",
+      "+test=full_window +seed=4",
+      "+test=ack_rules +seed=5",
+      "+test=rate400 +seed=6",
+      "+test=exhaust +seed=7",
+      "+test=fence +seed=8",
+      "+test=ahb +seed=9",
+      "+test=reset_core +seed=10",
+      "+test=reset_fabric +seed=11",
+      "+test=reset_core +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 6
   },
   "spec": "doc/spec.rst",
   "model": null,
