@@ -696,3 +696,5 @@ check ownership of slots, payload data, order and freedom from deadlock, and
 ``make model`` runs them outside CI. Their sizes, what each leaves out, the
 decisions their writing forced and the tests drawn from their counterexamples
 follow.
+
+.. include:: model_notes.rst
