@@ -152,7 +152,8 @@ Bench runs are named by their ``+test`` argument.
        writes it, which only the memory model's old-data behaviour made safe.
      - serious
      - An acknowledgment whose ring read would meet a store's write of the
-       same row waits one cycle, so no row is read while it is written. The
+       same row waits (at most three cycles), so no row is read while it is
+       written. The
        memory models return unknown data on such a collision.
      - Murphi dest_pipe model, every four-state bench run
    * - DR-18

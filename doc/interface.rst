@@ -542,9 +542,9 @@ Where requests meet
        for transmission, or being read, is released when its read ends.
    * - Replay-ring row
      - A store's ring write and an acknowledgment's ring read of one row
-     - The acknowledgment's read waits one cycle, so no row is read in a
-       cycle in which it is written, and the acknowledgment sees the store's
-       entry.
+     - The acknowledgment waits, for at most three cycles, until no store of
+       its destination is writing the ring, so no row is read in a cycle in
+       which it is written, and the acknowledgment sees the store's entry.
    * - Retransmission of a slot
      - A retransmit request and the release of the slot
      - A request whose slot no longer holds that destination and sequence

@@ -122,8 +122,21 @@ and a read of a row written in the same cycle returns undefined data. The model
 makes any use of undefined data an error, which covers every value the memory
 could return. The merge stage takes the word written one cycle before when it
 is of its destination, else the word written two cycles before, else the read
-data. A store writes its ring entry through the holding register of
-Replay-ring collisions (``RING_WRITE`` = 2).
+data. A store writes its ring entry through the plan's holding register
+(``RING_WRITE`` = 2).
+
+The copy ``dest_pipe_stall`` follows the slice as built. Its state write moves
+to cycle D (``LATE_WRITE``), a read collides with the write of the operation
+three cycles ahead, and the merge stage takes the nearest of three forwarded
+words (``FORWARD_DEPTH`` = 3). A store writes its ring entry at once
+(``RING_WRITE`` = 3). An acknowledgment whose destination matches a store in
+cycle C waits in arbitration, nothing enters in its place, and the waiting
+store takes its turn in the next cycle as in the slice. A store's entry is
+merged into the ring data of an acknowledgment one cycle behind it. The model
+counts the cycles an acknowledgment waits and checks them against
+``ACK_WAIT_LIMIT`` (3). The fast-retransmit flag is computed with the merge,
+since its stage-later forwarding in the slice follows the same three
+distances.
 
 A sequential reference applies every operation alone in arbitration order.
 At the merge stage the model checks that the state word, the released slots
@@ -150,11 +163,10 @@ Decisions and what the model leaves out:
 - An acknowledgment only covers positions whose ring entries are in the
   memory, since a packet leaves long after its ring write. It may still reach
   the merge stage stale, after later words have moved ``una``.
-- One acknowledgment waits for arbitration at a time. No queue ahead of
-  ``dest_pipe`` is specified, and ``ak_valid`` has no ready. With one word a cycle
-  into one slice and stores waiting, a store takes every second cycle, so the
-  slice falls behind by one word every two cycles. That queue needs a depth,
-  or a rule to drop the newest word (safe, as a fabric loss is).
+- One acknowledgment waits for arbitration at a time. The slice's four-entry
+  acknowledgment queue and its rule that acknowledgments win while two or
+  more wait (DR-18) are left out, so the model never holds stores back for
+  a queue.
 - Stores do not read the ring.
 - The slot pool's queued hold, the metadata and transmission are left out.
 
@@ -166,14 +178,23 @@ What it found:
   fails), so both forwarding registers are needed.
 - A store's ring write that goes to the macro at once corrupts an
   acknowledgment's read of the same row (``RING_WRITE`` = 0 fails).
-- Holding the write one cycle and then writing it, as the Ruvuma-RDE
-  interface states it, fails in two ways. A store right behind the held one also writes in that cycle, so
-  the macro would need two write ports. With a second port the model goes on
-  to find the held write landing in the cycle in which the next acknowledgment
-  of that destination reads the row. The holding register of Replay-ring
-  collisions, which waits for a cycle that does not read its row and takes a
-  new write in its place, passes. The interface's Where requests meet should
-  say so.
+- Holding the write one cycle and then writing it fails in two ways. A store
+  right behind the held one also writes in that cycle, so the macro would need
+  two write ports. With a second port the model goes on to find the held write
+  landing in the cycle in which the next acknowledgment of that destination
+  reads the row. The plan's holding register, which waits for a cycle that
+  does not read its row and takes a new write in its place, passes.
+- The slice's stall passes with three-deep forwarding and fails with two
+  (``dest_pipe_stall_two_forward``), because the late state write makes the
+  operation three cycles ahead collide with the read.
+- An acknowledgment can wait three cycles, not one (``dest_pipe_stall_wait_two``
+  fails at a limit of 2). Two stores of destination ``d`` leave arbitration in
+  cycles ``n`` and ``n + 1``, while no acknowledgment waits. An acknowledgment
+  for ``d`` arrives at ``n + 2`` and waits there and at ``n + 3`` for the two
+  ring writes. A store of another destination, ready from ``n + 3``, takes its
+  turn at ``n + 4``, and the acknowledgment enters at ``n + 5``. Nothing
+  enters at ``n + 3`` although a store is ready. Data and slots stay right,
+  and no longer wait is found. This is test M9.
 
 Tests from the counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,13 +244,20 @@ at a time over 8 cycles either side.
      - ``d``
      - A timeout request for a slot that is retired and taken by a new store before the request is served.
      - The request is dropped and counted in ``RETX_DROPPED``.
+   * - M9
+     - ``d``, ``e``
+     - ``n``: store S1 for ``d``. ``n + 1``: store S2 for ``d``. ``n + 2``: acknowledgment X for ``d``, which waits to ``n + 4``. ``n + 3``: store for ``e`` ready. Later words retire S1 and S2.
+     - X enters at ``n + 5``. Its slots and S1's and S2's free as if one at a time, with no unknown ring data.
 
 M1 to M4 come from the pipeline model (held write and a store behind it,
-direct write, held write and a following read, one-deep forwarding). M5 to M8
-come from the protocol model's fault copies. M5 to M8 are directed runs of
-the testbench. M1 to M4 need the testbench to time a store and acknowledgments
-of one destination a few cycles apart, and M1 and M3 need back-to-back
-acknowledgments of that destination.
+direct write, held write and a following read, one-deep forwarding), and M9
+from its copy of the slice's stall. M5 to M8
+come from the protocol model's fault copies. In the testbench, ``+test=full_window``
+sweeps a store against an acknowledgment of one destination (M2) and then
+runs M1 with M9 (four stores held back by words for another destination, then
+the acknowledgment), M3 and M4, each with the acknowledgments moved over 8
+cycles either side. M5 is the same run's full window and M7 is in ``+test=reset_core``. M6 and
+M8 have no directed case yet.
 
 Runs
 ~~~~
@@ -245,8 +273,12 @@ Copy                   States      Rules fired  Time    Result
 ``replay_steady``      1,956,248   10,089,952   103 s   pass
 ``replay_two``         1,501,870   9,182,436    28 s    pass
 ``replay_two_steady``  612,534     3,237,720    26 s    pass
-``dest_pipe``          14,594,690  32,259,426   100 s   pass
+``dest_pipe``          10,036,417  22,130,209   70 s    pass
+``dest_pipe_stall``    25,242,888  54,408,040   178 s   pass
 =====================  ==========  ===========  ======  ========
+
+Both pipeline copies clear a forwarding register once no operation in the
+pipe can take it, which changes no behaviour.
 
 ``make model-faults`` builds copies with one constant changed, and each must
 fail on the named check:
@@ -268,6 +300,10 @@ Copy                       Change                               Fails on
 ``dest_pipe_held_once``    ``RING_WRITE`` = 1                   two ring writes in one cycle (M1)
 ``dest_pipe_held_read``    ``RING_WRITE`` = 1, two write ports  read of undefined value (M3)
 ``dest_pipe_one_forward``  ``FORWARD_DEPTH`` = 1                read of undefined value (M4)
+``dest_pipe_stall_two_``   ``dest_pipe_stall`` with             read of undefined value
+``forward``                ``FORWARD_DEPTH`` = 2
+``dest_pipe_stall_wait_``  ``dest_pipe_stall`` with             an acknowledgment waits at most the
+``two``                    ``ACK_WAIT_LIMIT`` = 2               limit (M9)
 =========================  ===================================  ===========================================
 
 The traces run from 7 to 19 rules, and their length varies from run to run

@@ -121,7 +121,8 @@ The top units sit in the cross.
 - ``host_ingress`` registers the host port, decodes the descriptor, buffers
   beats ahead of the four slice links and splits each beat into two 256-bit
   halves on the link. Fence and quiet commands are sent to all four slice
-  buffers in stream order.
+  buffers in stream order. A store cut short by a new first beat or by
+  ``CTRL.enable`` falling is sent with the beats taken so far.
 - ``ack_parse`` registers the acknowledgment port, checks ``kind``, the
   reserved bits and ``gen``, and routes each good word to the owning slice.
 - ``egress_merge`` takes the four 512-bit slice egress links packet by packet
@@ -130,20 +131,24 @@ The top units sit in the cross.
   along each half. It looks up the peer table at each packet's first beat,
   adds the header fields and registers the MAC port.
 - ``peer_table`` holds two single-port 256x64 banks with each peer's eight path
-  labels and header field. ``egress_merge`` makes at most one lookup a cycle,
+  labels and header field. Peer bit 1 chooses the bank, so bank 0 holds the
+  peers of the north slices and bank 1 those of the south slices. ``egress_merge`` makes at most one lookup a cycle,
   and an AHB-Lite access takes a cycle from it with a bounded wait.
 - ``ctx_complete`` completes a fence or quiet once all four slices have
   reported it.
 - ``ahb_slave`` (on ``hclk``), ``ahb_bridge`` and ``top_regs`` (configuration,
-  counters and a register bus to the slices).
+  counters and a register bus to the slices). The slave's reset is released
+  through its synchronizer two cycles after ``hresetn`` rises, and an address
+  phase in those two cycles is taken and served.
 
 Slice units
 -----------
 
-- ``slice_ingress`` registers the link, decodes the descriptor, assembles two
-  halves into a 512-bit row and writes the payload. A store is admitted only
-  while a slot is free. It holds up to two assembled rows while the payload
-  banks are busy with a read.
+- ``slice_ingress`` registers the link, decodes the descriptor (header fields
+  are taken from the first beat only), assembles two halves into a 512-bit row
+  and writes the payload. A store is admitted only while a slot is free and
+  ``dest_pipe`` reports room in its destination's window. It holds up to two
+  assembled rows while the payload banks are busy with a read.
 - ``slot_pool`` keeps the 64-bit free map with lowest-free allocation, releases
   up to ``W`` slots a cycle, and holds each slot's tag (context and epoch), a
   64-bit acknowledged map and a queued bit per slot. The acknowledged map is set
@@ -152,23 +157,36 @@ Slice units
   decided. A slot that is still queued for transmission or being read returns
   when that read ends, so no slot is ever in the transmit FIFOs twice.
 - ``dest_pipe`` serves sequence assignment for stores and retirement of
-  acknowledgments, one operation a cycle. Acknowledgments go first, and a
-  waiting store wins at least every second cycle. A store whose window is full
-  (``nxt - una`` = ``W``) is not given a number and is offered again, and the
-  slice holds ``in_ready`` low meanwhile.
+  acknowledgments, one operation a cycle. Acknowledgments wait in a
+  four-entry queue behind the slice's port register. They go first, and a
+  waiting store is served in every second cycle while fewer than two
+  acknowledgments wait. With two or more waiting, acknowledgments win every
+  cycle, so the queue never overflows (DR-18).
+- A store is given its sequence number when its last row reaches the payload
+  banks. Admission checks the destination's room before that. Each destination
+  keeps a room count (``W - span`` saturated at 7, 3 bits, updated at each
+  state write) and ``dest_pipe`` lists up to 6 admitted stores that have not
+  yet been written back. A store is admitted while the room exceeds the listed
+  stores of its destination and the list has space, so a store that reaches
+  the pipe always finds its window open.
 - ``tx_sched`` keeps the first-transmission FIFO (64 slot numbers, which with
   the queued bit cannot overflow) and the retransmit FIFO, reads the metadata,
   reads one 512-bit payload row a cycle and registers the egress link. A
   packet's rows leave in consecutive cycles. A retransmit request carries slot,
   destination and sequence number, and it is dropped when the metadata no
-  longer matches. The path index is ``(seq + retransmit count) mod 8``.
+  longer matches. The path index is ``(seq + retransmit count) mod 8``. The
+  retransmit FIFO has four entries. A fast retransmission that finds it full
+  is dropped without a count, and the timer sends that packet later.
 - ``retx_timer`` walks the slots on idle metadata-read cycles and requests a
   retransmission of a live, transmitted, unacknowledged slot whose last
-  transmission is older than the timeout.
+  transmission is older than the timeout. It queues a request only while the
+  retransmit FIFO is empty.
 - ``ctx_track`` keeps each context's epoch and pending bit and reports
   completions to the top.
 - ``slice_regs`` holds the timeout, the fast-retransmit threshold and the
-  slice's counters.
+  slice's counters. ``ACK_RETIRED`` counts every word that is not dropped,
+  stale words included, and ``SACK_BEYOND`` also counts a stale word with a
+  selective bit at or beyond ``nxt``.
 
 Memories
 --------
@@ -199,14 +217,15 @@ State word
 One row per local destination. At ``W`` = 16 the word is 39 bits, and bits
 63:39 are written as zero.
 
-========  =====  ======================================================
-Bits      Field  Contents
-========  =====  ======================================================
-15:0      una    oldest unacknowledged sequence number
-21:16     span   ``nxt - una``, 0 to ``W``
-37:22     map    acknowledged bit of each position, in ring order
-38        fr     fast retransmit done for this ``una``
-========  =====  ======================================================
+============  =====  ======================================================
+Bits          Field  Contents
+============  =====  ======================================================
+15:0          una    oldest unacknowledged sequence number
+21:16         span   ``nxt - una``, 0 to ``W``
+22            fr     fast retransmit done for this ``una``
+22+W:23       map    acknowledged bit of each position, in ring order
+                     (38:23 at ``W`` = 16)
+============  =====  ======================================================
 
 Bit ``i`` of ``map`` belongs to the position whose sequence number is ``i``
 modulo ``W``. ``nxt`` is ``una + span``.
@@ -226,11 +245,15 @@ Bits    Field
 7:6     beats minus one
 ======  ==========================
 
+The beat count is written but never read. The metadata row gives the beats
+of every transmission.
+
 Metadata
 ~~~~~~~~
 
-One row per payload slot, written when a store is given its number and
-updated at each transmission.
+One row per payload slot, written whole when a store is given its number and
+updated by byte mask at each transmission. A slot's context and epoch tags
+and its transmitted bit are flops in ``slot_pool``, not part of the row.
 
 ========  ==================================================
 Bits      Field
@@ -238,12 +261,9 @@ Bits      Field
 6:0       local destination
 22:7      sequence number
 24:23     beats minus one
-29:25     context
-30        epoch
-33:31     retransmit count, modulo 8
-34        transmitted at least once
-50:35     time of last transmission, in units of 16 cycles
-63:51     zero
+27:25     retransmit count, modulo 8
+47:28     time of last transmission, in cycles (20 bits)
+63:48     zero
 ========  ==================================================
 
 Payload
@@ -342,58 +362,71 @@ word. The slice carries it out as follows.
 Acknowledgment pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A retirement reads the state row and both ring rows, merges, and writes the
+A retirement reads the state row and the ring row, merges, and writes the
 state row back. The merge stage is a one-cycle loop: destination compare and
 forward from the previous operation, bitmap merge, rotating find-first-zero
-and new ``una``. Released slots reach the free pool a cycle later.
+and new ``una``. The fast-retransmit flag is settled a stage later, so the
+state row is written in cycle 7. Released slots reach the free pool a cycle
+after that.
 
-=====  =====  ================================================
+=====  =====  ======================================================
 Cycle  Level  Work
-=====  =====  ================================================
+=====  =====  ======================================================
 1      top    ``ack_data`` port register
 2      top    decode, route, register to the slice
 3      slice  port register
 4      slice  arbitration, state and ring read
-5      slice  read data registered
-6      slice  merge loop, state write
-7      slice  ring entries to 64-bit release mask
+5      slice  read data registered, forwarding from cycles 7 and 8
+6      slice  merge loop
+7      slice  fast-retransmit flag, state write, ring entries to
+              64-bit release mask
 8      slice  slots in the free map
-=====  =====  ================================================
+=====  =====  ======================================================
 
 An acknowledgment therefore frees its slots 8 cycles after its transfer,
 without contention, against the 10 allowed. The two spare cycles may go to a
 further register on the top's route if the floorplan needs it.
 
-The operation in the merge stage read its row two cycles before. The operation
-one ahead has just been merged, and the one two ahead wrote the row in the very
-cycle of the read, which the models return as unknown. The merge stage
-therefore takes its state word from the loop register when the operation one
-ahead had the same destination, else from a register of the word written two
-cycles before when that one had the same destination, else from the read data.
-The forwarded word replaces the read word entirely, so unknown read data never
-reaches the merge.
+An operation reads its row in cycle 4 and is merged in cycle 6. Three
+operations ahead of it have not written their rows by the read: the one a
+cycle ahead is merged a cycle before it, the one two cycles ahead writes a
+cycle after the read, and the one three cycles ahead writes in the very cycle
+of the read, which the models return as unknown. Forwarding is by destination
+compare at the read, three deep:
+
+- one cycle ahead: the merge result, taken into the merge register
+- two cycles ahead: the loop register, which holds that operation's result
+- three cycles ahead: the write-back register of the word written in cycle 7
+
+The nearest match wins, and the forwarded word replaces the read word
+entirely, so unknown read data never reaches the merge. The fast-retransmit
+flag is forwarded the same way in cycle 7. The distance is counted in cycles,
+not operations, so a cycle in which nothing enters changes nothing.
 
 Replay-ring collisions
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A store writes its ring entry in the merge stage. An acknowledgment two
-operations behind may read that row in the same cycle, and one that is one
-operation behind has read it the cycle before. Each ring macro therefore has a
-one-entry holding register (row, byte mask and data):
+A store writes its ring entry by byte mask in the merge stage (cycle 6), and
+an acknowledgment reads the whole ring row in arbitration (cycle 4). An
+acknowledgment whose destination matches a store in the merge stage would
+read the row in the cycle in which it is written. It waits in arbitration for
+that cycle instead, and nothing enters the pipe in its place. A store one
+cycle ahead writes after the acknowledgment's read, so its entry is merged
+into the acknowledgment's registered ring data at the merge. Every ring entry
+written before an acknowledgment is therefore in its ring data, and no row is
+read while it is written.
 
-- At most one write reaches the macro a cycle, and never to the row being read.
-- A held write goes first when its row is not being read. A new write that
-  cannot go to the macro takes the holding register, merged with the held
-  bytes when it is for the same row.
-- Every ring read of the held row has the held bytes merged into its data.
-- A ring write in the cycle after a read of its row is merged into that read's
-  registered data.
+The wait repeats while stores of the destination follow each other in the
+merge stage. Two stores leave arbitration in consecutive cycles only when no
+acknowledgment waits, so an acknowledgment that arrives behind two such stores
+waits two cycles. When a store of another destination then takes its turn, the
+acknowledgment waits a third cycle. The pipeline model finds no longer wait.
+The waits are contention, so the 8 cycles above are unchanged.
 
-An acknowledgment's ring data thus holds the entries of every store ahead of
-it. At most one new ring write arrives a cycle and a cycle reads one row, so of
-a held and a new write for different rows one can always go, and one entry is
-enough. The held write normally reaches the macro the next cycle. It waits
-longer only while acknowledgments of its destination follow back to back.
+The plan placed a one-row holding register for the colliding ring write
+instead. The pipeline model checks that scheme in its copies with
+``RING_WRITE`` = 2, and the scheme built here, the stall with the late state
+write and three-deep forwarding, in its copy ``dest_pipe_stall``.
 
 Fence and quiet
 ---------------
@@ -553,7 +586,8 @@ builder is kept off it.
 Timing budgets at the slice
 ---------------------------
 
-Every slice port is registered on the slice side. In the top, an input to a
+Every slice port is registered on the slice side, except ``eg_ready``, which
+gates the payload read of the egress link directly. In the top, an input to a
 slice is driven straight from a register, and an egress link passes only the
 2:1 merge before its register. The slice budgets let each level close alone
 first, and flat timing on extracted parasitics across both levels is the final

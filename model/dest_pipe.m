@@ -10,10 +10,13 @@ const
   -- Ring write that meets an acknowledgment's read of the same ring row:
   -- 0 written at once (the read returns undefined data),
   -- 1 held one cycle with its byte merged into the read, then written,
-  -- 2 held in a one-row buffer until a cycle that does not read that row.
+  -- 2 held in a one-row buffer until a cycle that does not read that row,
+  -- 3 written at once, and the acknowledgment waits in arbitration instead.
   RING_WRITE: 2;
   RING_WRITE_PORTS: 1;         -- 2 lets the model go past a port conflict
-  FORWARD_DEPTH: 2;            -- state writes forwarded to the merge stage
+  FORWARD_DEPTH: 2;            -- merge results forwarded to the merge stage
+  LATE_WRITE: false;           -- state written one cycle after the merge
+  ACK_WAIT_LIMIT: 3;           -- cycles an acknowledgment waits, at most
 
 type
   dest_t: scalarset(DESTS);
@@ -79,10 +82,12 @@ var
   ack_in: op_t;                -- acknowledgment waiting for arbitration
   store_in: op_t;              -- store waiting for arbitration
   store_lost: boolean;         -- the waiting store lost last cycle
+  ack_wait: 0..ACK_WAIT_LIMIT+1;
   stage_b: stage_t;            -- read data registered
   stage_c: stage_t;            -- merge and state write
-  written_1: forward_t;        -- state written one cycle ago
-  written_2: forward_t;        -- state written two cycles ago
+  written_1: forward_t;        -- state merged one cycle ago
+  written_2: forward_t;        -- state merged two cycles ago
+  written_3: forward_t;        -- state merged three cycles ago
   held: held_t;
   release_d: mask_t;           -- released slots, ring entries to mask
   release_e: mask_t;           -- released slots, into the free map
@@ -324,6 +329,7 @@ var
   new_slot: slot_t;
   write_held: boolean;
   next_written: forward_t;
+  ring_clash: boolean;
 begin
   -- cycle E: slots into the free map
   FreeSlots(release_e);
@@ -335,13 +341,24 @@ begin
   end;
 
   -- cycle A: arbitration, acknowledgments first
+  -- With RING_WRITE = 3 an acknowledgment waits while a store of its
+  -- destination writes the ring, and nothing enters in its place.
   Bubble(next_b);
-  if ack_in.valid & (!store_in.valid | !store_lost) then
+  ring_clash := RING_WRITE = 3 & ack_in.valid & stage_c.op.valid &
+    stage_c.op.kind = STORE & stage_c.op.dest = ack_in.dest;
+  if ack_in.valid & (!store_in.valid | !store_lost) & ring_clash then
+    store_lost := store_in.valid;
+    ack_wait := ack_wait + 1;
+  elsif ack_in.valid & (!store_in.valid | !store_lost) then
     next_b.op := ack_in;
     store_lost := store_in.valid;
+    ack_wait := 0;
     undefine ack_in;
     ack_in.valid := false;
   elsif store_in.valid then
+    if RING_WRITE = 3 & ack_in.valid then
+      ack_wait := ack_wait + 1;
+    endif;
     next_b.op := store_in;
     store_lost := false;
     undefine store_in;
@@ -355,12 +372,20 @@ begin
   if next_b.op.valid then
     d := next_b.op.dest;
     next_b.state := state_mem[d];
-    if stage_c.op.valid & stage_c.op.dest = d then
+    if !LATE_WRITE & stage_c.op.valid & stage_c.op.dest = d then
+      undefine next_b.state;
+    endif;
+    if LATE_WRITE & written_1.valid & written_1.dest = d then
       undefine next_b.state;
     endif;
     if read_ring then
       next_b.ring := ring_mem[d];
     endif;
+  endif;
+
+  -- cycle D: state write one cycle after the merge
+  if LATE_WRITE & written_1.valid then
+    state_mem[written_1.dest] := written_1.state;
   endif;
 
   -- cycle C: forward, merge, state write
@@ -373,6 +398,8 @@ begin
       merged := written_1.state;
     elsif FORWARD_DEPTH > 1 & written_2.valid & written_2.dest = d then
       merged := written_2.state;
+    elsif FORWARD_DEPTH > 2 & written_3.valid & written_3.dest = d then
+      merged := written_3.state;
     else
       merged := stage_c.state;
     endif;
@@ -387,7 +414,9 @@ begin
       assert r.retx_slot = ref.retx_slot "fast retransmit of another slot";
     endif;
 
-    state_mem[d] := r.state;
+    if !LATE_WRITE then
+      state_mem[d] := r.state;
+    endif;
     ref_state[d] := ref.state;
     next_written.valid := true;
     next_written.dest := d;
@@ -416,7 +445,20 @@ begin
 
   -- cycle C: ring write port
   write_held := held.valid;
-  if RING_WRITE = 0 then
+  if RING_WRITE = 3 then
+    -- An acknowledgment one behind read the row before this write and takes
+    -- the entry at its merge.
+    if write_new then
+      if read_ring & next_b.op.dest = new_dest then
+        undefine next_b.ring;
+      endif;
+      if stage_b.op.valid & stage_b.op.kind = ACK & stage_b.op.dest = new_dest then
+        stage_b.ring[new_pos] := new_slot;
+      endif;
+      ring_mem[new_dest][new_pos] := new_slot;
+    endif;
+
+  elsif RING_WRITE = 0 then
     if write_new then
       if read_ring & next_b.op.dest = new_dest then
         undefine next_b.ring;
@@ -504,8 +546,22 @@ begin
   -- registers
   stage_c := stage_b;
   stage_b := next_b;
+  if FORWARD_DEPTH > 2 then
+    written_3 := written_2;
+  endif;
   written_2 := written_1;
   written_1 := next_written;
+
+  -- forwarded words that no operation in the pipe will take
+  if !(stage_c.op.valid & written_3.valid & stage_c.op.dest = written_3.dest) then
+    undefine written_3;
+    written_3.valid := false;
+  endif;
+  if !(written_2.valid & (stage_c.op.valid & stage_c.op.dest = written_2.dest |
+       FORWARD_DEPTH > 2 & stage_b.op.valid & stage_b.op.dest = written_2.dest)) then
+    undefine written_2;
+    written_2.valid := false;
+  endif;
 end;
 
 startstate
@@ -531,12 +587,15 @@ begin
   undefine store_in;
   store_in.valid := false;
   store_lost := false;
+  ack_wait := 0;
   Bubble(stage_b);
   Bubble(stage_c);
   undefine written_1;
   written_1.valid := false;
   undefine written_2;
   written_2.valid := false;
+  undefine written_3;
+  written_3.valid := false;
   undefine held;
   held.valid := false;
 end;
@@ -568,13 +627,20 @@ end;
 invariant "a slot is in exactly one place"
   forall s: slot_t do Places(s) = 1 end;
 
+invariant "an acknowledgment waits at most the limit"
+  ack_wait <= ACK_WAIT_LIMIT;
+
 -- COVERAGE
 
 cover "state read collides with its own destination's write"
   stage_b.op.valid & isundefined(stage_b.state.una);
 
 cover "acknowledgment reads a ring row with a held entry"
+  RING_WRITE != 2 |
   stage_b.op.valid & stage_b.op.kind = ACK & held.valid & held.dest = stage_b.op.dest;
+
+cover "acknowledgment waits three cycles"
+  RING_WRITE != 3 | ack_wait = 3;
 
 function Released(): 0..SLOTS;
 var n: 0..SLOTS;

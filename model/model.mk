@@ -7,14 +7,15 @@ MODEL_CC := cc -O2 -mcx16
 
 .PHONY: model model-faults
 
-MODEL_RUNS := replay replay_steady replay_two replay_two_steady dest_pipe
+MODEL_RUNS := replay replay_steady replay_two replay_two_steady dest_pipe dest_pipe_stall
 
 model: $(MODEL_RUNS:%=$(MODEL_OUT)/%.run)
 	@for name in $(MODEL_RUNS); do echo "$$name: $$(grep -h ' states, ' $(MODEL_OUT)/$$name.log)"; done
 
 # Each fault copy changes one constant and must fail on the named check.
 MODEL_FAULTS := replay_full_window replay_offset replay_generation replay_retx_match \
-	dest_pipe_direct dest_pipe_held_once dest_pipe_held_read dest_pipe_one_forward
+	dest_pipe_direct dest_pipe_held_once dest_pipe_held_read dest_pipe_one_forward \
+	dest_pipe_stall_two_forward dest_pipe_stall_wait_two
 
 model-faults: $(MODEL_FAULTS:%=$(MODEL_OUT)/%.fault)
 
@@ -39,6 +40,10 @@ dest_pipe_direct_SED := -e 's/^  RING_WRITE: 2;/  RING_WRITE: 0;/'
 dest_pipe_held_once_SED := -e 's/^  RING_WRITE: 2;/  RING_WRITE: 1;/'
 dest_pipe_held_read_SED := $(dest_pipe_held_once_SED) -e 's/^  RING_WRITE_PORTS: 1;/  RING_WRITE_PORTS: 2;/'
 dest_pipe_one_forward_SED := -e 's/^  FORWARD_DEPTH: 2;/  FORWARD_DEPTH: 1;/'
+stall_scheme := -e 's/^  RING_WRITE: 2;/  RING_WRITE: 3;/' -e 's/^  LATE_WRITE: false;/  LATE_WRITE: true; /'
+dest_pipe_stall_SED := $(stall_scheme) -e 's/^  FORWARD_DEPTH: 2;/  FORWARD_DEPTH: 3;/'
+dest_pipe_stall_two_forward_SED := $(stall_scheme)
+dest_pipe_stall_wait_two_SED := $(dest_pipe_stall_SED) -e 's/^  ACK_WAIT_LIMIT: 3;/  ACK_WAIT_LIMIT: 2;/'
 
 # check expected to fail in each fault copy
 replay_full_window_CHECK := deadlock
@@ -49,13 +54,15 @@ dest_pipe_direct_CHECK := read of undefined value
 dest_pipe_held_once_CHECK := two ring writes in one cycle
 dest_pipe_held_read_CHECK := read of undefined value
 dest_pipe_one_forward_CHECK := read of undefined value
+dest_pipe_stall_two_forward_CHECK := read of undefined value
+dest_pipe_stall_wait_two_CHECK := an acknowledgment waits at most the limit
 
 # BUILD AND RUN
 
 REPLAY_COPIES := replay replay_steady replay_two replay_two_steady \
 	replay_full_window replay_offset replay_generation replay_retx_match
 PIPE_COPIES := dest_pipe dest_pipe_direct dest_pipe_held_once dest_pipe_held_read \
-	dest_pipe_one_forward
+	dest_pipe_one_forward dest_pipe_stall dest_pipe_stall_two_forward dest_pipe_stall_wait_two
 
 $(REPLAY_COPIES:%=$(MODEL_OUT)/%.m): $(MODEL_OUT)/%.m: model/replay.m model/model.mk
 	mkdir -p $(MODEL_OUT)

@@ -1338,6 +1338,50 @@ module rde_tb;
       fail("fewer retransmissions than lost packets");
   endtask
 
+  // RING CASES
+  // Every word and store is timed from one negative edge. An acknowledgment reaches arbitration
+  // 3 cycles after its transfer, and a store when its last row reaches the payload banks, which
+  // the bench cannot see, so the caller moves the acknowledgments over a range of offsets.
+  task automatic ring_case(input string name, input int dest, input int other, input int offset);
+    int base;
+    int hold;
+    if (model.in_flight(dest) > 0)
+      push_ack(cum_word(dest, model.nxt[dest]), 4);
+    base = model.nxt[dest];
+    for (int i = 0; i < 4; i++)
+      stream.send_store(dest, 3, 1);
+    wait_sent(dest, base + 4, 500, name);
+    wait_cycles(4);
+    wait_host_ready(200, name);
+    hold = offset < 0 ? -offset : 0;
+    case (name)
+      // Words for another destination hold the slice's stores in its store list, so that two of
+      // them leave it in consecutive cycles once the words stop.
+      "two stores": begin
+        for (int i = 0; i < 12; i++)
+          schedule_ack(cum_word(other, model.nxt[other]), 1);
+        for (int i = 0; i < 4; i++)
+          stream.send_store(dest, 3, 1);
+        schedule_ack(cum_word(dest, base + 1), 13 + offset);
+        schedule_ack(cum_word(dest, base + 3), 40);
+      end
+      "two acknowledgments": begin
+        stream.send_store(dest, 3, 1);
+        schedule_ack(cum_word(dest, base + 1), 5 + offset);
+        schedule_ack(cum_word(dest, base + 2), 5 + offset);
+      end
+      "store between acknowledgments": begin
+        schedule_ack(cum_word(dest, base + 1), 5 + offset);
+        schedule_ack(cum_word(other, model.nxt[other]), 5 + offset);
+        schedule_ack(cum_word(dest, base + 2), 5 + offset);
+        stream.send_store(other, 3, 1);
+      end
+      default: fail({"bench: no ring case ", name});
+    endcase
+    wait_cycles(60 + hold);
+    reg_check(REG_ACK_TAKEN, model.ack_taken, '1, $sformatf("%s at offset %0d: ACK_TAKEN", name, offset));
+  endtask
+
   // FULL WINDOW WITH THE OLDEST LOST, AND A STORE MEETING AN ACKNOWLEDGMENT ON ONE RING ROW
   task automatic test_full_window();
     int window_dest = spread_dest(2, 9);
@@ -1403,6 +1447,13 @@ module rde_tb;
       wait_cycles(10);
     end
     $display("ring meet: acknowledgment taken at these offsets from the store's first beat:%s", offsets);
+
+    // stores and acknowledgments of one destination a few cycles apart
+    for (int offset = -8; offset <= 8; offset++) begin
+      ring_case("two stores", trial_dests[0], trial_dests[1], offset);
+      ring_case("two acknowledgments", trial_dests[2], trial_dests[3], offset);
+      ring_case("store between acknowledgments", trial_dests[4], trial_dests[5], offset);
+    end
     wait_cycles(600);
     foreach (trial_dests[j]) begin
       fabric_mute[trial_dests[j]] = 0;
