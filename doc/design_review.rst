@@ -6,8 +6,8 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it step by step, recomputed its budgets, and reported only
 faults that they could show with a failing case. The plan was then fixed, and
 the specification carries every fix. DR-16 and DR-17 come from a second review
-of the fixed plan, made the same way, and DR-18 from the review of a change
-made while the slice was written.
+of the fixed plan, made the same way, and DR-18 and DR-19 from the review of
+changes made while the slice was built.
 
 Bench runs are named by their ``+test`` argument.
 
@@ -62,7 +62,7 @@ Bench runs are named by their ``+test`` argument.
      - serious
      - Per-slot queued bit. A released slot returns only when its queued read
        ends. The timer skips untransmitted slots.
-     - ``+test=exhaust_backpressure``
+     - ``+test=exhaust``
    * - DR-06
      - With ``una`` = 100 and ``nxt`` = 110, ``cum`` = 108 retires before
        ``cum`` = 104. A signed compare accepts the second, the range wraps,
@@ -70,7 +70,7 @@ Bench runs are named by their ``+test`` argument.
      - serious
      - Every compare is an offset from ``una`` modulo 2^16. An offset of 2^15
        or more is stale, and only its in-window selective bits are merged.
-     - ``+test=stale_wrap``, Murphi replay and dest_pipe models
+     - ``+test=ack_rules``, Murphi replay and dest_pipe models
    * - DR-07
      - Upright payload banks stood in a row, three pin edges facing the next
        bank's back. About 800 nets crossed the banks on M5 and M6, filling 92%
@@ -129,7 +129,7 @@ Bench runs are named by their ``+test`` argument.
      - minor
      - The sizing round trip is the slot hold time from allocation to return,
        1.31 us.
-     - ``+test=rate_400g``
+     - ``+test=rate400``
    * - DR-15
      - Slice port delays split 50/50 leave flat timing no room for up to
        100 ps of skew and about 60 ps of derate across the two trees.
@@ -146,7 +146,7 @@ Bench runs are named by their ``+test`` argument.
        sets a new ``CTRL.gen`` after each core reset before ``CTRL.enable``,
        receivers restart on a new generation, and the engine drops
        acknowledgments of any other generation.
-     - ``+test=reset_core``, ``+test=malformed``, Murphi replay model
+     - ``+test=reset_core``, ``+test=ack_rules``, Murphi replay model
    * - DR-17
      - An acknowledgment can read a replay-ring row in the cycle a store
        writes it, which only the memory model's old-data behaviour made safe.
@@ -166,3 +166,16 @@ Bench runs are named by their ``+test`` argument.
        never overflows; stores are served in every other cycle. The interface
        states that a sustained acknowledgment stream holds stores back.
      - slice queue assertion in every bench run, ``+test=workload``
+   * - DR-19
+     - The DR-07 fix turns the payload banks and register files R90 and R270.
+       Their signal pins are M4 squares that the router enters only along
+       M4's own direction, so a turned macro's pins cannot be reached: 1,691
+       of 1,691 macro pins had no access point in the first routed slice.
+     - serious
+     - Every macro stands upright. The banks stand in a row along the north
+       edge in two pairs, R180 west of MX, whose pins face each other across
+       18 um channels that open south toward the logic, so no pin edge faces
+       a bank's back. The register files stand the same way in the
+       south-west corner on the M3 and M5 track phase.
+     - slice runs slice-07 and slice-08 (detailed route with no fault),
+       floorplan check in CI

@@ -539,16 +539,30 @@ centre.
 Macros in the slice
 ~~~~~~~~~~~~~~~~~~~
 
-The payload banks have all their pins on one long edge on M4. Two upright
-banks would need 168 um of a 152 um slice, and a row of four leaves three pin
-edges facing the backs of their neighbours, so about 800 nets would have to
-cross the banks on M5 and M6. The banks are therefore turned (``R90`` and
-``R270``) in two facing pairs along the west edge, about 84 x 93 um in all.
-Each pair shares a channel about 13 um wide that opens east toward the logic.
-The turned banks' M4 supply pins run north to south, and the slice's macro
-grid joins them with M6 straps. The state, ring and metadata register files sit
-near ``dest_pipe`` with their pins toward it. Data-path logic lies between the
-banks and the pin edge.
+The payload banks have all their pins on one long edge on M4. A row of four
+upright banks side by side leaves three pin edges facing the backs of their
+neighbours, so about 800 nets would have to cross the banks on M5 and M6. The
+plan turned the banks ``R90`` and ``R270`` to avoid that, but the macros'
+signal pins are M4 squares that the router enters only along M4's own
+direction, and a turned macro leaves none of them reachable (review row
+DR-19). Every macro therefore stands upright.
+
+- The four banks stand in a row along the north edge in two facing pairs,
+  ``R180`` (pins east) west of ``MX`` (pins west), with the address, control
+  and clock pins at the south end. Each pair shares an 18 um channel that
+  opens south toward the logic and carries about 535 wires on M3 and M5. No
+  pin edge faces a bank's back.
+- The strip east of the banks, above the pin rows, holds no logic, so the
+  channels' wires leave through the mouths rather than east over the banks
+  on M6, the only free horizontal layer there.
+- The ring, state and metadata register files stand in the south-west corner
+  across 16 um channels that open north, each moved east by less than
+  0.144 um so that its pins lie on the phase of the M3 and M5 tracks that the
+  router can clear. The metadata file faces east, toward the transmit
+  scheduler.
+
+The banks' M4 supply pins are joined by the slice's macro grid with M6 straps.
+Data-path logic lies between the macros and the pin edge.
 
 Routing layers
 ~~~~~~~~~~~~~~
