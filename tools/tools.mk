@@ -51,7 +51,7 @@ endef
 # The netlist of a stage, for the equivalence check and the simulator.
 # $(call layout_netlist,IN,OUT)
 define layout_netlist
-	printf 'source flow/common/libs.tcl\nread_db %s\nwrite_verilog -remove_cells {TAPCELL*} %s\n' $(1) $(2) > $(2).tcl
+	printf 'source flow/common/libs.tcl\nread_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER*} %s\n' $(1) $(2) > $(2).tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) laypnr -threads $(THREADS) -exit $(2).tcl > $(2).log 2>&1 \
 	    || { tail -30 $(2).log; exit 1; }
 endef
