@@ -36,6 +36,41 @@ $(eval $(call slice_stage,8_place,flow/slice/place.tcl,$(SLICE_PNR)/7_pins.odb))
 $(eval $(call slice_stage,9_stitch,flow/common/scan_stitch.tcl,$(SLICE_PNR)/8_place.odb))
 $(eval $(call slice_stage,10_repair,flow/slice/repair.tcl,$(SLICE_PNR)/9_stitch.odb))
 
+# CLOCK TREE AND ROUTING
+# Timed and repaired at SS and FF together.
+SLICE_CORNERS := flow/common/corners.tcl flow/common/open_corners.tcl flow/common/save.tcl
+route-slice: $(SLICE_PNR)/final.odb
+
+# $(call slice_late_stage,NAME,SCRIPT,INPUT)
+define slice_late_stage
+$(SLICE_PNR)/$(1).key: $(3) FORCE
+	$$(call keyed,$(2) $(3) $(SLICE_CORNERS) $(SLICE_SDC),$$(THREADS))
+
+$(SLICE_PNR)/$(1).odb: $(SLICE_PNR)/$(1).key
+	$$(call layout_stage,$(2),$(3),$(SLICE_PNR)/$(1),$(SLICE_SDC),$(SLICE_PNR)/$(1).log)
+endef
+
+$(eval $(call slice_late_stage,11_cts,flow/slice/cts.tcl,$(SLICE_PNR)/10_repair.odb))
+$(eval $(call slice_late_stage,12_groute,flow/slice/groute.tcl,$(SLICE_PNR)/11_cts.odb))
+$(eval $(call slice_late_stage,13_droute,flow/slice/droute.tcl,$(SLICE_PNR)/12_groute.odb))
+$(eval $(call slice_late_stage,final,flow/slice/fill.tcl,$(SLICE_PNR)/13_droute.odb))
+
+# Timing on extracted wires at SS and FF, the tree, cells and a fresh check
+# of the routing rules.
+route-report-slice: $(SLICE_PNR)/reports/routed_figures.txt
+$(SLICE_PNR)/reports/routed_figures.txt: $(SLICE_PNR)/final.odb flow/slice/report_routed.tcl $(SLICE_CORNERS) $(SLICE_SDC)
+	$(call layout_stage,flow/slice/report_routed.tcl,$<,$(SLICE_PNR)/report_routed,$(SLICE_SDC),$(SLICE_PNR)/report_routed.log)
+
+# GDS
+# The final DEF with the kit's cells; the macros have no layout in the kit
+# and stay empty cells under their own names.
+gds-slice: $(SLICE)/final.gds
+$(SLICE)/final.gds: $(SLICE_PNR)/final.odb flow/common/gds_merge.py
+	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/common/gds_merge.py -rd in_def=$(SLICE_PNR)/final.def \
+	    -rd out_gds=$@ -rd macros="fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64" > $(SLICE)/gds.log 2>&1 \
+	    || { tail -20 $(SLICE)/gds.log; exit 1; }
+	grep '^gds_merge' $(SLICE)/gds.log
+
 # Timing at SS and the stage's own checks: no unconstrained endpoint, no
 # constraint that matches nothing, legal macros and connected supplies.
 $(SLICE_PNR)/report.key: $(SLICE_PNR)/10_repair.odb FORCE
@@ -90,23 +125,56 @@ $(SLICE_PNR)/placed.png: $(SLICE_PNR)/10_repair.odb
 runs/rde_slice_placed.png: $(SLICE_PNR)/placed.png
 	cp $< $@
 
-.PHONY: synth-slice place-slice check-floorplan check-floorplan-fails equiv-slice early-slice
+# The routed slice, with its M3 to M6 wires, cut to sixteen colours.
+$(SLICE_PNR)/routed.png: $(SLICE_PNR)/final.odb flow/slice/image_routed.tcl
+	IMAGE_DEF=$(SLICE_PNR)/final.def IMAGE_PNG=$(SLICE_PNR)/routed_full.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/slice/image_routed.tcl > $(SLICE_PNR)/image_routed.log 2>&1 \
+	    || { tail -20 $(SLICE_PNR)/image_routed.log; exit 1; }
+	convert $(SLICE_PNR)/routed_full.png -colors 16 PNG8:$@
+
+runs/rde_slice_routed.png: $(SLICE_PNR)/routed.png
+	cp $< $@
+
+.PHONY: synth-slice place-slice route-slice route-report-slice gds-slice check-floorplan check-floorplan-fails equiv-slice early-slice
 
 # VIEWS FOR THE TOP
-# The abstract and the timing views of the placed slice, one corner a session.
+# The abstract and the timing views of the slice, one corner a session.
 SLICE_VIEW_DIR := $(SLICE)/views
-slice-views: $(SLICE_VIEW_DIR)/rde_slice.lef $(SLICE_VIEW_DIR)/rde_slice_slow.lib $(SLICE_VIEW_DIR)/rde_slice_fast.lib
 
-$(SLICE_VIEW_DIR)/rde_slice.lef: $(SLICE_PNR)/10_repair.odb flow/slice/abstract.tcl
+# The views come from the routed slice, which make builds first when it is
+# missing; SLICE_VIEW_SOURCE may name an earlier stage's database, and
+# those past the clock tree are timed with it.
+SLICE_VIEW_SOURCE ?= $(SLICE_PNR)/final.odb
+SLICE_VIEW_TREE := $(if $(filter %/10_repair.odb,$(SLICE_VIEW_SOURCE)),0,1)
+SLICE_VIEW_ROUTED := $(if $(filter %/final.odb,$(SLICE_VIEW_SOURCE)),1,0)
+slice-views: $(SLICE_VIEW_DIR)/rde_slice.lef $(SLICE_VIEW_DIR)/rde_slice_slow.lib $(SLICE_VIEW_DIR)/rde_slice_fast.lib \
+    $(SLICE_VIEW_DIR)/rde_slice_typical.lib \
+    $(if $(filter 1,$(SLICE_VIEW_ROUTED)),$(SLICE_VIEW_DIR)/rde_slice.gds $(SLICE_VIEW_DIR)/rde_slice.v)
+
+$(SLICE_VIEW_DIR)/rde_slice.lef: $(SLICE_VIEW_SOURCE) flow/slice/abstract.tcl
 	mkdir -p $(@D)
 	$(call layout_stage,flow/slice/abstract.tcl,$<,$(SLICE_VIEW_DIR)/rde_slice,$(SLICE_SDC),$(SLICE_VIEW_DIR)/abstract.log)
 
-$(SLICE_VIEW_DIR)/rde_slice_slow.lib: $(SLICE_PNR)/10_repair.odb flow/common/timing_view.tcl $(SLICE_SDC)
+$(SLICE_VIEW_DIR)/rde_slice_slow.lib: $(SLICE_VIEW_SOURCE) flow/common/timing_view.tcl $(SLICE_SDC)
 	mkdir -p $(@D)
-	FLOW_CORNER=SS $(call layout_stage,flow/common/timing_view.tcl,$<,$(SLICE_VIEW_DIR)/rde_slice_slow,$(SLICE_SDC),$(SLICE_VIEW_DIR)/slow.log)
+	FLOW_CORNER=SS FLOW_TREE_BUILT=$(SLICE_VIEW_TREE) FLOW_ROUTED=$(SLICE_VIEW_ROUTED) $(call layout_stage,flow/common/timing_view.tcl,$<,$(SLICE_VIEW_DIR)/rde_slice_slow,$(SLICE_SDC),$(SLICE_VIEW_DIR)/slow.log)
 
-$(SLICE_VIEW_DIR)/rde_slice_fast.lib: $(SLICE_PNR)/10_repair.odb flow/common/timing_view.tcl $(SLICE_SDC)
+$(SLICE_VIEW_DIR)/rde_slice_fast.lib: $(SLICE_VIEW_SOURCE) flow/common/timing_view.tcl $(SLICE_SDC)
 	mkdir -p $(@D)
-	FLOW_CORNER=FF $(call layout_stage,flow/common/timing_view.tcl,$<,$(SLICE_VIEW_DIR)/rde_slice_fast,$(SLICE_SDC),$(SLICE_VIEW_DIR)/fast.log)
+	FLOW_CORNER=FF FLOW_TREE_BUILT=$(SLICE_VIEW_TREE) FLOW_ROUTED=$(SLICE_VIEW_ROUTED) $(call layout_stage,flow/common/timing_view.tcl,$<,$(SLICE_VIEW_DIR)/rde_slice_fast,$(SLICE_SDC),$(SLICE_VIEW_DIR)/fast.log)
+
+# The typical view serves the top's power analysis.
+$(SLICE_VIEW_DIR)/rde_slice_typical.lib: $(SLICE_VIEW_SOURCE) flow/common/timing_view.tcl $(SLICE_SDC)
+	mkdir -p $(@D)
+	FLOW_CORNER=TT FLOW_TREE_BUILT=$(SLICE_VIEW_TREE) FLOW_ROUTED=$(SLICE_VIEW_ROUTED) $(call layout_stage,flow/common/timing_view.tcl,$<,$(SLICE_VIEW_DIR)/rde_slice_typical,$(SLICE_SDC),$(SLICE_VIEW_DIR)/typical.log)
 
 .PHONY: slice-views
+
+# The routed slice's layout and netlist, without taps and fillers.
+$(SLICE_VIEW_DIR)/rde_slice.gds: $(SLICE)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(SLICE_VIEW_DIR)/rde_slice.v: $(SLICE_PNR)/final.odb
+	mkdir -p $(@D)
+	$(call layout_netlist,$<,$@)

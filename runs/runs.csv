@@ -10,3 +10,11 @@ top-04,rde_top,global placement and repair_design,+9.1,0.0,+9.7,not routed,not r
 slice-05,rde_slice,global placement and timing repair,+17.7,0.0,-6.3,not routed,not routed,4131.3,25407
 slice-06,rde_slice,global placement and timing repair,+51.9,0.0,-6.3,7 (trial global route),not routed,4141.3,25465
 top-05,rde_top,global placement and repair_design,-1.6,-2.3,+8.3,not routed,not routed,7414.1,35665
+slice-07,rde_slice,global route (detailed route refused: no macro pin reachable),met (estimates),0.0,met (estimates),15 then 0,not routed: 1691 pins without access,not recorded,not recorded
+slice-08,rde_slice,detailed route,met (estimates),0.0,met (estimates),1341 then 0,391 then 0,not recorded,not recorded
+slice-09,rde_slice,routed with fill and GDS; sign-off run,+44.8,0.0,+5.2,0,0,4346.9,27517
+top-06a,rde_top,global placement and repair_design (placed slice's views),-96.9,-375.9,+2.5,not routed,not routed,7550.0,35819
+top-06b,rde_top,global placement and timing repair,-3.4,-3.4,+2.8,13998 (trial global route),not routed,7541.0,35415
+top-06c,rde_top,global placement and timing repair (new abstract),-16.3,-26.4,-9.6,0 (trial global route of an earlier placement),not routed,7591.4,36440
+top-08,rde_top,H-tree and own trees with setup and hold repair,-39.9,-140.6,0.0,not routed,not routed,8002.1,38551
+top-09,rde_top,detailed route and extracted ECO (final),-25.7,-41.7,+3.8,0,0,8566.2,45387

@@ -56,37 +56,58 @@ proc macros_of {master} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] eq $master} {
             set box [$inst getBBox]
-            lappend found [list [um [$box yMin]] $inst]
+            lappend found [list [um [$box xMin]] $inst]
         }
     }
     lmap entry [lsort -real -index 0 $found] {lindex $entry 1}
 }
 
-# TURNED PAIRS
-# From the south, R270 (pins north), the channel, R90 (pins south), pair by
-# pair, flush with the core's west edge: the four payload banks with 13 um
-# channels, and the four register files with 10 um channels.
-proc pairs {name macros channel} {
-    set core [[ord::get_db_block] getCoreArea]
+# UPRIGHT PAIRS
+# From the west, pair by pair, two macros across a channel that holds no
+# row: the four payload banks (R180 with pins east, MX with pins west) with
+# 18 um channels, flush with the core's top; the ring files (MY, R0) and
+# then the state and metadata files (MY, MY) with 16 um channels, flush with
+# its bottom.  No macro is turned: the router reaches M4 pins only along
+# M4.
+proc pairs {name macros orientations channel edge} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
     set ok [expr {[llength $macros] == 4}]
     set detail "[llength $macros] macros"
-    foreach {lower upper} $macros {
-        if {$upper eq ""} break
-        set low [$lower getBBox]
-        set up [$upper getBBox]
-        set gap [expr {[um [$up yMin]] - [um [$low yMax]]}]
-        append detail [format ", %s/%s channel %.2f um" [$lower getOrient] [$upper getOrient] $gap]
-        if {[$lower getOrient] ne "R270" || [$upper getOrient] ne "R90" || abs($gap - $channel) > 0.5
-            || [$low xMin] != [$core xMin] || [$up xMin] != [$core xMin]} {
+    foreach {west east} $macros {west_orient east_orient} $orientations {
+        if {$east eq ""} break
+        set left [$west getBBox]
+        set right [$east getBBox]
+        set gap [expr {[um [$right xMin]] - [um [$left xMax]]}]
+        append detail [format ", %s/%s channel %.2f um" [$west getOrient] [$east getOrient] $gap]
+        if {[$west getOrient] ne $west_orient || [$east getOrient] ne $east_orient || abs($gap - $channel) > 0.5} {
+            set ok 0
+        }
+        foreach box [list $left $right] {
+            if {($edge eq "top" && [um [expr {[$core yMax] - [$box yMax]}]] > 0.1)
+                || ($edge eq "bottom" && [um [expr {[$box yMin] - [$core yMin]}]] > 0.1)} {
+                set ok 0
+            }
+        }
+        set rows 0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMin] < [$right xMin] && [$box xMax] > [$left xMax]
+                && [$box yMin] < min([$left yMax], [$right yMax]) && [$box yMax] > max([$left yMin], [$right yMin])} {
+                incr rows
+            }
+        }
+        append detail ", $rows rows in it"
+        if {$rows} {
             set ok 0
         }
     }
     verdict $name $ok $detail
 }
-pairs banks [macros_of fakeram_256x128] 13.0
+pairs banks [macros_of fakeram_256x128] {R180 MX R180 MX} 18.0 top
 set files [concat [macros_of fakeregfile_128x64] [macros_of fakeregfile_64x64]]
-set files [lmap entry [lsort -integer -index 0 [lmap inst $files {list [[$inst getBBox] yMin] $inst}]] {lindex $entry 1}]
-pairs register_files $files 10.0
+set files [lmap entry [lsort -real -index 0 [lmap inst $files {list [um [[$inst getBBox] xMin]] $inst}]] {lindex $entry 1}]
+pairs register_files $files {MY R0 MY MY} 16.0 bottom
 
 # KEEP-OUTS
 # No cell within 2 um of a macro, and every macro inside the core.

@@ -7,9 +7,22 @@ read_db $::env(FLOW_IN)
 # would count it into every arc, and the top drives these pins itself.
 rename set_driving_cell set_driving_cell_in_constraints
 proc set_driving_cell {args} {}
+# A slice past its clock tree is timed with the tree, so that the view
+# carries the tree's latency (max_clock_tree_path) and the clock pin its
+# root buffer alone.
+set ::clock_tree_built [expr {[info exists ::env(FLOW_TREE_BUILT)] && $::env(FLOW_TREE_BUILT)}]
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# A routed slice is timed on its extracted wires, a placed one on estimates.
+if {[info exists ::env(FLOW_ROUTED)] && $::env(FLOW_ROUTED)} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 write_timing_model -library_name [$block getName]_$corner -cell_name [$block getName] $::env(FLOW_OUT).lib

@@ -7,6 +7,14 @@ read_db $::env(FLOW_IN)
 # two slice tracks between reserved ones are obstructed, so every third M6
 # track (y = 0.016 + 0.192 k) stays open over the whole slice for the top.
 # The obstructions stop short of the pins on the east edge.
+#
+# Each slice track between reserved ones is its own strip, 0.024 um high,
+# flush with the far side of the track.  One strip over both tracks is wide
+# metal, which M6's spacing table keeps 0.072 um from any wire, and the
+# router keeps 0.040 um (the M6 tip-to-tip value) from narrow obstructions,
+# so either form closes the reserved tracks.  The strips keep 0.040 um to
+# every wire on a reserved track, while the slice's own wires there keep
+# 0.032 um, the M6 spacing of the checking deck.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
@@ -70,7 +78,8 @@ foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5} {
 }
 puts $lef "    LAYER M6 ;"
 set pitch [expr {round(0.192 * $dbu)}]
-set below [expr {round(0.048 * $dbu)}]
+set strips [list [expr {round(0.056 * $dbu)}] [expr {round(0.080 * $dbu)}] \
+    [expr {round(0.112 * $dbu)}] [expr {round(0.136 * $dbu)}]]
 set above [expr {round(0.144 * $dbu)}]
 for {set track [expr {round(0.016 * $dbu)}]} {$track + $above <= [$die yMax]} {incr track $pitch} {
     set strapped 0
@@ -80,7 +89,9 @@ for {set track [expr {round(0.016 * $dbu)}]} {$track + $above <= [$die yMax]} {i
         }
     }
     if {!$strapped} {
-        puts $lef "      RECT 0.000 [um [expr {$track + $below}]] [um $open_edge] [um [expr {$track + $above}]] ;"
+        foreach {low high} $strips {
+            puts $lef "      RECT 0.000 [um [expr {$track + $low}]] [um $open_edge] [um [expr {$track + $high}]] ;"
+        }
     }
 }
 puts $lef "  END"

@@ -14,6 +14,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
+# MACROS
+# The macros stand upright, so their M4 supply bars run east-west under the
+# M5 straps, which pass over them (they block only M1 to M4); a via at each
+# crossing joins them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
 pdngen
 
 # M6 STRAPS
@@ -21,24 +28,17 @@ pdngen
 # straps are one track wide, on the two free tracks between reserved ones:
 # VDD 0.064 and VSS 0.128 above a reserved track, every 2.88 um.  They are
 # also the slice's supply pins.  pdngen places no via on a one-track M6
-# strap, so the straps and their vias are drawn here: VIA56 onto every M5
-# strap of the net, and VIA45 and VIA56 onto every M4 supply pin of the
-# macros, which are all turned, so that those pins run north-south beside
-# the M5 straps and the M6 straps cross them.  An M5 patch gives each stack
-# its least area.  A pin under an M5 strap of either net gets no stack.  The
-# M5 straps run over the macros, which block only M1 to M4.
+# strap, so the straps and their VIA56 onto every M5 strap of the net are
+# drawn here.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
-set m4 [$tech findLayer M4]
 set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
-set via45 [$tech findVia VIA45]
 set via56 [$tech findVia VIA56]
 set strap_pitch [expr {round(2.880 * $dbu)}]
 set half_track [expr {round(0.016 * $dbu)}]
-set patch [expr {round(0.048 * $dbu)}]
 
 proc vertical_shapes {net layer} {
     set found {}
@@ -52,42 +52,62 @@ proc vertical_shapes {net layer} {
     return $found
 }
 
-proc macro_pins {net layer} {
+# MACRO STRAPS
+# The core's straps, 5.4 um apart, cross a register file once or twice, and
+# its supply bars then dropped 1.9% (runs/slice-09).  Over each macro every
+# strap pair is repeated between the core's pairs, at a quarter of their
+# pitch over the register files and half over the banks, from the macro's
+# south edge to its north edge, with a VIA45 onto each bar of its net.
+set m4 [$tech findLayer M4]
+set via45 [$tech findVia VIA45]
+set core_pitch [expr {round(5.4 * $dbu)}]
+set margin [expr {round(0.2 * $dbu)}]
+
+proc macro_bars {inst net layer} {
     set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set transform [$inst getTransform]
-        set iterm [$inst findITerm [$net getName]]
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach shape [$mpin getGeometry] {
-                if {[$shape getTechLayer] ne $layer} continue
-                set rect [odb::Rect]
-                $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-                $transform apply $rect
-                lappend found [list [$rect xMin] [$rect xMax] [$rect yMin] [$rect yMax]]
-            }
+    set transform [$inst getTransform]
+    foreach mpin [[[$inst findITerm [$net getName]] getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            if {[$shape getTechLayer] ne $layer} continue
+            set rect [odb::Rect]
+            $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            $transform apply $rect
+            lappend found [list [$rect xMin] [$rect xMax] [$rect yMin] [$rect yMax]]
         }
     }
     return $found
 }
 
-set all_straps [concat [vertical_shapes [$block findNet VDD] $m5] [vertical_shapes [$block findNet VSS] $m5]]
-set clearance [expr {round(0.060 * $dbu)}]
-
-proc under_strap {x straps clearance} {
-    foreach shape $straps {
-        lassign $shape x0 x1
-        if {$x > $x0 - $clearance && $x < $x1 + $clearance} {
-            return 1
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set wire [odb::dbSWire_create $net ROUTED]
+    set core_straps [lsort -unique [lmap shape [vertical_shapes $net $m5] {lindex $shape 0}]]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set parts [expr {[string match fakeregfile* [[$inst getMaster] getName]] ? 4 : 2}]
+        set box [$inst getBBox]
+        set bars [macro_bars $inst $net $m4]
+        foreach x0 $core_straps {
+            for {set part 1} {$part < $parts} {incr part} {
+                set left [expr {$x0 + $core_pitch * $part / $parts}]
+                set right [expr {$left + round(0.12 * $dbu)}]
+                if {$left < [$box xMin] + $margin || $right > [$box xMax] - $margin} continue
+                odb::dbSBox_create $wire $m5 $left [$box yMin] $right [$box yMax] STRIPE
+                set x [expr {($left + $right) / 2}]
+                foreach bar $bars {
+                    lassign $bar bx0 bx1 by0 by1
+                    if {$bx0 <= $x - $margin && $bx1 >= $x + $margin} {
+                        odb::dbSBox_create $wire $via45 $x [expr {($by0 + $by1) / 2}] STRIPE
+                    }
+                }
+            }
         }
     }
-    return 0
 }
 
 foreach name {VDD VSS} first {0.080 0.144} {
     set net [$block findNet $name]
     set straps [vertical_shapes $net $m5]
-    set pins [macro_pins $net $m4]
     set wire [odb::dbSWire_create $net ROUTED]
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -100,18 +120,12 @@ foreach name {VDD VSS} first {0.080 0.144} {
         incr y $strap_pitch
     }
     for {} {$y + $half_track <= [$core yMax]} {incr y $strap_pitch} {
+        # A via at a strap's very end would make its M5 no longer a rectangle.
         set crossings {}
         foreach shape $straps {
             lassign $shape x0 x1 y0 y1
-            if {$y0 <= $y && $y1 >= $y} {
-                lappend crossings [list [expr {($x0 + $x1) / 2}] strap]
-            }
-        }
-        foreach shape $pins {
-            lassign $shape x0 x1 y0 y1
-            set x [expr {($x0 + $x1) / 2}]
-            if {$y0 + $half_track <= $y && $y1 - $half_track >= $y && ![under_strap $x $all_straps $clearance]} {
-                lappend crossings [list $x pin]
+            if {$y0 + $margin <= $y && $y1 - $margin >= $y} {
+                lappend crossings [expr {($x0 + $x1) / 2}]
             }
         }
         if {![llength $crossings]} continue
@@ -122,14 +136,8 @@ foreach name {VDD VSS} first {0.080 0.144} {
         odb::dbBox_create $pin $m6 [$core xMin] [expr {$y - $half_track}] \
             [$core xMax] [expr {$y + $half_track}]
         $pin setPlacementStatus FIRM
-        foreach crossing $crossings {
-            lassign $crossing x kind
+        foreach x $crossings {
             odb::dbSBox_create $wire $via56 $x $y STRIPE
-            if {$kind eq "pin"} {
-                odb::dbSBox_create $wire $via45 $x $y STRIPE
-                odb::dbSBox_create $wire $m5 [expr {$x - $half_track * 3 / 4}] [expr {$y - $patch}] \
-                    [expr {$x + $half_track * 3 / 4}] [expr {$y + $patch}] STRIPE
-            }
         }
     }
 }

@@ -1,6 +1,11 @@
 source [file dirname [info script]]/../common/open.tcl
 set_routing_layers -signal M2-M6 -clock M2-M6
 
+# PORT BUFFERS
+# Every input that switches meets a buffer at its pin, so that the top drives
+# one known load; three inputs reached logic straight (runs/slice-09).
+buffer_ports -inputs
+
 # ELECTRICAL REPAIR
 # scan_en is constant in the functional constraints, yet it reaches every
 # scan flop, so its net is buffered too (-case_ports).
