@@ -35,6 +35,8 @@ module ahb_slave (
   state_t state;
   logic   size_ok;
   logic   address_phase;
+  logic   early_start;   // address phase taken in the reset release window
+  logic   start_held;
 
   // Only NONSEQ and SEQ are served
   assign address_phase = ahb_hsel && ahb_hready && ahb_htrans[1];
@@ -50,15 +52,21 @@ module ahb_slave (
 
   // DATA PHASE
   // The reset synchronizer releases two cycles after hresetn, so an address phase seen in reset
-  // is taken with a wait state. A master issues none while its own reset is asserted.
+  // is taken and held through the second cycle. A master issues none while its own reset is
+  // asserted. The hold needs ahb_hready low, which only this wait state gives, so a power-up
+  // value of early_start cannot lower ahb_hreadyout in reset.
   // A rejected access waits one cycle and then gives the two-cycle ERROR response.
+  assign start_held = early_start && !ahb_hready;
+
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
-      state <= address_phase ? START : IDLE;
-      ahb_hreadyout <= !address_phase;
+      state <= (address_phase || start_held) ? START : IDLE;
+      ahb_hreadyout <= !(address_phase || start_held);
       ahb_hresp <= 1'b0;
       request <= 1'b0;
+      early_start <= address_phase;
     end else begin
+      early_start <= 1'b0;
       case (state)
         IDLE: begin
           ahb_hresp <= 1'b0;
