@@ -56,3 +56,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+# The register bus is 32 bits wide at every slice, and the slice's writable
+# registers (TIMEOUT, FR_THRESH) take 16 bits or fewer. The slice has no reset
+# synchronizer, so test mode has nothing to bypass there; the port keeps the
+# slice's test interface the same as the top's.
+[[allow]]
+what = "unread_input"
+names = ["rb_wdata[16]", "rb_wdata[17]", "rb_wdata[18]", "rb_wdata[19]", "rb_wdata[20]", "rb_wdata[21]", "rb_wdata[22]", "rb_wdata[23]", "rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]", "rb_wdata[31]", "test_mode"]
+reason = "bits of the 32-bit register bus above the slice's 16-bit registers, and the test-mode port of a level without reset synchronizers"

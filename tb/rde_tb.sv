@@ -276,9 +276,12 @@ module rde_tb;
   bit next_mac_ready;
 
   // HOST SAMPLING
-  function automatic bit command_pending(int ctx, bit fence_only);
+  // A held beat waits only for commands that entered ahead of it
+  longint skid_order;
+
+  function automatic bit command_pending(int ctx, bit fence_only, longint older_than = 64'h7fffffffffffffff);
     for (int i = 0; i < model.cmds[ctx].size(); i++)
-      if (!fence_only || model.cmds[ctx][i].kind == 0)
+      if ((!fence_only || model.cmds[ctx][i].kind == 0) && model.cmds[ctx][i].order < older_than)
         return 1;
     return 0;
   endfunction
@@ -317,11 +320,13 @@ module rde_tb;
                        skid_for_store ? "store" : "command", skid_ctx));
     end else if (beat.first && model.enable) begin
       if (beat.op == OP_STORE && command_pending(beat.ctx, 1)) begin
+        skid_order = model.order;
         skid_active = 1;
         skid_ctx = beat.ctx;
         skid_for_store = 1;
         skid_beats = 0;
       end else if ((beat.op == OP_FENCE || beat.op == OP_QUIET) && command_pending(beat.ctx, 0)) begin
+        skid_order = model.order;
         skid_active = 1;
         skid_ctx = beat.ctx;
         skid_for_store = 0;
@@ -358,9 +363,12 @@ module rde_tb;
       host_in_packet = 0;
   endfunction
 
+  // Commands taken behind a head-of-line stall can start only once it ends
   function automatic void skid_update();
-    if (skid_active && !command_pending(skid_ctx, skid_for_store))
+    if (skid_active && !command_pending(skid_ctx, skid_for_store, skid_order)) begin
       skid_active = 0;
+      model.release_from(skid_order, cycle);
+    end
   endfunction
 
   // ACKNOWLEDGMENT SAMPLING
@@ -1101,6 +1109,15 @@ module rde_tb;
     remote.restart(run_gen);
     timeout_value = 'h100;
     threshold_value = 3;
+  endtask
+
+  // The release waits for the next falling edge of hclk after the minimum
+  // length, so that it never falls between the bench's sampling point and the
+  // rising edge, where the bench and the design would see different cycles.
+  task automatic fabric_reset_release();
+    #(4 * hclk_period_ns);
+    @(negedge hclk);
+    hresetn = 1;
   endtask
 
   task automatic fabric_reset_assert();
@@ -2205,8 +2222,7 @@ module rde_tb;
     @(posedge hclk);
     #0.3;
     fabric_reset_assert();
-    #(4 * hclk_period_ns);
-    hresetn = 1;
+    fabric_reset_release();
     ahb_immediate = 1;
     ahb_access(REG_CTRL, 0, 0, response);
     if (response.error || response.rdata != {25'b0, run_gen, 3'b0, 1'b1}) begin
@@ -2238,8 +2254,7 @@ module rde_tb;
           wait_cycles(k);
           #0.1;
           fabric_reset_assert();
-          #(4 * hclk_period_ns);
-          hresetn = 1;
+          fabric_reset_release();
           ahb_immediate = 1;
           ahb_access(slice_reg(slice, SLICE_TIMEOUT), 0, 0, response);
         end
@@ -2285,8 +2300,7 @@ module rde_tb;
           core_reset_assert();
           fork
             begin
-              #(4 * hclk_period_ns);
-              hresetn = 1;
+              fabric_reset_release();
               ahb_immediate = 1;
               ahb_access(REG_ID, 0, 0, after_fabric);
             end

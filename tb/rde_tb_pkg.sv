@@ -130,6 +130,7 @@ package rde_tb_pkg;
     longint order;
     longint accept_cycle;
     longint ready_cycle;            // all earlier stores retired, or -1
+    longint release_cycle;          // end of a head-of-line stall in front of it, or -1
     int remaining;
     bit was_empty;
   endclass
@@ -310,6 +311,7 @@ package rde_tb_pkg;
       cmd.remaining = live_ctx[ctx];
       cmd.was_empty = (live_ctx[ctx] == 0);
       cmd.ready_cycle = cmd.was_empty ? cycle : -1;
+      cmd.release_cycle = -1;
       cmds[ctx].push_back(cmd);
       if (kind == 0)
         fence_open[cmd.id] = 1;
@@ -395,6 +397,15 @@ package rde_tb_pkg;
       end
     endfunction
 
+    // Commands from the given order on were held behind a head-of-line stall
+    // that ended in this cycle.
+    function void release_from(longint first_order, longint cycle);
+      for (int ctx = 0; ctx < 32; ctx++)
+        for (int i = 0; i < cmds[ctx].size(); i++)
+          if (cmds[ctx][i].order >= first_order && cmds[ctx][i].release_cycle < cycle)
+            cmds[ctx][i].release_cycle = cycle;
+    endfunction
+
     // COMPLETIONS
     longint worst_done_after_ack;
     longint worst_done_empty;
@@ -411,6 +422,8 @@ package rde_tb_pkg;
       if (cmd.remaining > 0)
         return $sformatf("context %0d completed with %0d earlier stores not cumulatively acknowledged", ctx, cmd.remaining);
       since = (cmd.ready_cycle > cmd.accept_cycle) ? cmd.ready_cycle : cmd.accept_cycle;
+      if (cmd.release_cycle > since)
+        since = cmd.release_cycle;
       if (cmd.was_empty) begin
         if (cycle - cmd.accept_cycle > worst_done_empty)
           worst_done_empty = cycle - cmd.accept_cycle;
