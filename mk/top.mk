@@ -2,24 +2,26 @@
 TOP := build/rde_top
 TOP_SDC := constraints/rde_top_func.sdc
 TOP_PNR := $(TOP)/pnr
-TOP_FLOW := flow/top/views.tcl flow/top/open.tcl $(FLOW_COMMON)
+TOP_FLOW := flow/top/views.tcl flow/top/open.tcl flow/top/open_corners.tcl flow/top/clock_figures.tcl flow/common/corners.tcl \
+    tools/layout_settings.tcl $(FLOW_COMMON)
 
 # The slices are black boxes here: their RTL is left out, and their timing
 # comes from the slice's own views.
 TOP_SYNTH_RTL := $(filter-out rtl/slice/% rtl/models/%,$(TOP_RTL))
 
 # SLICE VIEWS
-# The abstract and the slow-corner timing view of the placed slice, from the
-# slice's flow.  SLICE_VIEWS may point elsewhere while that flow catches up.
+# The abstract and the SS and FF timing views of the slice, from the slice's
+# flow.  SLICE_VIEWS may point elsewhere while that flow catches up.
 SLICE_VIEWS ?= $(SLICE)/views
 SLICE_LEF := $(SLICE_VIEWS)/rde_slice.lef
 SLICE_LIB := $(SLICE_VIEWS)/rde_slice_slow.lib
-export SLICE_LEF SLICE_LIB
+SLICE_LIB_FAST := $(SLICE_VIEWS)/rde_slice_fast.lib
+export SLICE_LEF SLICE_LIB SLICE_LIB_FAST
 
 synth-top: $(TOP)/synth/synth.v
 place-top: $(TOP_PNR)/reports/figures.txt
 top-picture: $(TOP_PNR)/placed.png
-slice-views: $(SLICE_LEF) $(SLICE_LIB)
+slice-views: $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_FAST)
 
 # SYNTHESIS
 $(TOP)/synth/key: FORCE
@@ -32,7 +34,7 @@ $(TOP)/synth/synth.v: $(TOP)/synth/key $(SLICE_LIB)
 # $(call top_stage,NAME,SCRIPT,INPUT)
 define top_stage
 $(TOP_PNR)/$(1).key: $(3) FORCE
-	$$(call keyed,$(2) $(3) $(TOP_FLOW) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB),$$(THREADS))
+	$$(call keyed,$(2) $(3) $(TOP_FLOW) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_FAST),$$(THREADS))
 
 $(TOP_PNR)/$(1).odb: $(TOP_PNR)/$(1).key
 	$$(call layout_stage,$(2),$(3),$(TOP_PNR)/$(1),$(TOP_SDC),$(TOP_PNR)/$(1).log)
@@ -47,6 +49,68 @@ $(eval $(call top_stage,6_tapcells,flow/top/tapcells.tcl,$(TOP_PNR)/5_scan.odb))
 $(eval $(call top_stage,7_place,flow/top/place.tcl,$(TOP_PNR)/6_tapcells.odb))
 $(eval $(call top_stage,8_stitch,flow/top/scan_stitch.tcl,$(TOP_PNR)/7_place.odb))
 $(eval $(call top_stage,9_repair,flow/top/repair.tcl,$(TOP_PNR)/8_stitch.odb))
+
+# CLOCK TREE, ROUTING AND THE FINAL DATABASE
+htree-top: $(TOP_PNR)/10_htree.odb
+groute-top: $(TOP_PNR)/11_groute.odb
+route-top: $(TOP_PNR)/final.odb
+$(eval $(call top_stage,10_htree,flow/top/htree.tcl,$(TOP_PNR)/9_repair.odb))
+$(eval $(call top_stage,11_groute,flow/top/groute.tcl,$(TOP_PNR)/10_htree.odb))
+$(eval $(call top_stage,12_droute,flow/top/droute.tcl,$(TOP_PNR)/11_groute.odb))
+$(eval $(call top_stage,13_eco,flow/top/eco.tcl,$(TOP_PNR)/12_droute.odb))
+$(eval $(call top_stage,final,flow/top/final.tcl,$(TOP_PNR)/13_eco.odb))
+
+# FLAT TIMING
+# Both levels' final netlists and extracted parasitics in one design, at SS
+# and FF.  The same run on a slice SPEF cut after its first 1,000 nets must
+# fail.
+FLAT := $(TOP)/flat
+flat-timing: $(FLAT)/flat_timing_SS.txt $(FLAT)/flat_timing_FF.txt
+flat-timing-fails: $(FLAT)/spoilt.log
+
+$(FLAT)/rde_slice.v: $(SLICE_PNR)/final.odb flow/top/block_parasitics.tcl
+	mkdir -p $(@D)
+	$(call layout_stage,flow/top/block_parasitics.tcl,$<,$(FLAT)/rde_slice,$(SLICE_SDC),$(FLAT)/rde_slice.log)
+
+FLAT_SLICE_SPEF ?= $(FLAT)/rde_slice.spef
+FLAT_RUN ?= $(FLAT)
+$(FLAT_RUN)/flat_timing_%.txt: $(TOP_PNR)/final.odb $(FLAT)/rde_slice.v scripts/flat_timing.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	FLOW_CORNER=$* FLAT_OUT=$(@D) FLAT_SDC=$(TOP_SDC) FLAT_TOP_NETLIST=$(TOP_PNR)/final.v \
+	FLAT_TOP_SPEF=$(TOP_PNR)/final.spef FLAT_SLICE_NETLIST=$(FLAT)/rde_slice.v FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	$(call layout_stage,scripts/flat_timing.tcl,$(TOP_PNR)/final.odb,$(@D)/flat,$(TOP_SDC),$(@D)/flat_$*.log)
+	grep '^CHECK' $@
+
+$(FLAT)/spoilt.log: $(TOP_PNR)/final.odb $(FLAT)/rde_slice.v scripts/flat_timing.tcl
+	mkdir -p $(FLAT)/spoilt
+	awk '/^\*D_NET/ && ++nets > 1000 { exit } { print }' $(FLAT)/rde_slice.spef > $(FLAT)/spoilt/rde_slice.spef
+	if $(MAKE) --no-print-directory $(FLAT)/spoilt/flat_timing_SS.txt FLAT_RUN=$(FLAT)/spoilt \
+	    FLAT_SLICE_SPEF=$(FLAT)/spoilt/rde_slice.spef > $@ 2>&1; then \
+	    echo "flat timing passed on a cut slice SPEF"; exit 1; fi
+	grep 'CHECK unannotated_drivers.*FAIL' $(FLAT)/spoilt/flat_SS.log
+
+# GDS
+# The final DEF streamed with the kit's cells and the slice's own GDS.  The
+# memories (the peer-table banks and the slice's own) have no layout in the
+# kit and stay empty cells.
+SLICE_GDS := $(SLICE_VIEWS)/rde_slice.gds
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_LEF)
+TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds-top: $(TOP)/final.gds
+
+$(TOP)/gds/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_LEFS)
+	mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(TOP_LEFS) --reference-dir $(TOP_PNR)
+
+$(TOP)/final.gds: $(TOP_PNR)/final.odb $(TOP)/gds/klayout.lyt $(SLICE_GDS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=rde_top -rd in_def=$(TOP_PNR)/final.def \
+	    -rd in_files="$(TOP_CELL_GDS) $(SLICE_GDS)" -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(TOP)/gds/klayout.lyt -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/gds/merge.log 2>&1 || { tail -20 $(TOP)/gds/merge.log; exit 1; }
+	grep -E '^\[(INFO|WARNING)\] (All LEF|No orphan|LEF Cell)' $(TOP)/gds/merge.log
 
 # Timing at SS and the stage's own checks: no unconstrained endpoint, no
 # constraint that matches nothing, legal macros and connected supplies.
@@ -68,4 +132,4 @@ $(TOP_PNR)/placed.png: $(TOP_PNR)/9_repair.odb
 early-top: $(TOP_PNR)/9_repair.odb
 	signoff run signoff/rde_top.toml --early $(TOP_PNR)/9_repair.def --out build/signoff-early/rde_top
 
-.PHONY: synth-top place-top top-picture slice-views early-top
+.PHONY: synth-top place-top top-picture slice-views early-top htree-top groute-top route-top gds-top flat-timing flat-timing-fails

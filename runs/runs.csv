@@ -17,4 +17,7 @@ top-06a,rde_top,global placement and repair_design (placed slice's views),-96.9,
 top-06b,rde_top,global placement and timing repair,-3.4,-3.4,+2.8,13998 (trial global route),not routed,7541.0,35415
 top-06c,rde_top,global placement and timing repair (new abstract),-16.3,-26.4,-9.6,0 (trial global route of an earlier placement),not routed,7591.4,36440
 top-08,rde_top,H-tree and own trees with setup and hold repair,-39.9,-140.6,0.0,not routed,not routed,8002.1,38551
-top-09,rde_top,detailed route and extracted ECO (final),-25.7,-41.7,+3.8,0,0,8566.2,45387
+top-09,rde_top,detailed route and extracted ECO,-25.7,-41.7,+3.8,0,0,8566.2,45387
+top-10,rde_top,final database; flat timing of both levels passes,-11.6,-14.7,+1.6,0,0,8550.0,45687
+top-11,rde_top,whole sign-off of top-10 (stopped after lvs),-11.6,-14.7,-1.1 (sign-off FF),0,85 LVS shorts,8550.0,45687
+top-12,rde_top,final database (slice edge closed on M1 to M3); partial sign-off,-14.2 (sign-off SS),-34.3,+1.1 (sign-off),0,0 router; 12 LVS shorts,8722.4,47827

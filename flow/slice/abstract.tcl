@@ -6,7 +6,6 @@ read_db $::env(FLOW_IN)
 # pins, and obstructions over M1 to M5 and the cuts below M6.  On M6 only the
 # two slice tracks between reserved ones are obstructed, so every third M6
 # track (y = 0.016 + 0.192 k) stays open over the whole slice for the top.
-# The obstructions stop short of the pins on the east edge.
 #
 # Each slice track between reserved ones is its own strip, 0.024 um high,
 # flush with the far side of the track.  One strip over both tracks is wide
@@ -31,7 +30,6 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-set open_edge [expr {$pin_edge - round(0.048 * $dbu)}]
 
 set lef [open $::env(FLOW_OUT).lef w]
 puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
@@ -72,7 +70,17 @@ foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
 
 # OBSTRUCTIONS
 puts $lef "  OBS"
-foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5} {
+# The slice's rails and cells reach its edge, so M1 to M3 are closed to the
+# edge: left open, the strip along the pin edge drew the top's M2 and M3
+# wires into the slice's metal.  M4 to M5 stop 0.048 um short of the pins,
+# because the pins of a mirrored copy lie 0.008 um off the die's M4 tracks
+# and are reached from above in that strip.
+foreach layer {M1 V1 M2 V2 M3 V3} {
+    puts $lef "    LAYER $layer ;"
+    puts $lef "      RECT 0.000 0.000 [um [$die xMax]] [um [$die yMax]] ;"
+}
+set open_edge [expr {$pin_edge - round(0.048 * $dbu)}]
+foreach layer {M4 V4 M5 V5} {
     puts $lef "    LAYER $layer ;"
     puts $lef "      RECT 0.000 0.000 [um $open_edge] [um [$die yMax]] ;"
 }

@@ -1,0 +1,40 @@
+source [file dirname [info script]]/open_corners.tcl
+set_routing_layers -signal M2-M7 -clock M5-M7
+set reports $::env(FLOW_REPORTS)
+file mkdir $reports
+
+# CLOCKS AS BUILT
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# ROUTING CHECKS
+check_placement
+drt::check_drc -output_file $reports/final_drc.rpt
+
+# FINAL DATABASE AND NETLIST
+# Written before extraction, which drops the router's patches.
+source [file dirname [info script]]/../common/save.tcl
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(FLOW_OUT).v
+
+# PARASITICS
+# One extraction rule set serves both corners.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_OUT).spef
+read_spef $::env(FLOW_OUT).spef
+source [file dirname [info script]]/clock_figures.tcl
+report_clock_figures "extracted"
+report_hold_cells "final"
+
+# TIMING AT SS AND FF
+foreach corner $corners {
+    report_checks -path_delay max -corner $corner -group_path_count 10 -digits 1 > $reports/final_setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 > $reports/final_hold_$corner.rpt
+}
+report_clock_skew -corner SS > $reports/final_skew.rpt
+report_clock_skew -corner FF >> $reports/final_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+report_tns
+report_tns -min
+report_worst_slack -max
+report_worst_slack -min
