@@ -49,19 +49,21 @@ include mk/slice.mk
 -include mk/checks.mk
 
 # CI
-# What every landing runs: the sign-off checks on the sources of each level,
-# the slice's flow through global placement with the floorplan check and the
-# proof of its netlist, and the early sign-off of each level.  Every step
-# runs, and the target fails if any did.
+# What every landing runs: the sign-off checks on the sources of each level
+# (the bench, its coverage and its mutants), the slice's flow through global
+# placement with the floorplan check and the proof of its netlist, and the
+# early sign-off of each level, the top on its synthesized netlist over the
+# placed slice's views.  Every step runs, and the target fails if any did.
+CI_VIEWS := SLICE_VIEW_SOURCE=$(SLICE_PNR)/10_repair.odb
 CI_STEPS := \
-    "signoff run signoff/rde_slice.toml --only lock,design,bench --out build/ci/slice-bench" \
-    "signoff run signoff/rde_top.toml --only lock,design,bench --out build/ci/top-bench" \
+    "signoff run signoff/rde_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/slice-function" \
+    "signoff run signoff/rde_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/top-function" \
     "$(MAKE) place-slice" \
     "$(MAKE) check-floorplan" \
     "$(MAKE) check-floorplan-fails" \
     "$(MAKE) equiv-slice" \
     "$(MAKE) early-slice" \
-    "$(MAKE) early-top"
+    "$(MAKE) early-top-synth $(CI_VIEWS)"
 
 ci: FORCE
 	@failed=""; \
@@ -71,5 +73,37 @@ ci: FORCE
 	done; \
 	if [ -n "$$failed" ]; then printf "CI FAILED:$$failed\n"; exit 1; fi; \
 	echo "CI PASSED"
+
+early-top-synth: $(TOP)/synth/synth.v
+	signoff run signoff/rde_top.toml --early $(TOP)/synth/synth.v --out build/signoff-early/rde_top-synth
+
+# SIGN-OFF
+# Every level from its RTL to GDS, the slice first, then the command on each
+# level in turn and the project's own checks.  One whole sign-off run at a
+# time, since each takes most of the machine's memory.
+signoff: FORCE
+	$(MAKE) route-slice gds-slice slice-views
+	$(MAKE) route-top gds-top
+	signoff run signoff/rde_slice.toml -j 4 --out build/signoff/rde_slice
+	signoff run signoff/rde_top.toml -j 4 --out build/signoff/rde_top
+	$(MAKE) flat-timing flat-timing-fails checks
+
+# HAND-OFF VIEWS
+# The slice's abstract, GDS, Liberty by corner, netlist and SPEF, the top's
+# GDS, netlist and SPEF, and the constraints by mode of both levels.
+HANDOFF := build/handoff
+handoff: FORCE
+	$(MAKE) slice-views gds-top flat-timing
+	mkdir -p $(HANDOFF)/rde_slice $(HANDOFF)/rde_top
+	cp $(SLICE_VIEW_DIR)/rde_slice.lef $(SLICE_VIEW_DIR)/rde_slice.gds $(SLICE_VIEW_DIR)/rde_slice.v \
+	    $(SLICE_VIEW_DIR)/rde_slice_slow.lib $(SLICE_VIEW_DIR)/rde_slice_typical.lib $(SLICE_VIEW_DIR)/rde_slice_fast.lib \
+	    $(FLAT)/rde_slice.spef constraints/rde_slice_func.sdc constraints/rde_slice_shift.sdc $(HANDOFF)/rde_slice/
+	cp $(TOP)/final.gds $(HANDOFF)/rde_top/rde_top.gds
+	cp $(TOP_PNR)/final.v $(HANDOFF)/rde_top/rde_top.v
+	cp $(TOP_PNR)/final.spef $(HANDOFF)/rde_top/rde_top.spef
+	cp constraints/rde_top_func.sdc constraints/rde_top_shift.sdc flow/top/htree.tcl $(HANDOFF)/rde_top/
+	ls -l $(HANDOFF)/*
+
+.PHONY: ci early-top-synth signoff handoff
 
 FORCE:
