@@ -562,7 +562,10 @@ Resets
 
 Both resets are asserted asynchronously and released through a two-flop
 synchronizer in the top; registers use synchronous reset from the
-synchronizer's output. In ``test_mode`` the synchronizers are bypassed.
+synchronizer's output. In ``test_mode`` the synchronizers are bypassed, so a
+reset input reaches the registers directly: every ``clk`` or ``hclk`` edge at
+which it is low resets its domain, whatever the length of the pulse, and the
+minimum lengths below apply to functional mode.
 
 .. list-table::
    :header-rows: 1

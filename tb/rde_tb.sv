@@ -186,6 +186,7 @@ module rde_tb;
   bit host_in_packet;
   bit [1:0] host_packet_op;
   int host_packet_beat;
+  store_rec host_store;               // store whose beats are being taken
   longint host_beats_taken;
   longint host_first_taken_cycle;
   longint host_stall_run;             // edges in a row with a beat offered and not taken
@@ -345,7 +346,7 @@ module rde_tb;
       host_packet_beat = 0;
       host_first_taken_cycle = cycle;
       case (beat.op)
-        OP_STORE: void'(model.accept_store(beat.dest, beat.ctx, beat.beats, beat.id, cycle));
+        OP_STORE: host_store = model.accept_store(beat.dest, beat.ctx, beat.id, cycle);
         OP_FENCE: void'(model.accept_cmd(0, beat.ctx, cycle));
         OP_QUIET: void'(model.accept_cmd(1, beat.ctx, cycle));
         default: ;
@@ -354,7 +355,13 @@ module rde_tb;
       fail("bench: host beat without a packet");
     end
     case (host_packet_op)
-      OP_STORE: if (host_packet_beat >= 4) model.host_dropped++;
+      // A store cut short goes out with the beats taken so far
+      OP_STORE: begin
+        if (host_packet_beat >= 4)
+          model.host_dropped++;
+        else if (host_packet_beat > 0)
+          host_store.beats++;
+      end
       OP_FENCE, OP_QUIET: if (host_packet_beat >= 1) model.host_dropped++;
       default: model.host_dropped++;
     endcase
@@ -849,8 +856,6 @@ module rde_tb;
   endfunction
 
   int ahb_worst_waits;
-  bit retired_counts_dropped;
-  bit retired_reported;
 
   task automatic check_waits(bit [15:0] addr, ahb_response_t response, int resets_before);
     if (!response.cut && response.waits > ahb_worst_waits)
@@ -1038,7 +1043,6 @@ module rde_tb;
   // Run only with the engine drained, so that every counter is settled.
   task automatic audit(input string where);
     reg_expect_t list[$];
-    bit [31:0] retired;
     bit [31:0] retx;
     bit [31:0] retx_dropped;
     expect_reg(list, REG_HOST_STORES, model.host_stores, '1, "HOST_STORES");
@@ -1052,6 +1056,8 @@ module rde_tb;
       expect_reg(list, slice_reg(s, SLICE_TIMEOUT), timeout_value, 32'hFFFF, $sformatf("slice %0d TIMEOUT", s));
       expect_reg(list, slice_reg(s, SLICE_FR_THRESH), threshold_value, 32'h3F, $sformatf("slice %0d FR_THRESH", s));
       expect_reg(list, slice_reg(s, SLICE_SENT), model.sent[s], '1, $sformatf("slice %0d SENT", s));
+      expect_reg(list, slice_reg(s, SLICE_ACK_RETIRED), model.passed[s] - model.dropped[s], '1,
+                 $sformatf("slice %0d ACK_RETIRED", s));
       expect_reg(list, slice_reg(s, SLICE_ACK_DROPPED), model.dropped[s], '1, $sformatf("slice %0d ACK_DROPPED", s));
       expect_reg(list, slice_reg(s, SLICE_ACK_STALE), model.stale[s], '1, $sformatf("slice %0d ACK_STALE", s));
       expect_reg(list, slice_reg(s, SLICE_SACK_BEYOND), model.sack_beyond[s], '1, $sformatf("slice %0d SACK_BEYOND", s));
@@ -1060,18 +1066,8 @@ module rde_tb;
     foreach (list[i])
       reg_check(list[i].addr, list[i].expected, list[i].mask, {where, ": ", list[i].name});
     for (int s = 0; s < SLICES; s++) begin
-      reg_read(slice_reg(s, SLICE_ACK_RETIRED), retired);
       reg_read(slice_reg(s, SLICE_RETX_DROPPED), retx_dropped);
       reg_read(slice_reg(s, SLICE_RETX), retx);
-      if (model.dropped[s] > 0 && !retired_reported) begin
-        retired_reported = 1;
-        retired_counts_dropped = (retired == model.passed[s]);
-        $display("%s: ACK_RETIRED %s words dropped for cum beyond nxt", where,
-                 retired_counts_dropped ? "counts" : "leaves out");
-      end
-      if (retired != model.passed[s] - model.dropped[s] && retired != model.passed[s])
-        fail($sformatf("%s: slice %0d ACK_RETIRED reads %0d, expected %0d (or %0d counting dropped words)", where, s,
-                       retired, model.passed[s] - model.dropped[s], model.passed[s]));
       if (retx < model.retx[s] || retx > model.retx[s] + retx_dropped)
         fail($sformatf("%s: slice %0d RETX reads %0d, egress saw %0d and RETX_DROPPED is %0d", where, s, retx,
                        model.retx[s], retx_dropped));
@@ -1531,6 +1527,100 @@ module rde_tb;
     drain(3000, "malformed");
   endtask
 
+  // Sends count one-beat stores to each destination in turn and waits until all are sent.
+  task automatic fill_dests(input int dests[$], input int count, input int ctx, input string where);
+    int ends[$];
+    foreach (dests[i])
+      ends.push_back(model.nxt[dests[i]] + count);
+    for (int n = 0; n < count; n++)
+      foreach (dests[i])
+        stream.send_store(dests[i], ctx, 1);
+    foreach (dests[i])
+      wait_sent(dests[i], ends[i], 2000, where);
+  endtask
+
+  // COUNTED WORDS
+  // Every slice sees words beyond nxt, stale words and selective bits beyond nxt. The stale words
+  // lie 33 to 100 positions behind una, so that all their selective bits fall behind it too.
+  task automatic counted_words();
+    int dests[$];
+    int una[SLICES];
+    int beyond[$] = '{7, 8, 16, 17, 33, 63, 64, 65, 100, 127, 128, 129, 255, 256, 1000, 4095, 4096, 16383, 32767};
+    for (int s = 0; s < SLICES; s++)
+      dests.push_back(spread_dest(s, 20));
+    write_peers(dests);
+    foreach (dests[s]) begin
+      fabric_mute[dests[s]] = 1;
+      una[s] = model.una[dests[s]];
+    end
+    fill_dests(dests, 6, 2, "counted words");
+
+    foreach (beyond[i])
+      foreach (dests[s])
+        ack_fifo.push_back(cum_word(dests[s], una[s] + beyond[i], (i % 2) ? '1 : 32'h0000_0001 << i));
+    for (int back = 33; back <= 100; back++)
+      foreach (dests[s])
+        ack_fifo.push_back(cum_word(dests[s], una[s] - back, (back % 3) ? '1 : 32'h8000_0001));
+    foreach (dests[s])
+      ack_fifo.push_back(cum_word(dests[s], una[s] + 32768, '1));
+    wait_acks_taken(2000);
+    wait_cycles(20);
+    foreach (dests[s])
+      reg_check(slice_reg(s, SLICE_SLOTS_FREE), SLOTS - 6, 32'h7F,
+                "counted words: SLOTS_FREE after dropped and stale words");
+
+    foreach (dests[s]) begin
+      ack_fifo.push_back(cum_word(dests[s], una[s], 32'hFFFF_FFC0));
+      ack_fifo.push_back(cum_word(dests[s], una[s] + 3, 32'h8000_0000));
+      ack_fifo.push_back(cum_word(dests[s], una[s] + 6, '1));
+    end
+    wait_acks_taken(200);
+    wait_cycles(20);
+    foreach (dests[s]) begin
+      reg_check(slice_reg(s, SLICE_SLOTS_FREE), SLOTS, 32'h7F,
+                "counted words: SLOTS_FREE after the window was acknowledged");
+      fabric_mute[dests[s]] = 0;
+      remote.cum[dests[s]] = model.nxt[dests[s]];
+      remote.got[dests[s]] = 0;
+    end
+  endtask
+
+  // BACK-TO-BACK WORDS
+  // A word that empties a full window is followed 1 to 4 cycles later by a stale word whose
+  // selective bit marks the position at nxt, for each ring position of nxt. Words of the wrong
+  // kind fill the gap, because the top drops them before they reach a slice.
+  task automatic back_to_back_words();
+    int dests[$];
+    for (int s = 0; s < SLICES; s++)
+      dests.push_back(spread_dest(s, 21));
+    write_peers(dests);
+    foreach (dests[s])
+      fabric_mute[dests[s]] = 1;
+    for (int shift = 0; shift < WINDOW; shift++) begin
+      fill_dests(dests, 1, 3, "back-to-back words");
+      foreach (dests[s])
+        ack_fifo.push_back(cum_word(dests[s], model.nxt[dests[s]]));
+      wait_acks_taken(200);
+      for (int gap = 0; gap < 4; gap++) begin
+        fill_dests(dests, WINDOW, 3, "back-to-back words");
+        foreach (dests[s]) begin
+          int end_seq = model.nxt[dests[s]];
+          ack_fifo.push_back(cum_word(dests[s], end_seq));
+          repeat (gap)
+            ack_fifo.push_back(ack_word(2'b00, model.gen, 9'(dests[s]), 16'(end_seq), 2'b00, 0));
+          ack_fifo.push_back(cum_word(dests[s], end_seq - 1, 32'h1));
+        end
+        wait_acks_taken(200);
+        wait_cycles(12);
+      end
+    end
+    foreach (dests[s]) begin
+      fabric_mute[dests[s]] = 0;
+      remote.cum[dests[s]] = model.nxt[dests[s]];
+      remote.got[dests[s]] = 0;
+    end
+  endtask
+
   // STALE ACKNOWLEDGMENTS, REORDERED CUMULATIVE POINTS, SEQUENCE WRAP AND MALFORMED INPUT
   task automatic test_ack_rules();
     int reorder_dest = spread_dest(1, 50);
@@ -1596,6 +1686,9 @@ module rde_tb;
       stream.send_store(wrap_b, i % 32, 2);
     end
     drain(3000, "wrap");
+    counted_words();
+    back_to_back_words();
+    drain(3000, "back-to-back words");
     malformed_input();
     audit("acknowledgment rules");
   endtask
@@ -1646,12 +1739,38 @@ module rde_tb;
              min_free);
   endtask
 
+  // With the windows of muted destinations full, exactly W packets of each are out, and exactly
+  // 4 more once 4 of each are acknowledged.
+  task automatic window_check(input int dests[$], input int settle);
+    int una[$];
+    wait_acks_taken(200);
+    foreach (dests[i])
+      una.push_back(model.una[dests[i]]);
+    wait_cycles(settle);
+    foreach (dests[i])
+      if (model.sent_next[dests[i]] != ((una[i] + WINDOW) & 16'hFFFF))
+        fail($sformatf("window: dest %0d sent up to seq %0d with una %0d and no acknowledgment", dests[i],
+                       model.sent_next[dests[i]], una[i]));
+    foreach (dests[i])
+      ack_fifo.push_back(cum_word(dests[i], una[i] + 4));
+    wait_acks_taken(100);
+    wait_cycles(100);
+    foreach (dests[i])
+      if (model.sent_next[dests[i]] != ((una[i] + WINDOW + 4) & 16'hFFFF))
+        fail($sformatf("window: dest %0d sent up to seq %0d once una moved from %0d to %0d", dests[i],
+                       model.sent_next[dests[i]], una[i], una[i] + 4));
+  endtask
+
   // WINDOW AND SLOT EXHAUSTION, EGRESS BACKPRESSURE
   task automatic test_exhaust();
     int window_dest = spread_dest(1, 5);
     int slot_dests[5];
     int queued_dest = spread_dest(0, 1);
     int other_dest = spread_dest(0, 2);
+    int cut_dest = 4 * 47 + 3;
+    int odd_dests[$];
+    int even_dests[$];
+    int spare_dests[$];
     int dests[$];
     bit [31:0] value;
     int taken;
@@ -1662,6 +1781,10 @@ module rde_tb;
     dests.push_back(window_dest);
     dests.push_back(queued_dest);
     dests.push_back(other_dest);
+    dests.push_back(cut_dest);
+    for (int s = 0; s < SLICES; s++)
+      for (int number = 44; number <= 46; number++)
+        dests.push_back(4 * number + s);
     bring_up();
     write_peers(dests);
     set_timers(0, 0);
@@ -1710,6 +1833,76 @@ module rde_tb;
     end
     drain(3000, "slots");
 
+    // Windows of two destinations whose local numbers differ in bit 0 alone, in every slice. The
+    // odd ones fill together and then the even ones, each store close behind the one before in
+    // its slice. A slice lists its admitted stores in 8 entries in turn, and each round admits 41
+    // stores in every slice, so that the last store in a full window meets each entry once.
+    for (int s = 0; s < SLICES; s++) begin
+      odd_dests.push_back(4 * 45 + s);
+      even_dests.push_back(4 * 44 + s);
+      spare_dests.push_back(4 * 46 + s);
+    end
+    foreach (odd_dests[s]) begin
+      fabric_mute[odd_dests[s]] = 1;
+      fabric_mute[even_dests[s]] = 1;
+    end
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < WINDOW + 4; i++)
+        foreach (odd_dests[s])
+          stream.send_store(odd_dests[s], 1, 1);
+      window_check(odd_dests, 150);
+      foreach (odd_dests[s])
+        ack_all_sent(odd_dests[s]);
+      for (int i = 0; i < WINDOW + 4; i++)
+        foreach (even_dests[s])
+          stream.send_store(even_dests[s], 1, 1);
+      window_check(even_dests, 150);
+      foreach (even_dests[s])
+        ack_all_sent(even_dests[s]);
+      fill_dests(spare_dests, 1, 1, "window pair");
+    end
+
+    // both windows of a pair near full, with their stores interleaved
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 12; i++)
+        stream.send_store(odd_dests[s], 1, 1);
+      for (int i = 0; i < 12; i++)
+        stream.send_store(even_dests[s], 1, 1);
+      for (int i = 0; i < 10; i++) begin
+        stream.send_store(odd_dests[s], 1, 1);
+        stream.send_store(even_dests[s], 1, 1);
+      end
+      window_check('{odd_dests[s], even_dests[s]}, 150);
+      fabric_mute[odd_dests[s]] = 0;
+      fabric_mute[even_dests[s]] = 0;
+      ack_all_sent(odd_dests[s]);
+      ack_all_sent(even_dests[s]);
+      drain(3000, "window pair");
+    end
+
+    // A store is cut by CTRL.enable falling while a full window holds it inside the engine. The
+    // stores in front of it move the cut along its beats.
+    for (int lead = 0; lead < 8; lead++) begin
+      int waited = 0;
+      fabric_mute[cut_dest] = 1;
+      fill_dests('{cut_dest}, WINDOW, 6, "cut by disable");
+      for (int i = 0; i < lead; i++)
+        stream.send_store(cut_dest, 6, 1);
+      stream.send_store(cut_dest, 6, 4);
+      stream.send_store(cut_dest, 6, 4);
+      while (host_stall_run < 40 && waited < 300) begin
+        @(negedge clk);
+        waited++;
+      end
+      set_ctrl(run_gen, 0);
+      wait_cycles(20);
+      fabric_mute[cut_dest] = 0;
+      ack_all_sent(cut_dest);
+      wait_cycles(150);
+      set_ctrl(run_gen, 1);
+      drain(3000, "cut by disable");
+    end
+
     // acknowledgments for packets still queued behind mac_ready
     mac_ready_permille = 0;
     for (int i = 0; i < 10; i++)
@@ -1730,6 +1923,74 @@ module rde_tb;
     $display("exhaustion: %0d packets went out after their acknowledgment, before their first transmission",
              model.late_first);
     audit("exhaustion");
+  endtask
+
+  // COMMANDS OVER FULL SLOT POOLS
+  // Each slice fills its 64 slots in blocks, one destination a block, and all stores of a block
+  // share a context that no other block uses. Once every store but the last of each of the
+  // first eight blocks is acknowledged, that tail is the only live store of its context while
+  // every context has a quiet pending. Slots are taken lowest first from an empty pool, so blocks
+  // of r + 1 and then 8 stores put the tails on slots r, r + 8 up to r + 56, and the second eight
+  // rounds swap even and odd contexts between the blocks.
+  task automatic full_pool_commands();
+    int dests[SLICES][9];
+    int all_dests[$];
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 9; k++) begin
+        dests[s][k] = spread_dest(s, 100 + k);
+        all_dests.push_back(dests[s][k]);
+        fabric_mute[dests[s][k]] = 1;
+      end
+    write_peers(all_dests);
+    for (int round = 0; round < 16; round++) begin
+      int shift = round % 8;
+      int swap = round / 8;
+      int sizes[9];
+      int base[SLICES][9];
+      int block[64];
+      int current = 0;
+      int used = 0;
+      sizes[0] = shift + 1;
+      for (int k = 1; k < 8; k++)
+        sizes[k] = 8;
+      sizes[8] = 7 - shift;
+      for (int i = 0; i < SLOTS; i++) begin
+        while (used == sizes[current]) begin
+          current++;
+          used = 0;
+        end
+        block[i] = current;
+        used++;
+      end
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < 9; k++)
+          base[s][k] = model.nxt[dests[s][k]];
+
+      for (int i = 0; i < SLOTS; i++)
+        for (int s = 0; s < SLICES; s++)
+          stream.send_store(dests[s][block[i]], 8 * s + ((block[i] < 8) ? (block[i] ^ swap) : 0), 1);
+      for (int c = 0; c < CONTEXTS; c++)
+        stream.send_command(OP_QUIET, c);
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < 9; k++)
+          wait_sent(dests[s][k], base[s][k] + sizes[k], 2000, "full pool");
+
+      // everything but the tails, then the tails
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < 9; k++)
+          ack_fifo.push_back(cum_word(dests[s][k], base[s][k] + sizes[k] - ((k < 8) ? 1 : 0)));
+      wait_acks_taken(200);
+      wait_cycles(100);
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < 8; k++)
+          ack_fifo.push_back(cum_word(dests[s][k], base[s][k] + sizes[k]));
+      wait_commands(1000, "full pool");
+    end
+    foreach (all_dests[i]) begin
+      fabric_mute[all_dests[i]] = 0;
+      remote.cum[all_dests[i]] = model.nxt[all_dests[i]];
+      remote.got[all_dests[i]] = 0;
+    end
   endtask
 
   // FENCE AND QUIET
@@ -1812,6 +2073,10 @@ module rde_tb;
       @(negedge clk);
     end
     drain(4000, "fence mix");
+    mac_ready_permille = 1000;
+    host_offer_permille = 1000;
+    full_pool_commands();
+    drain(4000, "full pool");
     audit("fence");
     $display("fence: %0d completions; worst %0d cycles from the last acknowledgment, %0d for an idle context; %0d beats taken behind a held command",
              model.total_done, model.worst_done_after_ack, model.worst_done_empty, skid_worst);
@@ -1935,8 +2200,26 @@ module rde_tb;
     if (count_transmissions(label_dest, 0) != 10)
       fail($sformatf("labels: packet sent %0d times, expected 10", count_transmissions(label_dest, 0)));
 
-    // lookups and AHB-Lite accesses meeting in the peer table
+    // the staging register keeps a PEER_LO write across other accesses
+    entry = make_peer();
+    reg_write(PEER_BASE + 16'(8 * active[3]), entry[31:0]);
+    model.peer_stage = entry[31:0];
     set_timers('h100, 3);
+    set_ctrl(run_gen, 1);
+    reg_write(REG_HOST_STORES, 32'h0000_1000);
+    reg_write(slice_reg(2, SLICE_SENT), 32'h1000_0000);
+    reg_write(slice_reg(3, 16'h28), 32'hFFFF_FFFF);
+    expect_error(16'h0008, 1);
+    expect_error(16'h2000, 1);
+    reg_check(REG_ID, ID_VALUE, '1, "ID between the halves of a peer write");
+    reg_check(PEER_BASE + 16'(8 * quiet_peers[2]), model.peer[quiet_peers[2]][31:0], '1,
+              "PEER_LO between the halves of a peer write");
+    reg_write(PEER_BASE + 16'(8 * active[3]) + 4, entry[63:32]);
+    model.peer[active[3]] = {entry[63:32], model.peer_stage};
+    reg_check(PEER_BASE + 16'(8 * active[3]), entry[31:0], '1, "PEER_LO after other accesses between the halves");
+    reg_check(PEER_BASE + 16'(8 * active[3]) + 4, entry[63:32], '1, "PEER_HI after other accesses between the halves");
+
+    // lookups and AHB-Lite accesses meeting in the peer table
     fabric_delay_min = 50;
     fabric_delay_max = 50;
     mac_ready_permille = 950;
@@ -2023,6 +2306,70 @@ module rde_tb;
       end
       @(negedge clk);
     end
+  endtask
+
+  // TEST MODE
+  // With test_mode high, scan_en low and both clocks running, each reset input reaches its
+  // registers without the synchronizer.
+  task automatic test_mode_resets(input int dest);
+    ahb_response_t response;
+    wait_fabric_empty(1000);
+    @(negedge clk);
+    test_mode = 1;
+    wait_cycles(4);
+    reg_check(REG_CTRL, {25'b0, model.gen, 3'b0, model.enable}, '1, "test mode: CTRL");
+    reg_check(REG_ID, ID_VALUE, '1, "test mode: ID");
+    reg_check(slice_reg(1, SLICE_TIMEOUT), timeout_value, 32'hFFFF, "test mode: TIMEOUT");
+
+    // fabric reset, then an access in its first cycle after
+    @(posedge hclk);
+    #0.3;
+    fabric_reset_assert();
+    fabric_reset_release();
+    ahb_immediate = 1;
+    ahb_access(REG_ID, 0, 0, response);
+    if (response.error || response.cut || response.rdata != ID_VALUE)
+      fail($sformatf("test mode: first access after the fabric reset ended %s with 0x%08h",
+                     response.error ? "ERROR" : "OKAY", response.rdata));
+
+    // core reset of the minimum length; ack_ready rises one cycle after rst_n
+    @(negedge clk);
+    #0.1;
+    core_reset_now(16);
+    @(posedge clk_probe);
+    @(posedge clk_probe);
+    if (ack_ready !== 1'b1)
+      fail("test mode: ack_ready not high one cycle after rst_n rises");
+    wait_cycles(30);
+    check_after_core_reset("test mode: core reset", '{dest});
+
+    // A reset of one cycle with a word offered on the acknowledgment port. The word meets the
+    // reset edge with ack_ready still high, and nothing of it may be counted afterwards.
+    offer_in_reset = 1;
+    for (int i = 0; i < 16; i++)
+      ack_fifo.push_back(cum_word(dest, 0));
+    wait_cycles(4);
+    #0.13;
+    core_reset_now(1);
+    offer_in_reset = 0;
+    wait_cycles(30);
+    check_after_core_reset("test mode: one-cycle core reset", '{dest});
+
+    // back to functional mode under both resets
+    @(negedge clk);
+    #0.1;
+    fabric_reset_assert();
+    core_reset_assert();
+    wait_cycles(2);
+    test_mode = 0;
+    fork
+      fabric_reset_release();
+      begin
+        #(16 * period_ns);
+        rst_n = 1;
+      end
+    join
+    wait_cycles(30);
   endtask
 
   task automatic test_reset_core();
@@ -2177,6 +2524,7 @@ module rde_tb;
     end
     $display("core reset across a peer write: %0d positions, %0d ended OKAY, %0d ended ERROR", duration + 1,
              outcome_ok, outcome_error);
+    test_mode_resets(dests[2]);
 
     restart_engine();
     set_ctrl(run_gen, 1);
@@ -2397,8 +2745,6 @@ module rde_tb;
     ahb_data_phase = 0;
     ahb_next_ticket = 0;
     ahb_worst_waits = 0;
-    retired_counts_dropped = 0;
-    retired_reported = 0;
     ahb_immediate = 0;
     scan_en = 0;
     test_mode = 0;
@@ -2415,6 +2761,7 @@ module rde_tb;
     host_in_packet = 0;
     host_packet_op = 0;
     host_packet_beat = 0;
+    host_store = null;
     host_beats_taken = 0;
     host_first_taken_cycle = 0;
     host_stall_run = 0;

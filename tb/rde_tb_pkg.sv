@@ -271,13 +271,13 @@ package rde_tb_pkg;
     endfunction
 
     // HOST SIDE
-    function store_rec accept_store(int dest, int ctx, int beats, int unsigned id, longint cycle);
+    function store_rec accept_store(int dest, int ctx, int unsigned id, longint cycle);
       store_rec rec = new();
       int old_key;
       rec.id = id;
       rec.dest = dest;
       rec.seq = nxt[dest];
-      rec.beats = beats;
+      rec.beats = 1;                // the host side counts the later beats as they are taken
       rec.ctx = ctx;
       rec.order = order++;
       rec.accept_cycle = cycle;
@@ -525,7 +525,6 @@ package rde_tb_pkg;
     bit [8:0] dest;
     bit [4:0] ctx;
     bit [511:0] data;
-    int beats;                        // beats forwarded, on the first beat of a store
     int unsigned id;
   } host_beat_t;
 
@@ -549,7 +548,6 @@ package rde_tb_pkg;
         beat.dest = 9'(dest);
         beat.ctx = 5'(ctx);
         beat.data = beat_data(id, b);
-        beat.beats = (beats > 4) ? 4 : beats;
         beat.id = id;
         queue.push_back(beat);
       end
@@ -564,7 +562,6 @@ package rde_tb_pkg;
         beat.dest = 9'(random.below(512));
         beat.ctx = 5'(ctx);
         beat.data = beat_data(32'hC000_0000 + next_id, b);
-        beat.beats = 0;
         beat.id = 0;
         queue.push_back(beat);
       end
@@ -580,7 +577,6 @@ package rde_tb_pkg;
         beat.dest = 9'(random.below(512));
         beat.ctx = 5'(random.below(32));
         beat.data = beat_data(32'hE000_0000 + next_id, b);
-        beat.beats = 0;
         beat.id = 0;
         queue.push_back(beat);
       end
