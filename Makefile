@@ -74,7 +74,7 @@ ci: FORCE
 	if [ -n "$$failed" ]; then printf "CI FAILED:$$failed\n"; exit 1; fi; \
 	echo "CI PASSED"
 
-early-top-synth: $(TOP)/synth/synth.v
+early-top-synth: $(TOP)/synth/synth.v $(SLICE_VIEW_DIR)/rde_slice.lef $(SLICE_VIEW_DIR)/rde_slice_typical.lib $(SLICE_VIEW_DIR)/rde_slice_fast.lib
 	signoff run signoff/rde_top.toml --early $(TOP)/synth/synth.v --out build/signoff-early/rde_top-synth
 
 # SIGN-OFF
