@@ -4,28 +4,29 @@ Ruvuma-RDE integration notes
 Ruvuma-RDE is delivered as the hardened block ``rde_top``, which contains four
 placed copies of the hardened slice ``rde_slice``. The NIC carries two blocks,
 one per 400G port. The block runs on ``clk`` at 1.0625 GHz (941 ps), with its
-AHB-Lite slave on ``hclk`` at 400 MHz. The first outline estimate is
-274 x 316 um, and the outline is frozen at RTL freeze. The ports, registers
+AHB-Lite slave on ``hclk`` at 400 MHz. The die of the routed block is
+292.086 x 341.280 um and the slice 125.766 x 163.616 um (runs top-12 and
+slice-10); both are frozen at RTL freeze, which has not been declared yet. The ports, registers
 and reset behaviour are specified in the Ruvuma-RDE interface.
 
 Hand-off views
 --------------
 
-``make handoff-slice`` builds the slice's views and ``make handoff-top`` those
-of the block, after the slice's. Both write into the build folder, and nothing
-they write is kept in the repository.
+``make handoff`` builds both levels and collects their views in
+``build/handoff``. Nothing it writes is kept in the repository.
 
 =================  ==============================  ============================
 View               ``rde_slice``                   ``rde_top``
 =================  ==============================  ============================
 GDS                routed slice                    whole block, slices merged
-abstract LEF       outline, pins, obstructions     outline, pins, obstructions
+abstract LEF       outline, pins, obstructions     not built yet
                    with every third M6 track open
-Liberty            SS and FF, ``func``             SS and FF, ``func``
+Liberty            SS, TT and FF, ``func``         not built yet
 netlist            scan stitched                   scan stitched, slices as
                                                    instances
-SPEF               SS and FF                       SS and FF
+SPEF               one extraction                  one extraction
 SDC                ``func`` and ``shift``          ``func`` and ``shift``
+H-tree script                                      ``flow/top/htree.tcl``
 =================  ==============================  ============================
 
 The corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each with 5% OCV.
