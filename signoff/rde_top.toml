@@ -42,6 +42,7 @@ name = "rde_slice"
 lef = "$slice_views/rde_slice.lef"
 gds = "$slice_views/rde_slice.gds"
 lib = { slow = "$slice_views/rde_slice_slow.lib", typical = "$slice_views/rde_slice_typical.lib", fast = "$slice_views/rde_slice_fast.lib" }
+report = "build/signoff/rde_slice/report.json"
 
 # MODES
 [[mode]]
