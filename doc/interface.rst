@@ -562,7 +562,12 @@ Resets
 
 Both resets are asserted asynchronously and released through a two-flop
 synchronizer in the top; registers use synchronous reset from the
-synchronizer's output. In ``test_mode`` the synchronizers are bypassed, so a
+synchronizer's output. Only the synchronizer's first flop is cleared
+asynchronously, so the assertion reaches the logic in step with the clock: the
+first edge at which a reset input is low clears the second flop, and the
+logic resets at the next edge. The ports still accept transfers at those two
+edges, and the reset discards them, except a write that has already reached
+the peer table or a core register, which stays. In ``test_mode`` the synchronizers are bypassed, so a
 reset input reaches the registers directly: every ``clk`` or ``hclk`` edge at
 which it is low resets its domain, whatever the length of the pulse, and the
 minimum lengths below apply to functional mode.
@@ -578,19 +583,21 @@ minimum lengths below apply to functional mode.
      - The core restarts: every destination at sequence 0, every slot free,
        every FIFO empty, pending commands discarded, counters 0, ``TIMEOUT``,
        ``FR_THRESH`` and ``CTRL`` at reset values. ``host_ready``,
-       ``ack_ready``, ``mac_valid`` and ``host_done_valid`` are 0 from the
-       first ``clk`` edge of reset. After release, host beats are dropped up to
-       the next first beat. AHB-Lite accesses to registers end with ERROR
-       while the core is in reset, and for up to 2 ``clk`` plus 2 ``hclk``
-       cycles after ``rst_n`` rises, while the release crosses the
-       synchronizers. The peer table and register files keep
+       ``ack_ready``, ``mac_valid`` and ``host_done_valid`` are 0 after the
+       second ``clk`` edge at which ``rst_n`` is low. After release, host
+       beats are dropped up to the next first beat. AHB-Lite accesses to
+       registers end with ERROR while the core is in reset, from at most
+       1 ``clk`` plus 2 ``hclk`` cycles after ``rst_n`` falls until up to
+       2 ``clk`` plus 2 ``hclk`` cycles after it rises, while the reset
+       crosses the synchronizers. The peer table and register files keep
        their contents.
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - The AHB-Lite slave and its half of the bridge return to idle. The core
-       is unaffected. An access cut by the reset takes effect at most once and
-       never with mixed bits. The first access after release is served
-       normally.
+     - The AHB-Lite slave and its half of the bridge return to idle, with
+       ``ahb_hreadyout`` high after the second ``hclk`` edge at which
+       ``hresetn`` is low. The core is unaffected. An access cut by the
+       reset takes effect at most once and never with mixed bits. The first
+       access after release is served normally.
 
 A core reset restarts sequence numbers, so receivers must learn of it:
 software writes a new ``CTRL.gen`` before it sets ``CTRL.enable`` (``CTRL.gen``

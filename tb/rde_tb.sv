@@ -172,10 +172,14 @@ module rde_tb;
   bit ahb_immediate;                  // the next transfer starts at once instead of on a falling edge
   bit background_feed;
   longint ready_cycles;               // clk edges with mac_ready high
-  bit rst_low_prev;                   // rst_n was low at the previous edge
-  int rst_high_edges;                 // edges since rst_n last rose
   bit core_started;                   // first core reset has acted
   int core_resets;
+
+  // core reset as the synchronizer delivers it
+  bit core_sync_first;                // cleared as rst_n falls
+  bit core_sync_second;
+  bit core_reset_edge;                // the core's registers took their reset at the last edge
+  int core_low_edges;                 // edges in a row with rst_n low, this one included
 
   // host stream
   host_stream stream;
@@ -275,6 +279,10 @@ module rde_tb;
   bit next_ack_valid;
   bit [63:0] next_ack_data;
   bit next_mac_ready;
+  bit next_host_queued;               // the next host beat is the head of stream.queue
+  bit host_port_queued;               // the beat on the host port is the head of stream.queue
+  bit next_ack_queued;
+  bit ack_port_queued;
 
   // HOST SAMPLING
   // A held beat waits only for commands that entered ahead of it
@@ -384,8 +392,6 @@ module rde_tb;
       model.ack(ack_fifo.pop_front(), cycle, ready_cycles);
       ack_taken_cycle = cycle;
     end
-    if (rst_high_edges > 8 && ack_ready !== 1'b1)
-      fail("ack_ready low while the core is out of reset");
   endfunction
 
   // FABRIC
@@ -481,7 +487,7 @@ module rde_tb;
       fabric_send(rec, egress_dest, egress_seq, egress_gen);
   endfunction
 
-  function automatic void mac_sample();
+  function automatic void mac_sample(bit discard = 0);
     bit [575:0] word;
     word = {mac_data, mac_first, mac_last, mac_dest, mac_seq, mac_retx, mac_path, mac_hdr, mac_gen};
     if (mac_ready)
@@ -521,7 +527,8 @@ module rde_tb;
           egress_data[egress_beats] = mac_data;
         egress_beats++;
         if (mac_last) begin
-          egress_complete();
+          if (!discard)
+            egress_complete();
           egress_in_packet = 0;
         end
       end
@@ -552,8 +559,10 @@ module rde_tb;
   endfunction
 
   // RESET BEHAVIOUR AT THE PORTS
+  // The outputs are judged by what the registers did at the last edge. The first edge with
+  // rst_n low still runs the core as usual, so the outputs it leaves follow the port rules.
   function automatic void reset_checks();
-    if (rst_low_prev) begin
+    if (core_reset_edge) begin
       if (host_ready !== 1'b0)
         fail("host_ready not low in core reset");
       if (ack_ready !== 1'b0)
@@ -562,11 +571,50 @@ module rde_tb;
         fail("mac_valid not low in core reset");
       if (host_done_valid !== 1'b0)
         fail("host_done_valid not low in core reset");
-    end else if (core_started && rst_n) begin
+    end else if (core_started) begin
       if ($isunknown({host_ready, ack_ready, mac_valid, host_done_valid}))
         fail("control output unknown after reset");
-      if (host_ready === 1'b1 && !model.enable && !ctrl_write_busy)
+      else if (ack_ready !== 1'b1)
+        fail(rst_n ? "ack_ready low while the core is out of reset"
+                   : $sformatf("ack_ready low at edge %0d of a core reset, before the reset reaches the core",
+                               core_low_edges));
+      if (rst_n && host_ready === 1'b1 && !model.enable && !ctrl_write_busy)
         fail("host_ready high while CTRL.enable is 0");
+    end
+  endfunction
+
+  // TRANSFERS AT A RESET EDGE
+  // Whatever passes a port at an edge with rst_n low is discarded: the neighbours let go of it,
+  // the core loses it in the reset, and the model never sees it.
+  function automatic void discard_sample();
+    if (host_valid && host_ready) begin
+      if (host_port_queued)
+        void'(stream.queue.pop_front());
+      model.discard(PORT_HOST, core_low_edges);
+    end
+    if (ack_valid && ack_ready) begin
+      if (ack_port_queued)
+        void'(ack_fifo.pop_front());
+      model.discard(PORT_ACK, core_low_edges);
+    end
+    if (mac_valid === 1'b1 && mac_ready)
+      model.discard(PORT_EGRESS, core_low_edges);
+    mac_sample(1);
+    if (host_done_valid === 1'b1)
+      model.discard(PORT_DONE, core_low_edges);
+  endfunction
+
+  // The bench's copy of the synchronizer: only its first flop clears as rst_n falls, so the
+  // registers reset from the second edge with rst_n low, and from the third edge after it
+  // rises they run. In test mode rst_n reaches them directly.
+  function automatic void core_reset_step();
+    core_reset_edge = test_mode ? !rst_n : !core_sync_second;
+    core_sync_second = core_sync_first;
+    core_sync_first = rst_n;
+    if (core_reset_edge) begin
+      core_started = 1;
+      egress_in_packet = 0;
+      egress_prev_valid = 0;
     end
   endfunction
 
@@ -619,26 +667,25 @@ module rde_tb;
   // CLK STEP
   always @(posedge clk_probe) begin
     cycle++;
+    core_low_edges = rst_n ? 0 : core_low_edges + 1;
     reset_checks();
-    if (rst_n) begin
-      rst_high_edges++;
-      if (core_started) begin
+    if (core_started) begin
+      if (rst_n) begin
         host_sample();
         ack_sample();
         mac_sample();
         done_sample();
         skid_update();
-      end
-    end else begin
-      rst_high_edges = 0;
-      if (rst_low_prev)
-        core_started = 1;
+      end else
+        discard_sample();
     end
-    rst_low_prev = !rst_n;
+    core_reset_step();
     fabric_step();
     host_next();
     ack_next();
     mac_next();
+    next_host_queued = next_host_valid;
+    next_ack_queued = next_ack_valid;
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
       finish_run();
@@ -656,24 +703,43 @@ module rde_tb;
     ack_valid <= next_ack_valid;
     ack_data <= next_ack_data;
     mac_ready <= next_mac_ready;
+    host_port_queued <= next_host_queued;
+    ack_port_queued <= next_ack_queued;
   end
 
   // HCLK DOMAIN CHECKS
   longint hcycle;
-  bit hrst_low_prev;
   bit fabric_started;
   int hrst_high_edges;
+  bit fabric_sync_first;              // cleared as hresetn falls
+  bit fabric_sync_second;
+  bit fabric_reset_edge;              // the slave took its reset at the last hclk edge, with hresetn low
+  bit [1:0] ahb_last_response;        // {ahb_hreadyout, ahb_hresp} at the last edge
 
+  // The slave runs at the first hclk edge with hresetn low, so an ERROR response met there still
+  // gets its second cycle. ahb_execute checks responses while hresetn is high. Once hresetn
+  // rises the slave takes an address phase before its reset is released, so ahb_hreadyout is
+  // held high only by edges with hresetn low.
   always @(posedge hclk_probe) begin
     hcycle++;
-    if (hrst_low_prev) begin
-      fabric_started = 1;
+    if (fabric_reset_edge) begin
       if (ahb_hreadyout !== 1'b1)
         fail("ahb_hreadyout not high in fabric reset");
-    end else if (fabric_started && hresetn && $isunknown({ahb_hreadyout, ahb_hresp}))
-      fail("ahb_hreadyout or ahb_hresp unknown after reset");
-    hrst_low_prev = !hresetn;
+    end else if (fabric_started) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp}))
+        fail("ahb_hreadyout or ahb_hresp unknown after reset");
+      else if (!hresetn && ahb_last_response == 2'b01 && {ahb_hreadyout, ahb_hresp} != 2'b11)
+        fail("AHB-Lite ERROR response's second cycle missing at the first edge of a fabric reset");
+    end
+    ahb_last_response = {ahb_hreadyout, ahb_hresp};
     hrst_high_edges = hresetn ? hrst_high_edges + 1 : 0;
+
+    // fabric synchronizer, as for the core
+    fabric_reset_edge = !hresetn && (test_mode || !fabric_sync_second);
+    fabric_sync_second = fabric_sync_first;
+    fabric_sync_first = hresetn;
+    if (fabric_reset_edge)
+      fabric_started = 1;
   end
 
   // AHB-LITE MASTER
@@ -837,8 +903,10 @@ module rde_tb;
 
   // NEIGHBOURS IN RESET
   // The host, the receive pipeline and the bus master share the resets, so they drop their
-  // requests at once rather than on the next falling edge.
+  // requests at once rather than on the next falling edge, unless offer_in_reset holds them
+  // through the first edge.
   always @(negedge rst_n) begin
+    core_sync_first = 0;
     if (!offer_in_reset) begin
       host_valid <= 0;
       ack_valid <= 0;
@@ -846,9 +914,12 @@ module rde_tb;
   end
 
   always @(negedge hresetn) begin
-    ahb_hsel = 0;
-    ahb_htrans = 2'b00;
-    ahb_data_phase = 0;
+    fabric_sync_first = 0;
+    if (!offer_in_reset) begin
+      ahb_hsel = 0;
+      ahb_htrans = 2'b00;
+      ahb_data_phase = 0;
+    end
   end
 
   function automatic int wait_limit(bit [15:0] addr);
@@ -1081,11 +1152,13 @@ module rde_tb;
     model.core_reset();
     stream.queue.delete();
     ack_fifo.delete();
+    next_host_queued = 0;
+    host_port_queued = 0;
+    next_ack_queued = 0;
+    ack_port_queued = 0;
     host_in_packet = 0;
     host_drop_until_first = 1;
     skid_active = 0;
-    egress_in_packet = 0;
-    egress_prev_valid = 0;
     host_stall_run = 0;
   endtask
 
@@ -2372,6 +2445,52 @@ module rde_tb;
     wait_cycles(30);
   endtask
 
+  // A host beat, an acknowledgment and an egress beat pass at the first edge of a core reset,
+  // with a further store and word queued for the second edge. None may leave a trace after it.
+  task automatic first_edge_transfers(input int dests[$]);
+    longint earlier[4][2];
+    int waited = 0;
+    foreach (earlier[port])
+      earlier[port] = model.discarded[port];
+    host_offer_permille = 1000;
+    mac_ready_permille = 1000;
+    offer_in_reset = 1;
+    forever begin
+      while (stream.queue.size() < 8)
+        stream.send_store(dests[random.below(dests.size())], int'(random.below(32)), random.range(1, 4));
+      @(negedge clk);
+      #0.1;
+      if (host_valid && host_ready === 1'b1 && ack_valid && ack_ready === 1'b1 && mac_valid === 1'b1 && mac_ready)
+        break;
+      if (++waited > 3000) begin
+        fail("bench: no edge with a transfer on the host, acknowledgment and egress ports at once");
+        break;
+      end
+    end
+    #0.03;
+    core_reset_assert();
+    stream.send_store(dests[1], 3, 1);
+    ack_fifo.push_back(ack_word(2'b01, run_gen, 9'(dests[1]), 16'd0, 2'b00, 0));
+    #(16 * period_ns);
+    rst_n = 1;
+    wait_cycles(20);
+    offer_in_reset = 0;
+    $display("core reset: discarded at its first edge host %0d, ack %0d, egress %0d, completion %0d; at its second host %0d, ack %0d, egress %0d, completion %0d",
+             model.discarded[PORT_HOST][0] - earlier[PORT_HOST][0], model.discarded[PORT_ACK][0] - earlier[PORT_ACK][0],
+             model.discarded[PORT_EGRESS][0] - earlier[PORT_EGRESS][0], model.discarded[PORT_DONE][0] - earlier[PORT_DONE][0],
+             model.discarded[PORT_HOST][1] - earlier[PORT_HOST][1], model.discarded[PORT_ACK][1] - earlier[PORT_ACK][1],
+             model.discarded[PORT_EGRESS][1] - earlier[PORT_EGRESS][1], model.discarded[PORT_DONE][1] - earlier[PORT_DONE][1]);
+    if (model.discarded[PORT_HOST][0] == earlier[PORT_HOST][0] || model.discarded[PORT_ACK][0] == earlier[PORT_ACK][0]
+        || model.discarded[PORT_EGRESS][0] == earlier[PORT_EGRESS][0] || model.discarded[PORT_ACK][1] == earlier[PORT_ACK][1])
+      fail("bench: a planned transfer did not pass at the first or second edge of the core reset");
+    wait_fabric_empty(1000);
+    check_after_core_reset("after transfers at the first edge of a core reset", '{dests[0], dests[1]});
+    restart_engine();
+    set_ctrl(run_gen, 1);
+    drain(2000, "after transfers at the first edge of a core reset");
+    audit("after transfers at the first edge of a core reset");
+  endtask
+
   task automatic test_reset_core();
     int dests[$];
     int peer;
@@ -2442,6 +2561,8 @@ module rde_tb;
     restart_engine();
     set_ctrl(run_gen, 1);
     drain(2000, "after core reset");
+
+    first_edge_transfers(dests);
 
     // mid-packet: the rest of the cut packet is dropped up to the next first beat
     host_offer_permille = 1000;
@@ -2543,6 +2664,10 @@ module rde_tb;
     ahb_response_t response;
     longint start;
     int cut_count = 0;
+    bit error_met;
+    bit address_taken;
+    bit [31:0] kept;
+    bit [31:0] settled_timeout;
     for (int k = 0; k < 8; k++)
       dests.push_back(spread_dest(k % 4, k / 4 + 80));
     peer = spread_dest(1, 95);
@@ -2578,6 +2703,49 @@ module rde_tb;
                      response.error ? "ERROR" : "OKAY", response.waits, response.rdata));
       reg_check(REG_CTRL, {25'b0, run_gen, 3'b0, 1'b1}, '1, "CTRL read again after the fabric reset");
     end
+
+    // a fabric reset in the first cycle of an ERROR response, which the slave still completes
+    error_met = 0;
+    fork
+      ahb_access(REG_CTRL, 0, 0, response, 3'b000);
+      for (int waited = 0; waited < 50 && !error_met; waited++) begin
+        @(posedge hclk);
+        #0.1;
+        error_met = (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1);
+        if (error_met) begin
+          #0.2;
+          fabric_reset_assert();
+          fabric_reset_release();
+        end
+      end
+    join
+    if (!error_met)
+      fail("bench: a byte read got no ERROR response");
+
+    // a write whose address phase meets the first edge of a fabric reset is taken, then discarded
+    reg_read(slice_reg(2, SLICE_TIMEOUT), kept);
+    offer_in_reset = 1;
+    fork
+      ahb_access(slice_reg(2, SLICE_TIMEOUT), 1, {16'b0, ~kept[15:0]}, response);
+      begin
+        wait (ahb_hsel === 1'b1);
+        #0.3;
+        fabric_reset_assert();
+        @(posedge hclk_probe);
+        @(posedge hclk_probe);
+        address_taken = (ahb_hreadyout === 1'b0);
+        fabric_reset_release();
+      end
+    join
+    offer_in_reset = 0;
+    reg_read(slice_reg(2, SLICE_TIMEOUT), settled_timeout);
+    if (!address_taken)
+      fail("the slave did not take an address phase at the first edge of a fabric reset");
+    if (settled_timeout[15:0] != kept[15:0])
+      fail($sformatf("a write whose address phase met the first edge of a fabric reset took effect: TIMEOUT 0x%04h, was 0x%04h",
+                     settled_timeout[15:0], kept[15:0]));
+    $display("fabric reset: ERROR response met in its first cycle %0d; address phase at the first edge taken %0d, TIMEOUT kept %0d",
+             error_met, address_taken, settled_timeout[15:0] == kept[15:0]);
 
     // the fabric reset in each clk cycle of a register write, then an access in its first cycle after
     start = cycle;
@@ -2691,9 +2859,12 @@ module rde_tb;
 
   // RUN CONTROL
   function automatic void finish_run();
-    $display("SUMMARY test=%s seed=%0d cycles=%0d stores=%0d packets=%0d retransmissions=%0d acknowledgments=%0d completions=%0d core_resets=%0d fabric_resets=%0d ahb_worst_cycles=%0d errors=%0d",
+    longint discarded = 0;
+    foreach (model.discarded[port])
+      discarded += model.discarded[port][0] + model.discarded[port][1];
+    $display("SUMMARY test=%s seed=%0d cycles=%0d stores=%0d packets=%0d retransmissions=%0d acknowledgments=%0d completions=%0d core_resets=%0d fabric_resets=%0d ahb_worst_cycles=%0d discarded_in_reset=%0d errors=%0d",
              test_name, seed, cycle, model.total_stores, model.total_packets, model.total_retx, model.total_acks,
-             model.total_done, core_resets, fabric_resets, ahb_worst_waits, errors);
+             model.total_done, core_resets, fabric_resets, ahb_worst_waits, discarded, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2716,12 +2887,18 @@ module rde_tb;
     cycle = 0;
     hcycle = 0;
     ready_cycles = 0;
-    rst_low_prev = 0;
-    hrst_low_prev = 0;
-    rst_high_edges = 0;
     hrst_high_edges = 0;
     core_started = 0;
     fabric_started = 0;
+    // the synchronizers' power-up state counts as released, so nothing is judged before a reset acts
+    core_sync_first = 1;
+    core_sync_second = 1;
+    core_reset_edge = 0;
+    core_low_edges = 0;
+    fabric_sync_first = 1;
+    fabric_sync_second = 1;
+    fabric_reset_edge = 0;
+    ahb_last_response = 0;
     core_resets = 0;
     fabric_resets = 0;
     rst_n = 1;
@@ -2754,6 +2931,10 @@ module rde_tb;
     next_ack_valid = 0;
     next_ack_data = 0;
     next_mac_ready = 0;
+    next_host_queued = 0;
+    host_port_queued = 0;
+    next_ack_queued = 0;
+    ack_port_queued = 0;
     host_offer_permille = 1000;
     host_credit = 0;
     host_rate_ppm = 0;

@@ -37,6 +37,12 @@ package rde_tb_pkg;
   localparam bit [1:0] OP_QUIET = 2'b10;
   localparam bit [1:0] OP_RESERVED = 2'b11;
 
+  // ports whose transfers a core reset can discard
+  localparam int PORT_HOST = 0;
+  localparam int PORT_ACK = 1;
+  localparam int PORT_EGRESS = 2;
+  localparam int PORT_DONE = 3;
+
   function automatic bit [15:0] slice_reg(int slice, bit [15:0] offset);
     return SLICE_BASE + 16'(slice * 16'h40) + offset;
   endfunction
@@ -182,6 +188,7 @@ package rde_tb_pkg;
     longint total_done;
     longint late_first;
     longint late_retx;
+    longint discarded[4][2];        // by port, at the first and at a later edge with rst_n low
 
     function new();
       for (int p = 0; p < DESTS; p++) begin
@@ -196,6 +203,8 @@ package rde_tb_pkg;
       total_done = 0;
       late_first = 0;
       late_retx = 0;
+      for (int port = 0; port < 4; port++)
+        discarded[port] = '{0, 0};
       done_bound = 0;
       done_bound_empty = 0;
       worst_done_after_ack = 0;
@@ -236,6 +245,11 @@ package rde_tb_pkg;
         retx[s] = 0;
         sent_live[s] = 0;
       end
+    endfunction
+
+    // A transfer at an edge with rst_n low is lost in the reset, so it changes no state.
+    function void discard(int port, int low_edge);
+      discarded[port][(low_edge > 1) ? 1 : 0]++;
     endfunction
 
     function int in_flight(int dest);

@@ -131,7 +131,7 @@ module xreset_top_tb;
   logic  core_in_reset;
   logic  start_unknown;
 
-  // Idle from the first clk edge of a core reset
+  // Idle from the second clk edge of a core reset
   always @(negedge clk) begin
     if (core_in_reset && core_checked && (host_ready !== 1'b0 || ack_ready !== 1'b0 || mac_valid !== 1'b0
                                           || host_done_valid !== 1'b0)) begin
@@ -145,9 +145,9 @@ module xreset_top_tb;
 
   task automatic core_reset(int extra);
     rst_n = 1'b0;
-    @(posedge clk);
+    repeat (2) @(posedge clk);
     core_in_reset = 1'b1;
-    repeat (CORE_RESET_CYCLES - 1) @(posedge clk);
+    repeat (CORE_RESET_CYCLES - 2) @(posedge clk);
     core_checked = 1'b1;
     repeat (extra) @(posedge clk);
     @(negedge clk);

@@ -9,14 +9,19 @@ module reset_sync (
   logic first_stage;
   logic second_stage;
 
+  // Only the first stage is cleared asynchronously.  The second stage takes
+  // the assertion at the next clk edge, so the reset reaches the logic's
+  // synchronous resets in step with clk at both edges.
   always_ff @(posedge clk or negedge async_reset_n) begin
     if (!async_reset_n) begin
       first_stage <= 1'b0;
-      second_stage <= 1'b0;
     end else begin
       first_stage <= 1'b1;
-      second_stage <= first_stage;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    second_stage <= first_stage;
   end
 
   // Bypass in test mode so scan controls the reset directly
