@@ -72,18 +72,18 @@ foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
 puts $lef "  OBS"
 # The slice's rails and cells reach its edge, so M1 to M3 are closed to the
 # edge: left open, the strip along the pin edge drew the top's M2 and M3
-# wires into the slice's metal.  M4 to M5 stop 0.048 um short of the pins,
-# because the pins of a mirrored copy lie 0.008 um off the die's M4 tracks
-# and are reached from above in that strip.
-foreach layer {M1 V1 M2 V2 M3 V3} {
+# wires into the slice's metal.  M5 and the cuts on either side of it are
+# closed to the edge as well, so the top reaches every pin along its own
+# layer from outside; its M5 wires and vias in that strip broke M5 and V4
+# spacing against the slice's own.  M4 stops 0.048 um short of the pins,
+# which the top enters only on their own tracks.
+foreach layer {M1 V1 M2 V2 M3 V3 V4 M5 V5} {
     puts $lef "    LAYER $layer ;"
     puts $lef "      RECT 0.000 0.000 [um [$die xMax]] [um [$die yMax]] ;"
 }
 set open_edge [expr {$pin_edge - round(0.048 * $dbu)}]
-foreach layer {M4 V4 M5 V5} {
-    puts $lef "    LAYER $layer ;"
-    puts $lef "      RECT 0.000 0.000 [um $open_edge] [um [$die yMax]] ;"
-}
+puts $lef "    LAYER M4 ;"
+puts $lef "      RECT 0.000 0.000 [um $open_edge] [um [$die yMax]] ;"
 puts $lef "    LAYER M6 ;"
 set pitch [expr {round(0.192 * $dbu)}]
 set strips [list [expr {round(0.056 * $dbu)}] [expr {round(0.080 * $dbu)}] \

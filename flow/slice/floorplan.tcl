@@ -67,4 +67,13 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] $core_top]
 source $platform/openRoad/make_tracks.tcl
 
+# M4 TRACKS
+# M4 tracks start 0.024 um up rather than 0.012.  In a copy mirrored about x
+# the pins then fall on the die's M4 tracks (offset 0.024 too) wherever its
+# reserved M6 tracks fall on the die's M6 tracks; with 0.012 no placement
+# gives both, since M4 is on grid only in its own direction.
+set m4_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+odb::dbTrackGrid_destroy $m4_grid
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.024 -y_pitch 0.048
+
 source [file dirname [info script]]/../common/save.tcl

@@ -2,10 +2,13 @@ source [file dirname [info script]]/../common/open.tcl
 
 # PIN ORDER
 # Every pin lies on the east edge, which faces the top's arm.  From the south
-# end (the inner corner of every copy) they follow the logic opposite: the
-# egress and ingress data, their handshakes and headers, acknowledgments,
-# completions, the register bus, then reset and test.  clk stands alone at
-# the middle of the edge, where the clock tree's leg arrives.
+# end (the inner corner of every copy) come reset and test, then the pins
+# follow the logic opposite: the egress and ingress data, their handshakes and
+# headers, acknowledgments, completions and the register bus.  clk stands
+# alone at the middle of the edge, where the clock tree's leg arrives.
+# Scan pins at the inner corner keep every copy's chains within 175 um of the
+# test pins at the south end of the arm; at the outer corner the north
+# copies' scan inputs missed the functional mode's port budget by 14 ps.
 proc bits {pattern} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -17,6 +20,9 @@ proc bits {pattern} {
 }
 
 set order {}
+foreach pattern {rst_n scan_en test_mode scan_in* scan_out*} {
+    lappend order {*}[bits $pattern]
+}
 foreach bit [bits {eg_data\[*}] {
     lappend order $bit
     if {[regexp {\[(\d+)\]} $bit -> index] && $index < 256} {
@@ -29,7 +35,6 @@ foreach pattern {
     ak_valid ak_dest* ak_cum* ak_sack*
     done_valid done_ctx*
     rb_valid rb_write rb_addr* rb_wdata* rb_rvalid rb_rdata*
-    rst_n scan_en test_mode scan_in* scan_out*
 } {
     lappend order {*}[bits $pattern]
 }
@@ -40,7 +45,7 @@ if {[llength [lsort -unique $order]] != [llength $all]} {
 
 # PLACES
 # Each 0.192 um of edge, from one reserved M6 track to the next, holds one pin
-# on M4 (on the M4 track 0.092 past the reserved track) and one on M6 (on the
+# on M4 (on the M4 track 0.104 past the reserved track) and one on M6 (on the
 # first free track, 0.064 past it), so no pin sits on a reserved track.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -59,7 +64,7 @@ foreach name $order {
     }
     set base [expr {0.016 + $window * $index}]
     if {$slot % 2 == 0} {
-        place_pin -pin_name $name -layer M4 -location [list $edge [expr {$base + 0.092}]] -force_to_die_boundary
+        place_pin -pin_name $name -layer M4 -location [list $edge [expr {$base + 0.104}]] -force_to_die_boundary
     } else {
         place_pin -pin_name $name -layer M6 -location [list $edge [expr {$base + 0.064}]] -force_to_die_boundary
     }
