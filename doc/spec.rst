@@ -526,10 +526,21 @@ south-east     ``R180``
 =============  ===========
 
 In ``R0`` all slice pins lie on the east edge, facing the arm, and the
-master's south end becomes each copy's inner corner. Pins are placed on M4 and
-M6 in the order of the top logic opposite them, with the 256-bit ingress and
-512-bit egress pins nearest the inner corner. The edge carries about 970
-signal pins on 152 um, well inside its M4 and M6 tracks.
+master's south end becomes each copy's inner corner. The reset and test pins
+come first at that corner, so every copy's scan chains start and end within
+about 175 um of the test pins at the south end of the arm. The other pins
+follow in the order of the top logic opposite them, with the 256-bit ingress
+and 512-bit egress pins nearest the inner corner. The edge carries about 970
+signal pins on 152 um, on M4 and M6, well inside their tracks.
+
+The top reaches the pins from the arm along their own layers, and M4 is on
+grid only in its own direction, so a copy's M4 pins must lie on the die's M4
+tracks while its reserved M6 tracks lie on the die's M6 tracks. With the
+kit's M4 tracks (0.012 um up, 0.048 um pitch) no place of a copy mirrored
+about x gives both, since the two pitches meet every 0.192 um at the wrong
+phase. Both levels therefore start their M4 tracks 0.024 um up. Upright
+copies then sit at a multiple of 0.192 um, and mirrored ones with their top
+edge at 0.096 um modulo 0.192 um.
 
 Die pins follow the data flow. Host pins are on the west edge around the
 channel, egress and acknowledgment pins on the east edge around it, AHB-Lite
@@ -653,22 +664,34 @@ The slice grid is M1 rails with M5 and M6 straps, its supply pins on M6 between
 the reserved tracks. The top grid is M8 and M9 over the whole die, joined to
 the slice pins through M7 with a macro grid, and fed from a bump array on M9.
 
-The bump pitch follows from the top's 2% (12.6 mV at 0.63 V). This is a first
-estimate, to be replaced by the static analysis of the first routed top:
+The first routed top drew about 300 mW on the workload (67 mW in each slice,
+about 3 W/mm2), and its first mesh, 1.6 um straps every 21.6 um (7% of each
+layer), dropped 19% (runs/top-13). Each rail now has 1.6 um straps every
+5.4 um on both M8 and M9, 30% of each layer; 1.6 um is the widest strap whose
+1.0 um wide-metal spacing still fits twice in that pitch.
 
-- We take the logic at about as much power as the macros until the workload
-  run gives activity, so a slice draws about 47 mW over 17,730 um2, or about
-  4.2 uA/um2 on each rail at 0.63 V.
-- We take the M8 and M9 straps of one rail at a quarter of each layer, at
-  about 0.3 ohm/sq (the kit's M6 and M7 wire resistance scaled by pitch), an
-  effective sheet of about 1.2 ohm/sq.
-- A sheet fed from a square array of pitch ``p`` drops about
-  ``J R p^2 / 4`` at its worst point, so ``p`` must stay under about 100 um for
-  each rail.
+The bump pitch was chosen by static analysis of that grid, with the slices
+(67.3 mW each, from the slice's own run) and the peer-table banks as the loads
+and the top's own cells left out (runs/top-14). VDD and VSS bumps alternate on
+a square grid, and each bump's 16 um pad feeds the M9 straps of its rail
+under it. The worst drop, at 0.63 V:
 
-We plan VDD and VSS bumps alternating on a 50 um grid, which puts each rail on
-a lattice of about 71 um and uses half the budget, leaving the rest for the via
-stacks and the error of the estimate.
+=========  ========  ========
+Grid       VDD       VSS
+=========  ========  ========
+50 um      2.43%     1.84%
+40 um      2.25%     1.85%
+35 um      2.11%     1.38%
+30 um      1.48%     1.31%
+=========  ========  ========
+
+The power analysis runs at the typical corner's 0.7 V, where the same power
+drops (0.63 / 0.7)^2 = 0.81 times as much. The drop does not fall evenly with
+the pitch because the slices draw nine tenths of the current, and the worst
+slice is the one whose centre lies between bumps of its rail. We use the 30 um
+grid, which puts each rail on a lattice of about 42 um and leaves about 40% of
+the top's 2% for the top's own cells and the error of the estimate. The
+figures rest on the typical-only macro views and are estimates.
 
 Test
 ----

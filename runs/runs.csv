@@ -23,3 +23,4 @@ top-11,rde_top,whole sign-off of top-10 (stopped after lvs),-11.6,-14.7,-1.1 (si
 top-12,rde_top,final database (slice edge closed on M1 to M3); partial sign-off,-14.2 (sign-off SS),-34.3,+1.1 (sign-off),0,0 router; 12 LVS shorts,8722.4,47827
 slice-10,rde_slice,whole sign-off: SIGNOFF PASS,+44.8,0.0,+5.2,0,0,4346.9,27517
 top-13,rde_top,whole sign-off: SIGNOFF FAIL (ir, drc, levels, record; open crossings, lvs, slack, electrical),-14.2,-34.3,+1.1,0,1608 DRC markers; 12 LVS shorts,8722.4,47827
+slice-11,rde_slice,whole sign-off: SIGNOFF PASS (M4 tracks at 0.024 um; scan pins at the inner corner),+26.6,0.0,+6.1,0,0,4351.7,27731

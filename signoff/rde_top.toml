@@ -110,20 +110,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's chains 32 to 39 are stitched after placement; the RTL ties scan_out[39:32] low"
 
-# POWER SOURCES
-# The bump array of the specification's power section: VDD and VSS bumps
-# alternate on a 50 um grid centred on the die, each fed at the nearest M9
-# strap of its rail.
-[power]
-sources.VDD = [["M9", 17.280, 20.64], ["M9", 17.280, 120.64], ["M9", 17.280, 220.64], ["M9", 17.280, 320.64],
-    ["M9", 60.480, 70.64], ["M9", 60.480, 170.64], ["M9", 60.480, 270.64],
-    ["M9", 125.280, 20.64], ["M9", 125.280, 120.64], ["M9", 125.280, 220.64], ["M9", 125.280, 320.64],
-    ["M9", 168.480, 70.64], ["M9", 168.480, 170.64], ["M9", 168.480, 270.64],
-    ["M9", 211.680, 20.64], ["M9", 211.680, 120.64], ["M9", 211.680, 220.64], ["M9", 211.680, 320.64],
-    ["M9", 276.480, 70.64], ["M9", 276.480, 170.64], ["M9", 276.480, 270.64]]
-sources.VSS = [["M9", 28.080, 70.64], ["M9", 28.080, 170.64], ["M9", 28.080, 270.64],
-    ["M9", 71.280, 20.64], ["M9", 71.280, 120.64], ["M9", 71.280, 220.64], ["M9", 71.280, 320.64],
-    ["M9", 114.480, 70.64], ["M9", 114.480, 170.64], ["M9", 114.480, 270.64],
-    ["M9", 179.280, 20.64], ["M9", 179.280, 120.64], ["M9", 179.280, 220.64], ["M9", 179.280, 320.64],
-    ["M9", 222.480, 70.64], ["M9", 222.480, 170.64], ["M9", 222.480, 270.64],
-    ["M9", 265.680, 20.64], ["M9", 265.680, 120.64], ["M9", 265.680, 220.64], ["M9", 265.680, 320.64]]

@@ -18,4 +18,15 @@ check_placement -verbose
 # their free M6 tracks and on M7.
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
 
+# A pass that leaves a few knots in the crowded middle of the arm is
+# followed by another, which goes on from its wires.
+for {set pass 2} {$pass <= 3} {incr pass} {
+    set report [open $reports/route_drc.rpt]
+    set left [regexp -all {violation type} [read $report]]
+    close $report
+    if {$left == 0} break
+    puts "DROUTE $left violations left, pass $pass"
+    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+}
+
 source [file dirname [info script]]/../common/save.tcl

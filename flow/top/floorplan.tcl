@@ -66,4 +66,11 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
+# M4 TRACKS
+# The slice's M4 tracks start 0.024 um up, and the die's follow, so that
+# every copy's M4 pins can lie on track.
+set m4_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+odb::dbTrackGrid_destroy $m4_grid
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.024 -y_pitch 0.048
+
 source [file dirname [info script]]/../common/save.tcl

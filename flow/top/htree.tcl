@@ -234,16 +234,30 @@ for {set chain 32} {$chain < 40} {incr chain} {
     }}} [dict keys $members]] {
         lappend order {*}[dict get $members $leaf]
     }
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set tail_input [[[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst] findITerm A]
+    # The chain keeps its head and tail nets, with the port buffers and the
+    # repeaters on them, and only the flops between are put in a new order.
+    # The tail is the first buffer on the way from the last flop to scan_out.
+    set previous [[[lindex $flops 0] findITerm SI] getNet]
+    set tail [[[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst] findITerm A]
+    while {[set driver [[$tail getNet] getFirstOutput]] ne "NULL"
+           && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set tail [[$driver getInst] findITerm A]
+    }
+    if {$driver eq "NULL" || [$driver getInst] ne [lindex $flops end]} {
+        error "scan_out\[$chain\] is not reached from the chain's last flop"
+    }
     foreach flop $order {
         set si [$flop findITerm SI]
         $si disconnect
         $si connect $previous
         set previous [[$flop findITerm QN] getNet]
     }
-    $tail_input disconnect
-    $tail_input connect $previous
+    set tail_buffer [$tail getInst]
+    set kept [$tail_buffer isDoNotTouch]
+    $tail_buffer setDoNotTouch 0
+    $tail disconnect
+    $tail connect $previous
+    $tail_buffer setDoNotTouch $kept
     puts "HTREE scan chain $chain: [llength $order] flops on [dict size $members] leaves"
 }
 

@@ -33,10 +33,9 @@ set slice_height [expr {[$master getHeight] / double($dbu)}]
 
 # The top crosses the slices only on the M6 tracks that they leave free, so
 # every copy's M6 tracks (offset 0.016, pitch 0.064 from its own origin) must
-# fall on the die's.  An upright copy is placed at a multiple of 0.192 um,
-# which also puts its M4 pins (0.012 + 0.048 n) on the die's M4 tracks.  A
-# mirrored copy needs its top edge at 0.032 modulo 0.064; no such place keeps
-# its M4 pins on track as well, so the router reaches them a little off track.
+# fall on the die's, and its M4 pins (0.120 + 0.192 k) on the die's M4 tracks
+# (0.024 + 0.048 n).  An upright copy is placed at a multiple of 0.192 um.  A
+# copy mirrored about x gets both with its top edge at 0.096 modulo 0.192.
 proc on_track {position modulus residue direction} {
     set steps [expr {($position - $residue) / $modulus}]
     set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
@@ -46,7 +45,7 @@ foreach inst $slices {
     lassign [dict get $slice_place [$inst getName]] side end orient
     set x [expr {$side eq "west" ? $core_x0 : $core_x1 - $slice_width}]
     if {$end eq "south"} {
-        set y [expr {[on_track [expr {$core_y0 + $slice_height}] 0.064 0.032 up] - $slice_height}]
+        set y [expr {[on_track [expr {$core_y0 + $slice_height}] 0.192 0.096 up] - $slice_height}]
     } else {
         set y [on_track [expr {$core_y1 - $slice_height}] 0.192 0.0 down]
     }
