@@ -24,7 +24,23 @@ module reset_sync (
     second_stage <= first_stage;
   end
 
-  // Bypass in test mode so scan controls the reset directly
-  assign sync_reset_n = test_mode ? async_reset_n : second_stage;
+  // Bypass in test mode so scan controls the reset directly.  Kit cells keep
+  // the bypass an AND-OR, in which test_mode at 0 cuts the reset pin's path;
+  // synthesis had folded it into a consensus OA222, through which the pin
+  // still reached every register that the reset drives.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (async_reset_n),
+    .B1 (test_mode_n),
+    .B2 (second_stage),
+    .Y  (sync_reset_n)
+  );
 
 endmodule
