@@ -75,20 +75,60 @@ puts $lef "  OBS"
 # wires into the slice's metal.  M5 and the cuts on either side of it are
 # closed to the edge as well, so the top reaches every pin along its own
 # layer from outside; its M5 wires and vias in that strip broke M5 and V4
-# spacing against the slice's own.  M4 stops 0.048 um short of the pins,
-# which the top enters only on their own tracks.
+# spacing against the slice's own.
 foreach layer {M1 V1 M2 V2 M3 V3 V4 M5 V5} {
     puts $lef "    LAYER $layer ;"
     puts $lef "      RECT 0.000 0.000 [um [$die xMax]] [um [$die yMax]] ;"
 }
 set open_edge [expr {$pin_edge - round(0.048 * $dbu)}]
+
+# Where each signal pin begins, by layer and track.
+set pin_start [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set key [[$box getTechLayer] getName],[expr {([$box yMin] + [$box yMax]) / 2}]
+            dict set pin_start $key [$box xMin]
+        }
+    }
+}
+proc strip_end {layer centre far} {
+    if {[dict exists $::pin_start $layer,$centre]} {
+        return [dict get $::pin_start $layer,$centre]
+    }
+    return $far
+}
+
+# Between the obstruction and the edge, every M4 track is closed up to its
+# pin, or to the edge where it has none, so the top meets the slice's metal
+# nowhere but on the pins.  The tracks beside a pin stay open over its last
+# 0.048 um, where the top's wire into the pin needs its end-of-line room.
 puts $lef "    LAYER M4 ;"
 puts $lef "      RECT 0.000 0.000 [um $open_edge] [um [$die yMax]] ;"
+set m4_pitch [expr {round(0.048 * $dbu)}]
+set half [expr {round(0.012 * $dbu)}]
+for {set centre [expr {round(0.024 * $dbu)}]} {$centre + $half <= [$die yMax]} {incr centre $m4_pitch} {
+    set end [strip_end M4 $centre [$die xMax]]
+    foreach side [list -$m4_pitch $m4_pitch] {
+        set neighbour [expr {$centre + $side}]
+        if {[dict exists $pin_start M4,$neighbour]} {
+            set end [expr {min($end, [dict get $pin_start M4,$neighbour] - $m4_pitch)}]
+        }
+    }
+    if {$end > $open_edge} {
+        puts $lef "      RECT [um $open_edge] [um [expr {$centre - $half}]] [um $end] [um [expr {$centre + $half}]] ;"
+    }
+}
+
+# On M6 each slice track between reserved ones is closed to its pin or to
+# the edge; over the supply straps only the stretch beyond their end is.
 puts $lef "    LAYER M6 ;"
 set pitch [expr {round(0.192 * $dbu)}]
 set strips [list [expr {round(0.056 * $dbu)}] [expr {round(0.080 * $dbu)}] \
     [expr {round(0.112 * $dbu)}] [expr {round(0.136 * $dbu)}]]
 set above [expr {round(0.144 * $dbu)}]
+set supply_end [expr {[[$block getCoreArea] xMax] + round(0.048 * $dbu)}]
 for {set track [expr {round(0.016 * $dbu)}]} {$track + $above <= [$die yMax]} {incr track $pitch} {
     set strapped 0
     foreach supply $supply_tracks {
@@ -96,9 +136,11 @@ for {set track [expr {round(0.016 * $dbu)}]} {$track + $above <= [$die yMax]} {i
             set strapped 1
         }
     }
-    if {!$strapped} {
-        foreach {low high} $strips {
-            puts $lef "      RECT 0.000 [um [expr {$track + $low}]] [um $open_edge] [um [expr {$track + $high}]] ;"
+    set start [expr {$strapped ? $supply_end : 0}]
+    foreach {low high} $strips centre [list [expr {$track + round(0.064 * $dbu)}] [expr {$track + round(0.128 * $dbu)}]] {
+        set end [strip_end M6 $centre [$die xMax]]
+        if {$end > $start} {
+            puts $lef "      RECT [um $start] [um [expr {$track + $low}]] [um $end] [um [expr {$track + $high}]] ;"
         }
     }
 }

@@ -105,6 +105,22 @@ foreach name {VDD VSS} {
     }
 }
 
+# The top joins the straps with M7 straps at 10.8 um pitch, VDD at
+# 8.883 + 10.8 k um and VSS at 3.483 + 10.8 k um from the slice's origin,
+# which puts VDD on the slice's centre line.  Each strap's pin is cut into
+# pieces between those joins, so that a static analysis that feeds a pin at
+# its centre feeds each piece at its own via: fed at the middle of each whole
+# strap, the top's VSS dropped 8.4% (runs/top-15).
+set join_pitch [expr {round(10.8 * $dbu)}]
+set cuts [dict create]
+foreach name {VDD VSS} first {8.883 3.483} {
+    set found {}
+    for {set x [expr {round(($first + 5.4) * $dbu)}]} {$x < [$core xMax]} {incr x $join_pitch} {
+        if {$x > [$core xMin]} { lappend found $x }
+    }
+    dict set cuts $name $found
+}
+
 foreach name {VDD VSS} first {0.080 0.144} {
     set net [$block findNet $name]
     set straps [vertical_shapes $net $m5]
@@ -133,8 +149,11 @@ foreach name {VDD VSS} first {0.080 0.144} {
         odb::dbSBox_create $wire $m6 [$core xMin] [expr {$y - $half_track}] \
             [$core xMax] [expr {$y + $half_track}] STRIPE
         set pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $pin $m6 [$core xMin] [expr {$y - $half_track}] \
-            [$core xMax] [expr {$y + $half_track}]
+        set edges [concat [$core xMin] [dict get $cuts $name] [$core xMax]]
+        for {set piece 0} {$piece < [llength $edges] - 1} {incr piece} {
+            odb::dbBox_create $pin $m6 [lindex $edges $piece] [expr {$y - $half_track}] \
+                [lindex $edges [expr {$piece + 1}]] [expr {$y + $half_track}]
+        }
         $pin setPlacementStatus FIRM
         foreach x $crossings {
             odb::dbSBox_create $wire $via56 $x $y STRIPE
