@@ -93,12 +93,14 @@ signoff: FORCE
 # GDS, netlist and SPEF, and the constraints by mode of both levels.
 HANDOFF := build/handoff
 handoff: FORCE
-	$(MAKE) slice-views gds-top flat-timing
+	$(MAKE) slice-views gds-top top-views flat-timing
 	mkdir -p $(HANDOFF)/rde_slice $(HANDOFF)/rde_top
 	cp $(SLICE_VIEW_DIR)/rde_slice.lef $(SLICE_VIEW_DIR)/rde_slice.gds $(SLICE_VIEW_DIR)/rde_slice.v \
 	    $(SLICE_VIEW_DIR)/rde_slice_slow.lib $(SLICE_VIEW_DIR)/rde_slice_typical.lib $(SLICE_VIEW_DIR)/rde_slice_fast.lib \
 	    $(FLAT)/rde_slice.spef constraints/rde_slice_func.sdc constraints/rde_slice_shift.sdc $(HANDOFF)/rde_slice/
 	cp $(TOP)/final.gds $(HANDOFF)/rde_top/rde_top.gds
+	cp $(TOP_VIEW_DIR)/rde_top.lef $(TOP_VIEW_DIR)/rde_top_slow.lib $(TOP_VIEW_DIR)/rde_top_typical.lib \
+	    $(TOP_VIEW_DIR)/rde_top_fast.lib $(HANDOFF)/rde_top/
 	cp $(TOP_PNR)/final.v $(HANDOFF)/rde_top/rde_top.v
 	cp $(TOP_PNR)/final.spef $(HANDOFF)/rde_top/rde_top.spef
 	cp constraints/rde_top_func.sdc constraints/rde_top_shift.sdc flow/top/htree.tcl $(HANDOFF)/rde_top/

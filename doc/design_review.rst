@@ -6,8 +6,9 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it step by step, recomputed its budgets, and reported only
 faults that they could show with a failing case. The plan was then fixed, and
 the specification carries every fix. DR-16 and DR-17 come from a second review
-of the fixed plan, made the same way, and DR-18 and DR-19 from the review of
-changes made while the slice was built.
+of the fixed plan, made the same way, DR-18 and DR-19 from the review of
+changes made while the slice was built, and DR-20 to DR-22 from the top's
+first whole sign-off run.
 
 Bench runs are named by their ``+test`` argument.
 
@@ -179,3 +180,37 @@ Bench runs are named by their ``+test`` argument.
        south-west corner on the M3 and M5 track phase.
      - slice runs slice-07 and slice-08 (detailed route with no fault),
        floorplan check in CI
+   * - DR-20
+     - The plan mirrors the south copies about x. With the kit's M4 tracks no
+       place of a mirrored copy keeps both its M4 pins and its reserved M6
+       tracks on the die's tracks, and M4 is on grid only in its own
+       direction. The top reached the south copies' pins off track through a
+       strip left open on M4 and M5, which broke spacing against the slice's
+       own wires (1,608 DRC markers, 12 LVS shorts).
+     - serious
+     - Both levels start their M4 tracks 0.024 um up, which puts a mirrored
+       copy's pins and reserved tracks on track together; the abstract closes
+       M5 and its cuts to the edge, so every pin is reached along its own
+       layer from the arm.
+     - top sign-off drc and lvs (runs/top-15), slice-11
+   * - DR-21
+     - The plan's bump estimate took the logic at the macros' power. The first
+       routed top drew 300 mW, about 3 W/mm2, and its M8 and M9 mesh at 7% of
+       each layer, fed on a 50 um bump grid, dropped 19% against the top's
+       2%.
+     - serious
+     - 1.6 um straps every 5.4 um for each rail on M8 and M9 (30% of each
+       layer) and VDD and VSS bumps alternating on a 30 um grid, chosen by
+       static analysis of the grid; each bump feeds the straps of its rail
+       under its 16 um pad.
+     - top sign-off ir (runs/top-15), grid analysis (runs/top-14)
+   * - DR-22
+     - Both flops of each reset synchronizer were cleared asynchronously, so
+       the assertion reached every register's synchronous reset directly
+       from the reset pin, asynchronous to its clock (535 registers on
+       ``rst_n``).
+     - serious
+     - Only the first flop is cleared asynchronously; the logic resets one
+       edge after the reset input is first seen low. The interface states the
+       new timing and the transfers that the reset discards.
+     - top sign-off crossings, ``+test=reset_core``, ``+test=reset_fabric``

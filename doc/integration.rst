@@ -19,9 +19,10 @@ Hand-off views
 View               ``rde_slice``                   ``rde_top``
 =================  ==============================  ============================
 GDS                routed slice                    whole block, slices merged
-abstract LEF       outline, pins, obstructions     not built yet
-                   with every third M6 track open
-Liberty            SS, TT and FF, ``func``         not built yet
+abstract LEF       outline, pins, obstructions     outline, pins, the bump
+                   with every third M6 track open  landings on M9 as supply
+                                                   pins, obstructions
+Liberty            SS, TT and FF, ``func``         SS, TT and FF, ``func``
 netlist            scan stitched                   scan stitched, slices as
                                                    instances
 SPEF               one extraction                  one extraction
@@ -49,6 +50,8 @@ Port           Edge      Notes
 - Both resets are active low, asserted asynchronously and released through
   synchronizers inside the block. They may be asserted alone or together, in
   any order. No port takes a transfer while the logic behind it is in reset.
+  The logic enters reset at the second edge of its clock at which the reset
+  input is low, and the reset discards the transfers of those two edges.
 - The neighbours on ``clk`` (host interface, MAC and receive pipeline) must
   share ``rst_n``.
 - After each core reset, software writes a new ``CTRL.gen`` before it sets
@@ -86,9 +89,12 @@ Power
 -----
 
 The block's supply is on M8 and M9 over the whole die and is fed from a bump
-array on M9. We plan VDD and VSS bumps alternating on a 50 um grid. Each slice
+array on M9: VDD and VSS bumps alternate on a 30 um grid, with 16 um pads
+over the M9 straps of their rail. The block's supply pins are those straps'
+stretches under the pads, so the chip's bumps must land there. Each slice
 has its own grid on M1, M5 and M6 with supply pins on M6, joined to the top
-grid through M7.
+grid through M7. The block draws about 300 mW on the workload at the typical
+corner (an estimate).
 
 - Static IR drop within the block stays within 3% of the supply on each rail,
   1% inside the slices and 2% in the top grid. The chip's grid above the bumps

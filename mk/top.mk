@@ -120,6 +120,32 @@ $(TOP_PNR)/report.key: $(TOP_PNR)/9_repair.odb FORCE
 $(TOP_PNR)/reports/figures.txt: $(TOP_PNR)/report.key
 	$(call layout_stage,flow/top/report.tcl,$(TOP_PNR)/9_repair.odb,$(TOP_PNR)/report,$(TOP_SDC),$(TOP_PNR)/report.log)
 
+# VIEWS FOR THE CHIP
+# The block's abstract and its timing views, one corner a session, each with
+# the slice's view of the same corner.
+TOP_VIEW_DIR := $(TOP)/views
+top-views: $(TOP_VIEW_DIR)/rde_top.lef $(TOP_VIEW_DIR)/rde_top_slow.lib $(TOP_VIEW_DIR)/rde_top_fast.lib \
+    $(TOP_VIEW_DIR)/rde_top_typical.lib
+
+$(TOP_VIEW_DIR)/rde_top.lef: $(TOP_PNR)/final.odb flow/top/abstract.tcl
+	mkdir -p $(@D)
+	$(call layout_stage,flow/top/abstract.tcl,$<,$(TOP_VIEW_DIR)/rde_top,$(TOP_SDC),$(TOP_VIEW_DIR)/abstract.log)
+
+$(TOP_VIEW_DIR)/rde_top_slow.lib: $(TOP_PNR)/final.odb flow/common/timing_view.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	FLOW_LIBS=flow/top/views.tcl FLOW_CORNER=SS FLOW_TREE_BUILT=1 FLOW_ROUTED=1 \
+	$(call layout_stage,flow/common/timing_view.tcl,$<,$(TOP_VIEW_DIR)/rde_top_slow,$(TOP_SDC),$(TOP_VIEW_DIR)/slow.log)
+
+$(TOP_VIEW_DIR)/rde_top_fast.lib: $(TOP_PNR)/final.odb flow/common/timing_view.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	FLOW_LIBS=flow/top/views.tcl FLOW_CORNER=FF FLOW_TREE_BUILT=1 FLOW_ROUTED=1 SLICE_LIB=$(SLICE_LIB_FAST) \
+	$(call layout_stage,flow/common/timing_view.tcl,$<,$(TOP_VIEW_DIR)/rde_top_fast,$(TOP_SDC),$(TOP_VIEW_DIR)/fast.log)
+
+$(TOP_VIEW_DIR)/rde_top_typical.lib: $(TOP_PNR)/final.odb flow/common/timing_view.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	FLOW_LIBS=flow/top/views.tcl FLOW_CORNER=TT FLOW_TREE_BUILT=1 FLOW_ROUTED=1 SLICE_LIB=$(SLICE_VIEW_DIR)/rde_slice_typical.lib \
+	$(call layout_stage,flow/common/timing_view.tcl,$<,$(TOP_VIEW_DIR)/rde_top_typical,$(TOP_SDC),$(TOP_VIEW_DIR)/typical.log)
+
 # PICTURE
 $(TOP_PNR)/placed.png: $(TOP_PNR)/9_repair.odb
 	IMAGE_DEF=$(TOP_PNR)/9_repair.def IMAGE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -132,4 +158,4 @@ $(TOP_PNR)/placed.png: $(TOP_PNR)/9_repair.odb
 early-top: $(TOP_PNR)/9_repair.odb
 	signoff run signoff/rde_top.toml --early $(TOP_PNR)/9_repair.def --out build/signoff-early/rde_top
 
-.PHONY: synth-top place-top top-picture slice-views early-top htree-top groute-top route-top gds-top flat-timing flat-timing-fails
+.PHONY: synth-top place-top top-picture slice-views top-views early-top htree-top groute-top route-top gds-top flat-timing flat-timing-fails

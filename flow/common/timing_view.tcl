@@ -1,4 +1,9 @@
-source [file dirname [info script]]/libs.tcl
+# The top's session also reads the slice's views (FLOW_LIBS).
+if {[info exists ::env(FLOW_LIBS)]} {
+    source $::env(FLOW_LIBS)
+} else {
+    source [file dirname [info script]]/libs.tcl
+}
 read_db $::env(FLOW_IN)
 
 # TIMING VIEW

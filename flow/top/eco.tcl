@@ -34,12 +34,15 @@ for {set step 0} {$step < abs($steps)} {incr step} {
 
 # REPAIR
 # As at placement, the electrical repair runs without the case analysis on
-# scan_en and test_mode, which would leave their nets unrepaired.
+# scan_en and test_mode, which would leave their nets unrepaired.  The
+# margins cover the gap to sign-off's own extraction, which read a port's
+# hold 7.6 ps, a setup path 9.6 ps and one slew 2 ps worse than this stage
+# (runs/top-15).
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0 -max_buffer_percent 30 -warn_on_max_buffer_count
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 8 -max_buffer_percent 30 -warn_on_max_buffer_count
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -28,9 +28,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
 # The slice's supply pins are M6 straps between its free tracks.  M7 straps
-# across them join the top's M8 mesh.
+# across them join the top's M8 mesh, where the slice's pin pieces are
+# centred: VSS at 3.483 + 10.8 k um and VDD 5.4 um further, from the slice's
+# own origin in every orientation.
 define_pdn_grid -name slice -macro -cells rde_slice -voltage_domains CORE
-add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 3.483
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch 0.078
 
