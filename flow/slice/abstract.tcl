@@ -93,17 +93,21 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# A strip on a pin's own track stops one end-of-line keep-out (0.048 um on
+# M4 and M6) short of the pin: the top's wire ends on the pin's inner end,
+# and the corners of a strip inside that keep-out break the rule.
+set keep_out [expr {round(0.048 * $dbu)}]
 proc strip_end {layer centre far} {
     if {[dict exists $::pin_start $layer,$centre]} {
-        return [dict get $::pin_start $layer,$centre]
+        return [expr {[dict get $::pin_start $layer,$centre] - $::keep_out}]
     }
     return $far
 }
 
 # Between the obstruction and the edge, every M4 track is closed up to its
 # pin, or to the edge where it has none, so the top meets the slice's metal
-# nowhere but on the pins.  The tracks beside a pin stay open over its last
-# 0.048 um, where the top's wire into the pin needs its end-of-line room.
+# nowhere but on the pins.  The tracks beside a pin stay open over the same
+# keep-out, which reaches sideways as well.
 puts $lef "    LAYER M4 ;"
 puts $lef "      RECT 0.000 0.000 [um $open_edge] [um [$die yMax]] ;"
 set m4_pitch [expr {round(0.048 * $dbu)}]
@@ -121,8 +125,8 @@ for {set centre [expr {round(0.024 * $dbu)}]} {$centre + $half <= [$die yMax]} {
     }
 }
 
-# On M6 each slice track between reserved ones is closed to its pin or to
-# the edge; over the supply straps only the stretch beyond their end is.
+# On M6 each slice track between reserved ones is closed up to its pin or
+# to the edge; over the supply straps only the stretch beyond their end is.
 puts $lef "    LAYER M6 ;"
 set pitch [expr {round(0.192 * $dbu)}]
 set strips [list [expr {round(0.056 * $dbu)}] [expr {round(0.080 * $dbu)}] \
