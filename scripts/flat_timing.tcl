@@ -26,6 +26,45 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# PORT REFERENCE
+# The top's sign-off counts the port budgets from the mean clock arrival at
+# the top's own registers, because it times the slices by their views.  Read
+# flat, the SDC's reference takes the slices' registers into that mean as
+# well, which put it 27 ps earlier at FF (top-18).  The constraints are read
+# again with the top register nearest the top's own mean as the reference.
+set sum 0.0
+set arrivals [dict create]
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_slice_* $name]} continue
+    if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
+    set time [get_property $pin arrival_max_rise]
+    if {$time eq "" || $time eq "INF" || $time eq "-INF"} { error "no clock arrival at $name" }
+    dict set arrivals $name $time
+    set sum [expr {$sum + $time}]
+}
+if {![dict size $arrivals]} { error "no top register on clk" }
+set mean [expr {$sum / [dict size $arrivals]}]
+set reference ""
+dict for {name time} $arrivals {
+    if {$reference eq "" || abs($time - $mean) < $offset} {
+        set reference $name
+        set offset [expr {abs($time - $mean)}]
+    }
+}
+set sdc [open $::env(FLAT_SDC)]
+set text [read $sdc]
+close $sdc
+set count [regsub -all {\[at_mean_arrival clk\]} $text "\[list -clock clk -reference_pin \[get_pins {$reference}\]\]" text]
+if {$count != 1} { error "expected one at_mean_arrival clk in $::env(FLAT_SDC), found $count" }
+set sdc [open $out/top_reference_$corner.sdc w]
+puts -nonewline $sdc $text
+close $sdc
+read_sdc $out/top_reference_$corner.sdc
+set_propagated_clock [all_clocks]
+puts [format "REFERENCE %s at %.1f ps, mean of %d top registers %.1f ps" $reference [dict get $arrivals $reference] \
+    [dict size $arrivals] $mean]
+
 set failed 0
 set results [open $out/flat_timing_$corner.txt w]
 proc check {name value limit sense} {
@@ -102,15 +141,33 @@ check tap_spread_$corner [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::
 set slice_latest 0.0
 set earliest 1e9
 set latest -1e9
+set low [dict create]
+set high [dict create]
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
     if {[get_property [$pin instance] ref_name] eq "rde_slice"} continue
     set time [arrival $pin]
     set earliest [expr {min($earliest, $time)}]
     set latest [expr {max($latest, $time)}]
-    if {[string match u_slice_* [get_full_name $pin]]} {
+    set name [get_full_name $pin]
+    set level top
+    if {[string match u_slice_* $name]} {
         set slice_latest [expr {max($slice_latest, $time)}]
+        set level [lindex [split $name /] 0]
     }
+    if {![dict exists $low $level] || $time < [lindex [dict get $low $level] 0]} {
+        dict set low $level [list $time $name]
+    }
+    if {![dict exists $high $level] || $time > [lindex [dict get $high $level] 0]} {
+        dict set high $level [list $time $name]
+    }
+}
+
+# Earliest and latest register of each level, for the skew's diagnosis.
+foreach level [lsort [dict keys $low]] {
+    set line [format "RANGE %-10s %7.1f %s  %7.1f %s" $level {*}[dict get $low $level] {*}[dict get $high $level]]
+    puts $line
+    puts $results $line
 }
 check slice_insertion_$corner $slice_latest 595.0 max
 check skew_$corner [expr {$latest - $earliest}] 100.0 max
