@@ -97,7 +97,7 @@ handoff: FORCE
 	mkdir -p $(HANDOFF)/rde_slice $(HANDOFF)/rde_top
 	cp $(SLICE_VIEW_DIR)/rde_slice.lef $(SLICE_VIEW_DIR)/rde_slice.gds $(SLICE_VIEW_DIR)/rde_slice.v \
 	    $(SLICE_VIEW_DIR)/rde_slice_slow.lib $(SLICE_VIEW_DIR)/rde_slice_typical.lib $(SLICE_VIEW_DIR)/rde_slice_fast.lib \
-	    $(FLAT)/rde_slice.spef constraints/rde_slice_func.sdc constraints/rde_slice_shift.sdc $(HANDOFF)/rde_slice/
+	    $(SLICE_PNR)/final.spef constraints/rde_slice_func.sdc constraints/rde_slice_shift.sdc $(HANDOFF)/rde_slice/
 	cp $(TOP)/final.gds $(HANDOFF)/rde_top/rde_top.gds
 	cp $(TOP_VIEW_DIR)/rde_top.lef $(TOP_VIEW_DIR)/rde_top_slow.lib $(TOP_VIEW_DIR)/rde_top_typical.lib \
 	    $(TOP_VIEW_DIR)/rde_top_fast.lib $(HANDOFF)/rde_top/

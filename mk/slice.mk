@@ -137,6 +137,22 @@ runs/rde_slice_routed.png: $(SLICE_PNR)/routed.png
 
 .PHONY: synth-slice place-slice route-slice route-report-slice gds-slice check-floorplan check-floorplan-fails equiv-slice early-slice
 
+# EXTRACTION
+# Routed layouts are extracted in OpenROAD from their DEF, as sign-off
+# extracts them (flow/common/extract.tcl).
+# $(call extract,DEF,LEFS,SPEF,LOG)
+define extract
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$(1) EXTRACT_LEFS="$(2)" EXTRACT_SPEF=$(3) \
+	openroad -no_init -threads $(THREADS) -exit flow/common/extract.tcl > $(4) 2>&1 || { tail -30 $(4); exit 1; }
+	grep -q 'RCX-0443' $(4)
+endef
+SLICE_EXTRACT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(SLICE_PNR)/final.spef: $(SLICE_PNR)/final.odb flow/common/extract.tcl
+	$(call extract,$(SLICE_PNR)/final.def,$(SLICE_EXTRACT_LEFS),$@,$(SLICE_PNR)/final_extract.log)
+
 # VIEWS FOR THE TOP
 # The abstract and the timing views of the slice, one corner a session.
 SLICE_VIEW_DIR := $(SLICE)/views
@@ -147,6 +163,7 @@ SLICE_VIEW_DIR := $(SLICE)/views
 SLICE_VIEW_SOURCE ?= $(SLICE_PNR)/final.odb
 SLICE_VIEW_TREE := $(if $(filter %/10_repair.odb,$(SLICE_VIEW_SOURCE)),0,1)
 SLICE_VIEW_ROUTED := $(if $(filter %/final.odb,$(SLICE_VIEW_SOURCE)),1,0)
+SLICE_VIEW_SPEF := $(if $(filter 1,$(SLICE_VIEW_ROUTED)),$(SLICE_PNR)/final.spef)
 slice-views: $(SLICE_VIEW_DIR)/rde_slice.lef $(SLICE_VIEW_DIR)/rde_slice_slow.lib $(SLICE_VIEW_DIR)/rde_slice_fast.lib \
     $(SLICE_VIEW_DIR)/rde_slice_typical.lib \
     $(if $(filter 1,$(SLICE_VIEW_ROUTED)),$(SLICE_VIEW_DIR)/rde_slice.gds $(SLICE_VIEW_DIR)/rde_slice.v)
@@ -155,18 +172,18 @@ $(SLICE_VIEW_DIR)/rde_slice.lef: $(SLICE_VIEW_SOURCE) flow/slice/abstract.tcl
 	mkdir -p $(@D)
 	$(call layout_stage,flow/slice/abstract.tcl,$<,$(SLICE_VIEW_DIR)/rde_slice,$(SLICE_SDC),$(SLICE_VIEW_DIR)/abstract.log)
 
-$(SLICE_VIEW_DIR)/rde_slice_slow.lib: $(SLICE_VIEW_SOURCE) flow/common/timing_view.tcl $(SLICE_SDC)
+$(SLICE_VIEW_DIR)/rde_slice_slow.lib: $(SLICE_VIEW_SOURCE) $(SLICE_VIEW_SPEF) flow/common/timing_view.tcl $(SLICE_SDC)
 	mkdir -p $(@D)
-	FLOW_CORNER=SS FLOW_TREE_BUILT=$(SLICE_VIEW_TREE) FLOW_ROUTED=$(SLICE_VIEW_ROUTED) $(call layout_stage,flow/common/timing_view.tcl,$<,$(SLICE_VIEW_DIR)/rde_slice_slow,$(SLICE_SDC),$(SLICE_VIEW_DIR)/slow.log)
+	FLOW_CORNER=SS FLOW_TREE_BUILT=$(SLICE_VIEW_TREE) FLOW_ROUTED=$(SLICE_VIEW_ROUTED) FLOW_SPEF=$(SLICE_VIEW_SPEF) $(call layout_stage,flow/common/timing_view.tcl,$<,$(SLICE_VIEW_DIR)/rde_slice_slow,$(SLICE_SDC),$(SLICE_VIEW_DIR)/slow.log)
 
-$(SLICE_VIEW_DIR)/rde_slice_fast.lib: $(SLICE_VIEW_SOURCE) flow/common/timing_view.tcl $(SLICE_SDC)
+$(SLICE_VIEW_DIR)/rde_slice_fast.lib: $(SLICE_VIEW_SOURCE) $(SLICE_VIEW_SPEF) flow/common/timing_view.tcl $(SLICE_SDC)
 	mkdir -p $(@D)
-	FLOW_CORNER=FF FLOW_TREE_BUILT=$(SLICE_VIEW_TREE) FLOW_ROUTED=$(SLICE_VIEW_ROUTED) $(call layout_stage,flow/common/timing_view.tcl,$<,$(SLICE_VIEW_DIR)/rde_slice_fast,$(SLICE_SDC),$(SLICE_VIEW_DIR)/fast.log)
+	FLOW_CORNER=FF FLOW_TREE_BUILT=$(SLICE_VIEW_TREE) FLOW_ROUTED=$(SLICE_VIEW_ROUTED) FLOW_SPEF=$(SLICE_VIEW_SPEF) $(call layout_stage,flow/common/timing_view.tcl,$<,$(SLICE_VIEW_DIR)/rde_slice_fast,$(SLICE_SDC),$(SLICE_VIEW_DIR)/fast.log)
 
 # The typical view serves the top's power analysis.
-$(SLICE_VIEW_DIR)/rde_slice_typical.lib: $(SLICE_VIEW_SOURCE) flow/common/timing_view.tcl $(SLICE_SDC)
+$(SLICE_VIEW_DIR)/rde_slice_typical.lib: $(SLICE_VIEW_SOURCE) $(SLICE_VIEW_SPEF) flow/common/timing_view.tcl $(SLICE_SDC)
 	mkdir -p $(@D)
-	FLOW_CORNER=TT FLOW_TREE_BUILT=$(SLICE_VIEW_TREE) FLOW_ROUTED=$(SLICE_VIEW_ROUTED) $(call layout_stage,flow/common/timing_view.tcl,$<,$(SLICE_VIEW_DIR)/rde_slice_typical,$(SLICE_SDC),$(SLICE_VIEW_DIR)/typical.log)
+	FLOW_CORNER=TT FLOW_TREE_BUILT=$(SLICE_VIEW_TREE) FLOW_ROUTED=$(SLICE_VIEW_ROUTED) FLOW_SPEF=$(SLICE_VIEW_SPEF) $(call layout_stage,flow/common/timing_view.tcl,$<,$(SLICE_VIEW_DIR)/rde_slice_typical,$(SLICE_SDC),$(SLICE_VIEW_DIR)/typical.log)
 
 .PHONY: slice-views
 

@@ -31,13 +31,13 @@ $(TOP)/synth/synth.v: $(TOP)/synth/key $(SLICE_LIB)
 	$(call synthesize,rde_top,$(TOP_SYNTH_RTL),$(TOP_SDC),$(TOP)/synth,$(SLICE_LIB))
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
-# $(call top_stage,NAME,SCRIPT,INPUT)
+# $(call top_stage,NAME,SCRIPT,INPUT[,PARASITICS])
 define top_stage
-$(TOP_PNR)/$(1).key: $(3) FORCE
-	$$(call keyed,$(2) $(3) $(TOP_FLOW) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_FAST),$$(THREADS))
+$(TOP_PNR)/$(1).key: $(3) $(4) FORCE
+	$$(call keyed,$(2) $(3) $(4) $(TOP_FLOW) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_FAST),$$(THREADS))
 
 $(TOP_PNR)/$(1).odb: $(TOP_PNR)/$(1).key
-	$$(call layout_stage,$(2),$(3),$(TOP_PNR)/$(1),$(TOP_SDC),$(TOP_PNR)/$(1).log)
+	FLOW_SPEF=$(4) $$(call layout_stage,$(2),$(3),$(TOP_PNR)/$(1),$(TOP_SDC),$(TOP_PNR)/$(1).log)
 endef
 
 $(eval $(call top_stage,1_floorplan,flow/top/floorplan.tcl,$(TOP)/synth/synth.v))
@@ -57,8 +57,15 @@ route-top: $(TOP_PNR)/final.odb
 $(eval $(call top_stage,10_htree,flow/top/htree.tcl,$(TOP_PNR)/9_repair.odb))
 $(eval $(call top_stage,11_groute,flow/top/groute.tcl,$(TOP_PNR)/10_htree.odb))
 $(eval $(call top_stage,12_droute,flow/top/droute.tcl,$(TOP_PNR)/11_groute.odb))
-$(eval $(call top_stage,13_eco,flow/top/eco.tcl,$(TOP_PNR)/12_droute.odb))
-$(eval $(call top_stage,final,flow/top/final.tcl,$(TOP_PNR)/13_eco.odb))
+$(eval $(call top_stage,13_eco,flow/top/eco.tcl,$(TOP_PNR)/12_droute.odb,$(TOP_PNR)/12_droute.spef))
+$(eval $(call top_stage,final,flow/top/final.tcl,$(TOP_PNR)/13_eco.odb,$(TOP_PNR)/13_eco.spef))
+
+# EXTRACTION
+# The routed stages are extracted from their DEF as sign-off extracts them.
+TOP_EXTRACT_LEFS = $(TOP_LEFS)
+
+$(TOP_PNR)/%.spef: $(TOP_PNR)/%.odb flow/common/extract.tcl
+	$(call extract,$(TOP_PNR)/$*.def,$(TOP_EXTRACT_LEFS),$@,$(TOP_PNR)/$*_extract.log)
 
 # FLAT TIMING
 # Both levels' final netlists and extracted parasitics in one design, at SS
@@ -72,18 +79,18 @@ $(FLAT)/rde_slice.v: $(SLICE_PNR)/final.odb flow/top/block_parasitics.tcl
 	mkdir -p $(@D)
 	$(call layout_stage,flow/top/block_parasitics.tcl,$<,$(FLAT)/rde_slice,$(SLICE_SDC),$(FLAT)/rde_slice.log)
 
-FLAT_SLICE_SPEF ?= $(FLAT)/rde_slice.spef
+FLAT_SLICE_SPEF ?= $(SLICE_PNR)/final.spef
 FLAT_RUN ?= $(FLAT)
-$(FLAT_RUN)/flat_timing_%.txt: $(TOP_PNR)/final.odb $(FLAT)/rde_slice.v scripts/flat_timing.tcl $(TOP_SDC)
+$(FLAT_RUN)/flat_timing_%.txt: $(TOP_PNR)/final.odb $(TOP_PNR)/final.spef $(FLAT)/rde_slice.v $(FLAT_SLICE_SPEF) scripts/flat_timing.tcl $(TOP_SDC)
 	mkdir -p $(@D)
 	FLOW_CORNER=$* FLAT_OUT=$(@D) FLAT_SDC=$(TOP_SDC) FLAT_TOP_NETLIST=$(TOP_PNR)/final.v \
 	FLAT_TOP_SPEF=$(TOP_PNR)/final.spef FLAT_SLICE_NETLIST=$(FLAT)/rde_slice.v FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
 	$(call layout_stage,scripts/flat_timing.tcl,$(TOP_PNR)/final.odb,$(@D)/flat,$(TOP_SDC),$(@D)/flat_$*.log)
 	grep '^CHECK' $@
 
-$(FLAT)/spoilt.log: $(TOP_PNR)/final.odb $(FLAT)/rde_slice.v scripts/flat_timing.tcl
+$(FLAT)/spoilt.log: $(TOP_PNR)/final.odb $(TOP_PNR)/final.spef $(FLAT)/rde_slice.v $(SLICE_PNR)/final.spef scripts/flat_timing.tcl
 	mkdir -p $(FLAT)/spoilt
-	awk '/^\*D_NET/ && ++nets > 1000 { exit } { print }' $(FLAT)/rde_slice.spef > $(FLAT)/spoilt/rde_slice.spef
+	awk '/^\*D_NET/ && ++nets > 1000 { exit } { print }' $(SLICE_PNR)/final.spef > $(FLAT)/spoilt/rde_slice.spef
 	if $(MAKE) --no-print-directory $(FLAT)/spoilt/flat_timing_SS.txt FLAT_RUN=$(FLAT)/spoilt \
 	    FLAT_SLICE_SPEF=$(FLAT)/spoilt/rde_slice.spef > $@ 2>&1; then \
 	    echo "flat timing passed on a cut slice SPEF"; exit 1; fi
@@ -131,19 +138,19 @@ $(TOP_VIEW_DIR)/rde_top.lef: $(TOP_PNR)/final.odb flow/top/abstract.tcl
 	mkdir -p $(@D)
 	$(call layout_stage,flow/top/abstract.tcl,$<,$(TOP_VIEW_DIR)/rde_top,$(TOP_SDC),$(TOP_VIEW_DIR)/abstract.log)
 
-$(TOP_VIEW_DIR)/rde_top_slow.lib: $(TOP_PNR)/final.odb flow/common/timing_view.tcl $(TOP_SDC)
+$(TOP_VIEW_DIR)/rde_top_slow.lib: $(TOP_PNR)/final.odb $(TOP_PNR)/final.spef flow/common/timing_view.tcl $(TOP_SDC)
 	mkdir -p $(@D)
-	FLOW_LIBS=flow/top/views.tcl FLOW_CORNER=SS FLOW_TREE_BUILT=1 FLOW_ROUTED=1 \
+	FLOW_LIBS=flow/top/views.tcl FLOW_CORNER=SS FLOW_TREE_BUILT=1 FLOW_ROUTED=1 FLOW_SPEF=$(TOP_PNR)/final.spef \
 	$(call layout_stage,flow/common/timing_view.tcl,$<,$(TOP_VIEW_DIR)/rde_top_slow,$(TOP_SDC),$(TOP_VIEW_DIR)/slow.log)
 
-$(TOP_VIEW_DIR)/rde_top_fast.lib: $(TOP_PNR)/final.odb flow/common/timing_view.tcl $(TOP_SDC)
+$(TOP_VIEW_DIR)/rde_top_fast.lib: $(TOP_PNR)/final.odb $(TOP_PNR)/final.spef flow/common/timing_view.tcl $(TOP_SDC)
 	mkdir -p $(@D)
-	FLOW_LIBS=flow/top/views.tcl FLOW_CORNER=FF FLOW_TREE_BUILT=1 FLOW_ROUTED=1 SLICE_LIB=$(SLICE_LIB_FAST) \
+	FLOW_LIBS=flow/top/views.tcl FLOW_CORNER=FF FLOW_TREE_BUILT=1 FLOW_ROUTED=1 FLOW_SPEF=$(TOP_PNR)/final.spef SLICE_LIB=$(SLICE_LIB_FAST) \
 	$(call layout_stage,flow/common/timing_view.tcl,$<,$(TOP_VIEW_DIR)/rde_top_fast,$(TOP_SDC),$(TOP_VIEW_DIR)/fast.log)
 
-$(TOP_VIEW_DIR)/rde_top_typical.lib: $(TOP_PNR)/final.odb flow/common/timing_view.tcl $(TOP_SDC)
+$(TOP_VIEW_DIR)/rde_top_typical.lib: $(TOP_PNR)/final.odb $(TOP_PNR)/final.spef flow/common/timing_view.tcl $(TOP_SDC)
 	mkdir -p $(@D)
-	FLOW_LIBS=flow/top/views.tcl FLOW_CORNER=TT FLOW_TREE_BUILT=1 FLOW_ROUTED=1 SLICE_LIB=$(SLICE_VIEW_DIR)/rde_slice_typical.lib \
+	FLOW_LIBS=flow/top/views.tcl FLOW_CORNER=TT FLOW_TREE_BUILT=1 FLOW_ROUTED=1 FLOW_SPEF=$(TOP_PNR)/final.spef SLICE_LIB=$(SLICE_VIEW_DIR)/rde_slice_typical.lib \
 	$(call layout_stage,flow/common/timing_view.tcl,$<,$(TOP_VIEW_DIR)/rde_top_typical,$(TOP_SDC),$(TOP_VIEW_DIR)/typical.log)
 
 # PICTURE

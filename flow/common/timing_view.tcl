@@ -22,9 +22,11 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# A routed slice is timed on its extracted wires, a placed one on estimates.
+# A routed layout is timed on its wires as sign-off extracts them
+# (FLOW_SPEF), a placed one on estimates.
 if {[info exists ::env(FLOW_ROUTED)] && $::env(FLOW_ROUTED)} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    if {![info exists ::env(FLOW_SPEF)] || $::env(FLOW_SPEF) eq ""} { error "a routed view needs FLOW_SPEF" }
+    read_spef $::env(FLOW_SPEF)
 } else {
     estimate_parasitics -placement
 }

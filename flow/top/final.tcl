@@ -13,15 +13,15 @@ check_placement
 drt::check_drc -output_file $reports/final_drc.rpt
 
 # FINAL DATABASE AND NETLIST
-# Written before extraction, which drops the router's patches.
 source [file dirname [info script]]/../common/save.tcl
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(FLOW_OUT).v
 
 # PARASITICS
-# One extraction rule set serves both corners.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(FLOW_OUT).spef
-read_spef $::env(FLOW_OUT).spef
+# Those of the ECO's result, extracted as sign-off extracts them; the final
+# database holds the same wires.
+foreach corner $corners {
+    read_spef -corner $corner $::env(FLOW_SPEF)
+}
 source [file dirname [info script]]/clock_figures.tcl
 report_clock_figures "extracted"
 report_hold_cells "final"

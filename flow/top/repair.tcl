@@ -73,6 +73,7 @@ repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
 # ports then drove logic directly (runs/top-13).  Left free, setup repair
 # moved the scan inputs' buffers 177 um from their pins.  scan_en and
 # test_mode drive their trees through the buffers added above.
+set stronger 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} continue
@@ -81,9 +82,18 @@ foreach bterm [$block getBTerms] {
     if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
         error "port [$bterm getName] has no buffer of its own"
     }
+    # An output's buffer may by now be a repeater of the electrical repair,
+    # and a BUFx2 there drove mac_data[454] across a slice at a 336 ps slew
+    # (runs/top-17).  Every output is driven by a BUFx4 at least.
+    set buffer [[lindex $iterms 0] getInst]
+    if {[$bterm getIoType] eq "OUTPUT" && [regexp {^BUFx[23]_} [[$buffer getMaster] getName]]} {
+        $buffer swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+        incr stronger
+    }
     $net setDoNotTouch 1
-    [[lindex $iterms 0] getInst] setDoNotTouch 1
+    $buffer setDoNotTouch 1
 }
+puts "PORTS $stronger output buffers made BUFx4"
 
 # SETUP REPAIR
 # In functional mode again.  The long nets across the slices (mac_ready, the
