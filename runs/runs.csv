@@ -27,3 +27,5 @@ slice-11,rde_slice,whole sign-off: SIGNOFF PASS (M4 tracks at 0.024 um; scan pin
 top-15,rde_top,whole sign-off: SIGNOFF FAIL (slack and electrical; open crossings ir drc lvs record),-4.6,-12.5,-3.9,0,11 DRC markers; 2 LVS shorts,8586.3,not recorded
 slice-12,rde_slice,whole sign-off: SIGNOFF PASS (supply pins cut at the top's joins),+26.6,0.0,+6.1,0,0,4351.7,27731
 top-16,rde_top,whole sign-off: SIGNOFF FAIL (routing; power ir levels not run; open slack drc),-0.7,-0.7,+4.7,0,2 DRC markers; 7760 router-check markers,8697.7,not recorded
+top-17,rde_top,routed; sign-off routing lvs timing electrical only: routing and lvs pass (keep-out markers gone); 1 slew over,+1.9,0.0,+0.7,0,not run,8675.6,not recorded
+top-18,rde_top,whole sign-off: SIGNOFF FAIL (slack: input hold at SS; electrical: 3 slews; open drc),+22.9,0.0,-17.1,0,1 DRC marker,8628.4,29667
