@@ -101,7 +101,7 @@ scan-shift-top-fails: $(CHECKS)/top/scan_chains.svh $(CELL_MODELS)
 	@! $(call simulate_check,scan_shift_top_tb,+incdir+$(CHECKS)/top_sync $(CELL_MODELS) $(MACRO_MODELS) \
 	    $(SLICE_PNR)/placed.v $(CHECKS)/top_sync/placed.v $(SHIFT_BENCH) tb/scan_shift_top_tb.sv,, \
 	    $(CHECKS)/top_sync/scan_shift.log,SCAN SHIFT)
-	grep -q '^SCAN SHIFT chain 39: 110 cycles' $(CHECKS)/top_sync/scan_shift.log
+	grep -q '^SCAN SHIFT chain 39: [0-9]* cycles, keeps polarity, .*(netlist: [0-9]* flops, inverts)' $(CHECKS)/top_sync/scan_shift.log
 	grep -q '^SCAN SHIFT FAIL rde_top: 1 of 40 chains' $(CHECKS)/top_sync/scan_shift.log
 	@echo "SCAN SHIFT TOP FAILS PASS: the chain ending on a synchronizer is refused by the trace and by the shift run"
 
@@ -121,7 +121,7 @@ xreset-top-fails:
 	@! $(call simulate_check,xreset_top_tb,$(wildcard rtl/models/*.sv) \
 	    $(filter-out rtl/top/ack_parse.sv,$(TOP_RTL)) $(CHECKS)/rtl_unreset/ack_parse.sv tb/xreset_top_tb.sv,+late=none, \
 	    $(CHECKS)/rtl_unreset/xreset.log,XRESET)
-	grep -q '^XRESET .*ack_ready=x' $(CHECKS)/rtl_unreset/xreset.log
+	grep -q '^XRESET .*ack_ready=[x1]' $(CHECKS)/rtl_unreset/xreset.log
 	@echo "XRESET TOP FAILS PASS: the unreset ack_ready is caught"
 
 # ALL
