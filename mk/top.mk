@@ -20,7 +20,7 @@ export SLICE_LEF SLICE_LIB SLICE_LIB_FAST
 
 synth-top: $(TOP)/synth/synth.v
 place-top: $(TOP_PNR)/reports/figures.txt
-top-picture: $(TOP_PNR)/placed.png
+top-picture: $(TOP_PNR)/placed.png $(TOP_PNR)/routed.png
 slice-views: $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_FAST)
 
 # SYNTHESIS
@@ -159,6 +159,15 @@ $(TOP_PNR)/placed.png: $(TOP_PNR)/9_repair.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl > $(TOP_PNR)/image.log 2>&1 \
 	    || { tail -20 $(TOP_PNR)/image.log; exit 1; }
 	convert $@ -resize 40% -colors 32 $@
+
+$(TOP_PNR)/routed.png: $(TOP_PNR)/final.odb flow/top/image.tcl
+	IMAGE_DEF=$(TOP_PNR)/final.def IMAGE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl > $(TOP_PNR)/image_routed.log 2>&1 \
+	    || { tail -20 $(TOP_PNR)/image_routed.log; exit 1; }
+	convert $@ -resize 40% -colors 32 $@
+
+runs/rde_top_routed.png: $(TOP_PNR)/routed.png
+	cp $< $@
 
 # EARLY SIGN-OFF
 # On the placed DEF, with the slice's views named in signoff/rde_top.toml.

@@ -38,3 +38,15 @@ report_tns
 report_tns -min
 report_worst_slack -max
 report_worst_slack -min
+
+# SLVT SHARE
+# Over the logic cells: fill, taps and the macros are left out.
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+puts [format "CELLS final: %d logic cells, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
