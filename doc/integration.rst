@@ -5,9 +5,9 @@ Ruvuma-RDE is delivered as the hardened block ``rde_top``, which contains four
 placed copies of the hardened slice ``rde_slice``. The NIC carries two blocks,
 one per 400G port. The block runs on ``clk`` at 1.0625 GHz (941 ps), with its
 AHB-Lite slave on ``hclk`` at 400 MHz. The die of the routed block is
-292.086 x 341.280 um and the slice 125.766 x 163.616 um (runs top-12 and
-slice-10); both are frozen at RTL freeze, which has not been declared yet. The ports, registers
-and reset behaviour are specified in the Ruvuma-RDE interface.
+291.924 x 341.280 um and the slice 125.766 x 163.616 um (runs top-19 and
+slice-12). Both outlines are frozen at RTL freeze. The ports, registers and
+reset behaviour are specified in the Ruvuma-RDE interface.
 
 Hand-off views
 --------------
@@ -93,8 +93,9 @@ array on M9: VDD and VSS bumps alternate on a 30 um grid, with 16 um pads
 over the M9 straps of their rail. The block's supply pins are those straps'
 stretches under the pads, so the chip's bumps must land there. Each slice
 has its own grid on M1, M5 and M6 with supply pins on M6, joined to the top
-grid through M7. The block draws about 300 mW on the workload at the typical
-corner (an estimate).
+grid through M7. The block draws 300 mW on the workload at the typical
+corner (top-19, an estimate). Its static IR drop reads 0.84% on VDD and 0.93%
+on VSS in the top grid (top-19, an estimate).
 
 - Static IR drop within the block stays within 3% of the supply on each rail,
   1% inside the slices and 2% in the top grid. The chip's grid above the bumps
@@ -128,6 +129,5 @@ an estimate:
   hold,
 - macro power and the static IR drop that follows from it.
 
-The outline, the bump pitch and the logic power are first estimates until the
-first routed block gives measured figures. The README's table of targets gives
-the figures measured so far.
+The README's table of targets gives the measured figures and the run that
+made each.

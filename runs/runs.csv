@@ -29,3 +29,4 @@ slice-12,rde_slice,whole sign-off: SIGNOFF PASS (supply pins cut at the top's jo
 top-16,rde_top,whole sign-off: SIGNOFF FAIL (routing; power ir levels not run; open slack drc),-0.7,-0.7,+4.7,0,2 DRC markers; 7760 router-check markers,8697.7,not recorded
 top-17,rde_top,routed; sign-off routing lvs timing electrical only: routing and lvs pass (keep-out markers gone); 1 slew over,+1.9,0.0,+0.7,0,not run,8675.6,not recorded
 top-18,rde_top,whole sign-off: SIGNOFF FAIL (slack: input hold at SS; electrical: 3 slews; open drc),+22.9,0.0,-17.1,0,1 DRC marker,8628.4,29667
+top-19,rde_top,whole sign-off: SIGNOFF PASS (first run failed only on the stale DRC pending row),+28.1,0.0,+8.1,0,0 DRC markers in the drawn windows,8712.8,29658
