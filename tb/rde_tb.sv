@@ -1547,6 +1547,73 @@ module rde_tb;
     end
     drain(4000, "ring meet");
     audit("full window");
+
+    fast_positions();
+    drain(3000, "fast retransmission");
+    audit("fast retransmission");
+  endtask
+
+  // FAST RETRANSMISSION AT EVERY RING POSITION
+  // Two muted destinations of one slice each hold five packets, and the oldest of each stays
+  // unacknowledged while later ones are marked. Five stores a round move una over all ring
+  // positions. Words of the wrong kind, which the top drops, space the two destinations' words
+  // by 0 to 3 cycles, so that the flag of each is settled next to an operation of the other.
+  task automatic fast_positions();
+    int pair[2];
+    int base[2];
+    pair[0] = spread_dest(1, 110);
+    pair[1] = spread_dest(1, 111);
+    write_peers('{pair[0], pair[1]});
+    set_timers(0, 3);
+    foreach (pair[i])
+      fabric_mute[pair[i]] = 1;
+    for (int round = 0; round < 2 * WINDOW; round++) begin
+      int gap = (round + round / WINDOW) % 4;
+      foreach (pair[i])
+        base[i] = model.nxt[pair[i]];
+      fill_dests('{pair[0], pair[1]}, 5, 11, "fast retransmission");
+
+      // three later positions marked, then a fourth with una unmoved
+      foreach (pair[i]) begin
+        ack_fifo.push_back(cum_word(pair[i], base[i], 32'h7));
+        repeat (gap)
+          ack_fifo.push_back(ack_word(2'b00, model.gen, 9'(pair[i]), 16'(base[i]), 2'b00, 0));
+      end
+      foreach (pair[i]) begin
+        ack_fifo.push_back(cum_word(pair[i], base[i], 32'hF));
+        repeat (gap)
+          ack_fifo.push_back(ack_word(2'b00, model.gen, 9'(pair[i]), 16'(base[i]), 2'b00, 0));
+      end
+      wait_acks_taken(200);
+      wait_cycles(60);
+      foreach (pair[i]) begin
+        if (count_transmissions(pair[i], base[i]) != 2)
+          fail($sformatf("fast retransmission: dest %0d seq %0d at ring position %0d sent %0d times, expected 2",
+                         pair[i], base[i], base[i] % WINDOW, count_transmissions(pair[i], base[i])));
+        for (int k = 1; k < 5; k++)
+          if (count_transmissions(pair[i], base[i] + k) != 1)
+            fail($sformatf("fast retransmission: dest %0d seq %0d, selectively acknowledged, sent %0d times",
+                           pair[i], base[i] + k, count_transmissions(pair[i], base[i] + k)));
+      end
+
+      foreach (pair[i])
+        ack_fifo.push_back(cum_word(pair[i], base[i] + 5));
+      wait_acks_taken(200);
+      wait_cycles(20);
+    end
+    foreach (pair[i]) begin
+      fabric_mute[pair[i]] = 0;
+      remote.cum[pair[i]] = model.nxt[pair[i]];
+      remote.got[pair[i]] = 0;
+    end
+  endtask
+
+  task automatic test_fast_retransmit();
+    bring_up();
+    set_ctrl(run_gen, 1);
+    fast_positions();
+    drain(3000, "fast retransmission");
+    audit("fast retransmission");
   endtask
 
   // MALFORMED INPUT
@@ -3012,6 +3079,7 @@ module rde_tb;
       "ack_latency": test_ack_latency();
       "loss": test_loss();
       "full_window": test_full_window();
+      "fast_retransmit": test_fast_retransmit();
       "ack_rules": test_ack_rules();
       "rate400": test_rate400();
       "exhaust": test_exhaust();
