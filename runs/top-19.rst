@@ -73,10 +73,27 @@ Checks with their limits met but still open:
   seed. A V0.M1.AUX.3 marker (a cell's V0 under two M1 pieces of the router)
   stood in every layout from top-13 to top-18, and its cause was not found.
   Windows outside the draw were not checked.
-- Mutants that survive the bench, although both draws pass their bars: at
-  the top, 99 (the reset of ``u_ctx_complete.reported`` stuck inactive) and
-  108 (bit 29 of a slice's stale-acknowledgment counter stuck at 0); at the
-  slice, 17 (bit 2 of ``u_dest_pipe.fast_slot`` inverted), 21
-  (``u_retx_timer.waiting`` stuck at 0), 90 (``u_dest_pipe.m_near2`` stuck at
-  1), 97 (``!head_valid`` stuck at 0 in ``pick_store``) and 98
-  (``admit_valid`` inverted in ``list_done``).
+- Mutants that survive the bench, although both draws pass their bars. At
+  the slice, 17 (bit 2 of ``u_dest_pipe.fast_slot`` inverted) and 90
+  (``u_dest_pipe.m_near2`` stuck at 1) are now caught by the ``full_window``
+  run, which makes a fast retransmission at every ring position with two
+  destinations' words 0 to 3 cycles apart (slice draw 29 of 30 and 18 of 20
+  after that change). Five stay. Reading the RTL gives these reasons why no
+  test at the ports catches them, which no proof has confirmed:
+
+  - 21 (``u_retx_timer.waiting`` stuck at 0): the timer reads the same
+    metadata row again in its waiting cycle, and nothing uses that read.
+  - 97 (``!head_valid`` stuck at 0 in ``pick_store``): a store is sequenced a
+    cycle later, which the ports can't show, since a slice takes a store at
+    most every second cycle.
+  - 98 (``admit_valid`` inverted in ``list_done``): only a store sent as a
+    single link transfer would show it, which the slice's link never carries.
+  - 99 (reset of ``u_ctx_complete.reported`` stuck inactive): every fence or
+    quiet clears the bits as it becomes pending, so stale bits never reach
+    an output.
+  - 108 (bit 29 of a slice's stale-acknowledgment counter stuck at 0): the
+    read-only counter needs 2^29 stale words to reach that bit.
+
+  The bench already has the twelve runs that the sign-off bench check
+  allows, so the new checks run inside ``full_window``; ``+test=fast_retransmit``
+  runs them alone outside the check.
