@@ -1,5 +1,7 @@
 kind = "block"
 kit = "asap7"
+# A ceiling on the synthesized count, twice the specification's estimate of
+# 24,000 cells a slice, not a planned count.
 cells = 48000
 
 [limits]
@@ -25,3 +27,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# The slice outline frozen at RTL freeze: 125.766 x 163.616 um, a 1.3:1
+# rectangle at 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 20578

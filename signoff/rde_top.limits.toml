@@ -1,5 +1,7 @@
 kind = "block"
 kit = "asap7"
+# A ceiling on the synthesized count of the top alone, twice the
+# specification's estimate of 15,000 cells, not a planned count.
 cells = 30000
 
 [limits]
@@ -84,3 +86,9 @@ min = 1000
 [[goal]]
 figure = "bench_ack_latency_cycles"
 max = 10
+
+# The die frozen at RTL freeze: 291.924 x 341.280 um, four slices in a 2x2
+# array around the central cross.
+[[goal]]
+figure = "die_area_um2"
+max = 99628
