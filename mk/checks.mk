@@ -124,10 +124,26 @@ xreset-top-fails:
 	grep -q '^XRESET .*ack_ready=[x1]' $(CHECKS)/rtl_unreset/xreset.log
 	@echo "XRESET TOP FAILS PASS: the unreset ack_ready is caught"
 
+# RESERVED M6 TRACKS
+# Every third M6 track stays open across the slice's abstract, for the top's
+# clock legs and buses.
+.PHONY: open-tracks open-tracks-fails
+
+open-tracks: $(SLICE_VIEW_DIR)/rde_slice.lef scripts/open_tracks.py
+	mkdir -p $(CHECKS)
+	python3 scripts/open_tracks.py $< | tee $(CHECKS)/open_tracks.txt
+
+open-tracks-fails: $(SLICE_VIEW_DIR)/rde_slice.lef scripts/open_tracks.py
+	mkdir -p $(CHECKS)/closed_track
+	python3 tests/cases/close_reserved_track.py < $< > $(CHECKS)/closed_track/rde_slice.lef
+	! python3 scripts/open_tracks.py $(CHECKS)/closed_track/rde_slice.lef
+	@echo "OPEN TRACKS FAILS PASS: the closed reserved track is caught"
+
 # ALL
 # Every check runs, and the target fails if any did.
 CHECK_TARGETS := scan-shift-slice scan-shift-top xreset-top xreset-top-netlist xreset-slice \
-                 scan-shift-fails scan-shift-top-fails xreset-slice-fails xreset-top-fails
+                 scan-shift-fails scan-shift-top-fails xreset-slice-fails xreset-top-fails \
+                 open-tracks open-tracks-fails
 
 checks: FORCE
 	@failed=""; \
