@@ -81,12 +81,23 @@ $(FLAT)/rde_slice.v: $(SLICE_PNR)/final.odb flow/top/block_parasitics.tcl
 
 FLAT_SLICE_SPEF ?= $(SLICE_PNR)/final.spef
 FLAT_RUN ?= $(FLAT)
-$(FLAT_RUN)/flat_timing_%.txt: $(TOP_PNR)/final.odb $(TOP_PNR)/final.spef $(FLAT)/rde_slice.v $(FLAT_SLICE_SPEF) scripts/flat_timing.tcl $(TOP_SDC)
+$(FLAT_RUN)/flat_timing_%.txt: $(TOP_PNR)/final.odb $(TOP_PNR)/final.spef $(FLAT)/rde_slice.v $(FLAT_SLICE_SPEF) scripts/flat_timing.tcl \
+    scripts/port_budgets.tcl $(TOP_SDC)
 	mkdir -p $(@D)
 	FLOW_CORNER=$* FLAT_OUT=$(@D) FLAT_SDC=$(TOP_SDC) FLAT_TOP_NETLIST=$(TOP_PNR)/final.v \
 	FLAT_TOP_SPEF=$(TOP_PNR)/final.spef FLAT_SLICE_NETLIST=$(FLAT)/rde_slice.v FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
 	$(call layout_stage,scripts/flat_timing.tcl,$(TOP_PNR)/final.odb,$(@D)/flat,$(TOP_SDC),$(@D)/flat_$*.log)
 	grep '^CHECK' $@
+
+# PORT BUDGETS OF THE SLICE ALONE
+# The same port groups as flat timing prints, on the routed slice with its
+# own constraints.
+slice-budgets: $(FLAT)/slice_budgets_SS.txt $(FLAT)/slice_budgets_FF.txt
+$(FLAT)/slice_budgets_%.txt: $(SLICE_PNR)/final.odb $(SLICE_PNR)/final.spef scripts/slice_budgets.tcl scripts/port_budgets.tcl $(SLICE_SDC)
+	mkdir -p $(@D)
+	FLOW_CORNER=$* BUDGET_OUT=$(@D) BUDGET_SPEF=$(SLICE_PNR)/final.spef \
+	$(call layout_stage,scripts/slice_budgets.tcl,$(SLICE_PNR)/final.odb,$(@D)/slice_budgets,$(SLICE_SDC),$(@D)/slice_budgets_$*.log)
+	grep '^BUDGET' $@
 
 $(FLAT)/spoilt.log: $(TOP_PNR)/final.odb $(TOP_PNR)/final.spef $(FLAT)/rde_slice.v $(SLICE_PNR)/final.spef scripts/flat_timing.tcl
 	mkdir -p $(FLAT)/spoilt
@@ -174,4 +185,4 @@ runs/rde_top_routed.png: $(TOP_PNR)/routed.png
 early-top: $(TOP_PNR)/9_repair.odb
 	signoff run signoff/rde_top.toml --early $(TOP_PNR)/9_repair.def --out build/signoff-early/rde_top
 
-.PHONY: synth-top place-top top-picture slice-views top-views early-top htree-top groute-top route-top gds-top flat-timing flat-timing-fails
+.PHONY: synth-top place-top top-picture slice-views top-views slice-budgets early-top htree-top groute-top route-top gds-top flat-timing flat-timing-fails

@@ -116,6 +116,13 @@ foreach slice $slices {
     check setup_${slice}_$corner [worst max -through $boundary] 0.0 min
     check hold_${slice}_$corner [worst min -through $boundary] 0.0 min
 }
+
+# PORT BUDGETS
+# Worst slack through each group of slice pins, over the four copies, and
+# from or to each group of the block's ports.
+source [file dirname [info script]]/port_budgets.tcl
+report_port_budgets $slice_groups flat $results $slices
+report_port_budgets $block_groups block $results
 report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup_$corner.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_$corner.rpt
 

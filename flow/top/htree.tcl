@@ -12,10 +12,37 @@ proc box_of {name} {
 }
 
 # FLOORPLAN FIGURES
-# The arm runs between the west and east slices, the channel between the
-# north and south ones; clk enters at their crossing.
-lassign [box_of u_slice_0] - channel_y1 arm_x0 -
-lassign [box_of u_slice_3] arm_x1 - - channel_y0
+# The slices are the instances of the hardened block.  The arm runs between
+# the west and east ones, the channel between the north and south ones, and
+# clk enters at their crossing.
+set slices [lsort [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rde_slice"} continue
+    $inst getName
+}]]
+if {[llength $slices] != 4} { error "found [llength $slices] slices, not 4" }
+set die [$block getDieArea]
+set die_x [um [expr {([$die xMin] + [$die xMax]) / 2}]]
+set die_y [um [expr {([$die yMin] + [$die yMax]) / 2}]]
+set arm_x0 -1e9
+set arm_x1 1e9
+set channel_y0 -1e9
+set channel_y1 1e9
+set side [dict create]
+foreach slice $slices {
+    lassign [box_of $slice] x0 y0 x1 y1
+    if {$x1 <= $die_x} {
+        set arm_x0 [expr {max($arm_x0, $x1)}]
+        dict set side $slice west
+    } else {
+        set arm_x1 [expr {min($arm_x1, $x0)}]
+        dict set side $slice east
+    }
+    if {$y1 <= $die_y} {
+        set channel_y0 [expr {max($channel_y0, $y1)}]
+    } else {
+        set channel_y1 [expr {min($channel_y1, $y0)}]
+    }
+}
 set centre_x [expr {($arm_x0 + $arm_x1) / 2}]
 set centre_y [expr {($channel_y0 + $channel_y1) / 2}]
 
@@ -101,9 +128,9 @@ set tree_nets [lsearch -all -inline -not -exact $tree_nets $core_net]
 # drives a leg of equal length to its slice.
 set trunk_net [output_of $trunk_driver]
 set taps [dict create]
-foreach {slice side} {u_slice_0 west u_slice_1 east u_slice_2 west u_slice_3 east} {
+foreach slice $slices {
     lassign [[dict get $slice_pins $slice] getAvgXY] found pin_x pin_y
-    set x [expr {$centre_x + ($side eq "west" ? -1.0 : 1.0)}]
+    set x [expr {$centre_x + ([dict get $side $slice] eq "west" ? -1.0 : 1.0)}]
     set tap [add_buffer clk_htree_tap_[string range $slice 2 end] BUFx16f_ASAP7_75t_L $x [um $pin_y] $trunk_net]
     [dict get $slice_pins $slice] connect [output_of $tap]
     dict set taps $slice $tap
