@@ -12,5 +12,9 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 set results [open $out/slice_budgets_$corner.txt w]
+set reference [lindex [at_mean_arrival clk] end]
+set line [format "REFERENCE %s at %.1f ps" [get_full_name $reference] [get_property $reference arrival_max_rise]]
+puts $line
+puts $results $line
 report_port_budgets $slice_groups slice $results
 close $results
