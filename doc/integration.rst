@@ -85,6 +85,119 @@ The host pins lie around the middle of the west edge, and the egress and
 acknowledgment pins around the middle of the east edge, level with the
 channel between the north and south slices.
 
+The slack that each group met in flat timing of both levels (``make
+flat-timing`` on the top-19 layout) is below. Flat timing counts the port
+budgets from the top register nearest the mean clock arrival of the top's own
+registers, as the top's sign-off does (248.7 ps at FF, 393.9 ps at SS). Setup
+is read at SS and hold at FF, where each is least.
+
+=====================  =========  ============  ===========  ==========
+Block port group       Direction  Budget        Setup (SS)   Hold (FF)
+=====================  =========  ============  ===========  ==========
+host ingress           in         470 ps        +28.3 ps     +18.0 ps
+``host_ready``, done   out        470 ps        +75.8 ps     +100.2 ps
+acknowledgments        in         423 ps        +195.8 ps    +32.9 ps
+``ack_ready``          out        423 ps        +188.8 ps    +83.1 ps
+``mac_ready``          in         376 ps        +25.4 ps     +61.8 ps
+egress to the MAC      out        376 ps        +70.3 ps     +75.2 ps
+AHB-Lite inputs        in         1,375 ps      +756.4 ps    +8.1 ps
+AHB-Lite outputs       out        1,375 ps      +899.6 ps    +53.8 ps
+=====================  =========  ============  ===========  ==========
+
+The host ingress group also has its least hold at SS (+8.6 ps), where the
+port reference lies later.
+
+Slice budgets
+~~~~~~~~~~~~~
+
+Each slice port is registered inside the slice and meets a register in the
+top. The slice is closed alone with 565 ps of input and output delay on every
+port (60% of the period), against the slice register nearest the mean clock
+arrival of its own registers (``u_ingress.g_entry[1].high[35]`` at 209.7 ps
+at SS and ``u_regs.events[5]`` at 122.4 ps at FF, from the slice's clock
+pin). The top keeps the other 40% for its register, the 2:1 merge on the
+egress links, and the skew and derate of the two trees. Flat timing is the
+final word, so the table gives both: the slack that each group met in the
+slice alone (``make slice-budgets`` on slice-12) and through the pins of all
+four copies in flat timing (top-19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice port group
+     - Direction
+     - Pins
+     - Alone, setup (SS)
+     - Alone, hold (FF)
+     - Flat, setup (SS)
+     - Flat, hold (FF)
+   * - ingress link (``in_``)
+     - in
+     - 273
+     - +133.4
+     - +7.9
+     - +165.7
+     - +51.4
+   * - ``in_ready``
+     - out
+     - 1
+     - +203.2
+     - +36.3
+     - +178.7
+     - +80.5
+   * - egress link (``eg_``)
+     - out
+     - 542
+     - +176.8
+     - +18.0
+     - +200.9
+     - +17.4
+   * - ``eg_ready``
+     - in
+     - 1
+     - +28.8
+     - +21.3
+     - +369.8
+     - +64.4
+   * - acknowledgments (``ak_``)
+     - in
+     - 56
+     - +163.1
+     - +5.9
+     - +510.4
+     - +22.0
+   * - completions (``done_``)
+     - out
+     - 6
+     - +213.0
+     - +29.1
+     - +228.7
+     - +43.0
+   * - register bus (``rb_``)
+     - in
+     - 38
+     - +153.8
+     - +8.7
+     - +135.2
+     - +36.6
+   * - register read data
+     - out
+     - 33
+     - +199.0
+     - +28.2
+     - +145.9
+     - +85.3
+   * - ``rst_n``
+     - in
+     - 1
+     - +55.7
+     - +27.9
+     - +405.6
+     - +70.0
+
+All figures are in ps. The scan ports are timed in ``shift`` and are left out
+here.
+
 Power
 -----
 
@@ -105,17 +218,88 @@ on VSS in the top grid (top-19, an estimate).
 - The block routes signals on M1 to M7 and leaves M8 and M9 to power, so the
   chip may not route signals over it.
 
+Reserved M6 tracks
+------------------
+
+The slice routes M1 to M6 and leaves every third M6 track open from edge to
+edge (y = 0.016 + 0.192 k um from the slice's origin). Its abstract obstructs
+the two slice tracks between each pair of reserved ones and leaves 853 of the
+2,557 M6 tracks open, exactly the reserved set (``make open-tracks``, which
+fails if any reserved track is closed). The top routes on them, and on M7,
+over the slices: the H-tree's legs to the slice clock pins and the host,
+egress and acknowledgment buses between the die's east and west pins and
+the arm. A chip may not route over the block at all, since M8 and M9 carry
+its supply.
+
 Clock tree script
 -----------------
 
-The H-tree is a script of the top's clock stage, handed over with the views.
-It finds the four slice clock pins by query and builds the tree from the
-``clk`` pin at the centre: a vertical M7 trunk along the arm to two points
-level with the slices' middles, and M6 legs to the slice clock pins on the
-reserved M6 tracks. It places the tree's buffers itself and routes the tree
-with double width and spacing. The tap arrivals lie within 15 ps of each other.
-An integrator who moves the block keeps the tree, because it depends only on
-the block's own outline.
+The H-tree is the top's clock stage, ``flow/top/htree.tcl`` (``make
+htree-top`` runs it alone on the placed database of the previous stage). It
+finds the slices as the instances of ``rde_slice``, takes the arm and the
+channel from their places, and finds the four slice clock pins as that
+block's pins on the ``clk`` net. It then builds the tree from the ``clk`` pin
+at the centre of the cross:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Setting
+   * - Root
+     - three buffers at the centre, fed by the ``clk`` pin: ``BUFx24`` for the
+       H-tree, ``BUFx16f`` for the top's own tree and ``BUFx16f`` for the
+       peer-table banks (LVT)
+   * - Trunk
+     - from the root along the arm's centre line to one tap per slice, level
+       with that slice's clock pin, on the clock layers M5 to M7
+   * - Taps and legs
+     - one ``BUFx16f`` per slice, 1 um either side of the centre line; each
+       drives a leg of equal length to its slice's M6 clock pin on the
+       reserved M6 tracks
+   * - Wires
+     - twice the layers' spacing, at their own width (the kit allows no even
+       multiple of the least M6 and M7 width)
+   * - Balance
+     - ``BUFx4`` stages ahead of the trunk or of the top's head buffer, until
+       the slices' registers (tap plus the slice's own latency from its
+       timing views) and the top's registers agree within 5 ps at FF; two
+       stages went ahead of the trunk in top-19
+   * - Banks
+     - their own branch, about 50 ps ahead of the top's registers at FF, for
+       the banks' 50 ps input hold
+   * - Kept
+     - every tree cell and net is set don't-touch for the later repairs
+
+The tap arrivals lie within 0.3 ps of each other at SS and 0.2 ps at FF in
+flat timing (top-19), against the 15 ps allowed. The latest slice register
+sees the clock 398.9 ps after the ``clk`` pin at SS and 252.0 ps after it at
+FF; the top's registers lie between 367.1 and 420.6 ps at SS. The chip's tree
+therefore only has to reach the ``clk`` pin, and the Liberty views of the
+block carry this latency. An integrator who moves the block keeps the tree,
+because it depends only on the block's own outline.
+
+Scan and test
+-------------
+
+The block has 40 scan chains, all on ``scan_in[39:0]`` and
+``scan_out[39:0]`` on the south end of the arm:
+
+=========  ===============  ===================  ==================
+Chains     Clock            Where                Flops a chain
+=========  ===============  ===================  ==================
+0 to 31    ``clk``          8 in each slice      800 or 801
+32 to 38   ``clk``          top                  2,131
+39         ``hclk``         top, AHB-Lite half   111
+=========  ===============  ===================  ==================
+
+The flops are ``SDFHx1``, which have only an inverted output, so each chain
+inverts at every stage (the shift check traces the inversions). In ``shift``
+both clocks run at 10 ns, and ``scan_en`` and ``test_mode`` are held at 1.
+``scan_en`` opens every clock gate through its test enable, and
+``test_mode`` bypasses both reset synchronizers, so the tester holds
+``rst_n`` and ``hresetn`` steady while it shifts. A load takes 2,131 shift cycles (21.3 us). No chain ends on a
+synchronizer's first stage.
 
 Estimates
 ---------
