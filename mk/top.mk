@@ -107,6 +107,31 @@ $(FLAT)/spoilt.log: $(TOP_PNR)/final.odb $(TOP_PNR)/final.spef $(FLAT)/rde_slice
 	    echo "flat timing passed on a cut slice SPEF"; exit 1; fi
 	grep 'CHECK unannotated_drivers.*FAIL' $(FLAT)/spoilt/flat_SS.log
 
+# CELL COUNTS
+# Both levels as synthesized and as placed, the cells that the layout added,
+# and the top's hold cells by path class.  The same count on a slice DEF
+# with a master that no LEF defines must fail.
+COUNTS := build/counts
+COUNT_LEFS = $(TOP_LEFS) $(foreach macro,$(MACRO_LIBS),$(PLATFORM_DIR)/lef/$(macro).lef)
+COUNT_CELLS = python3 scripts/count_cells.py $(foreach lef,$(sort $(COUNT_LEFS)),--lef $(lef)) \
+    --slice-netlist $(SLICE)/synth/synth.v --top-netlist $(TOP)/synth/synth.v --top-def $(TOP_PNR)/final.def
+COUNT_INPUTS = scripts/count_cells.py $(SLICE)/synth/synth.v $(TOP)/synth/synth.v $(SLICE_PNR)/final.odb \
+    $(TOP_PNR)/final.odb $(SLICE_LEF)
+cell-counts: $(COUNTS)/cell_counts.txt
+cell-counts-fails: $(COUNTS)/unknown_master.log
+
+$(COUNTS)/cell_counts.txt: $(COUNT_INPUTS)
+	mkdir -p $(@D)
+	$(COUNT_CELLS) --slice-def $(SLICE_PNR)/final.def > $@
+	cat $@
+
+$(COUNTS)/unknown_master.log: $(COUNT_INPUTS) tests/cases/unknown_master.py
+	mkdir -p $(COUNTS)/spoilt
+	python3 tests/cases/unknown_master.py < $(SLICE_PNR)/final.def > $(COUNTS)/spoilt/rde_slice.def
+	if $(COUNT_CELLS) --slice-def $(COUNTS)/spoilt/rde_slice.def > $@ 2>&1; then \
+	    echo "cells counted on a DEF with an unknown master"; exit 1; fi
+	grep 'unknown master' $@
+
 # GDS
 # The final DEF streamed with the kit's cells and the slice's own GDS.  The
 # memories (the peer-table banks and the slice's own) have no layout in the
@@ -185,4 +210,4 @@ runs/rde_top_routed.png: $(TOP_PNR)/routed.png
 early-top: $(TOP_PNR)/9_repair.odb
 	signoff run signoff/rde_top.toml --early $(TOP_PNR)/9_repair.def --out build/signoff-early/rde_top
 
-.PHONY: synth-top place-top top-picture slice-views top-views slice-budgets early-top htree-top groute-top route-top gds-top flat-timing flat-timing-fails
+.PHONY: cell-counts cell-counts-fails synth-top place-top top-picture slice-views top-views slice-budgets early-top htree-top groute-top route-top gds-top flat-timing flat-timing-fails
