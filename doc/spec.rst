@@ -513,6 +513,35 @@ We plan the arm at 36 to 40 um. At 36 um it offers about 2,300 vertical tracks
 on M3, M5 and M7, which leaves room for the buses over the logic. The first
 die estimate is 2 x 117 + 40 = 274 um wide and 2 x 152 + 12 = 316 um high.
 
+Size
+~~~~
+
+The estimates were 24,000 cells a slice, 15,000 in the top and about 111,000
+in all as placed. The routed levels count as below (``make cell-counts`` on
+the slice-12 and top-19 layouts, with taps, fill and decap left out and tie
+cells in; the 34 SRAMs are not cells).
+
+=========================  ========  ===========  ======
+Level                      Estimate  Synthesized  Placed
+=========================  ========  ===========  ======
+``rde_slice``, one copy    24,000    23,493       27,731
+``rde_top`` alone          15,000    29,658       47,363
+block (top and 4 slices)   111,000   123,630      158,287
+=========================  ========  ===========  ======
+
+The slice meets its estimate at synthesis, and the layout adds 18% (1,435
+hold cells, 1,789 repair buffers, 361 port buffers, 218 clock tree cells and
+357 scan repeaters and buffers). The top's planned size is corrected to about
+30,000 cells as synthesized and 47,000 as placed. Its registers set it: the
+host ingress holds four beats of 528 bits for each slice (8,448 flops), the
+host side comes to 10,644 registers with the head, skid and link registers,
+and the egress merge adds 3,323, about 15,000 registers in all where the plan
+counted 9,000. The layout then adds 17,817 cells to the top: 9,758 hold
+cells, 4,893 repair buffers, 1,538 clock tree cells, 796 port buffers and 650
+scan repeaters, with the rest remapped logic and ties. Most hold cells sit on
+scan hops and short pipeline paths between registers under different clock
+gates (runs/cell-counts.rst). Nothing was cut or added to meet an estimate.
+
 Slice placement and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
