@@ -79,31 +79,40 @@ early-top-synth: $(TOP)/synth/synth.v $(SLICE_VIEW_DIR)/rde_slice.lef $(SLICE_VI
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the slice first, then the command on each
-# level in turn and the project's own checks.  One whole sign-off run at a
-# time, since each takes most of the machine's memory.
+# level in turn under the release bars, and the project's own checks.  The
+# release bars compare the figures with runs/signoff.csv, which a whole run
+# with --record writes.  One whole sign-off run at a time, since each takes
+# most of the machine's memory.
 signoff: FORCE
 	$(MAKE) route-slice gds-slice slice-views
 	$(MAKE) route-top gds-top
-	signoff run signoff/rde_slice.toml -j 4 --out build/signoff/rde_slice
-	signoff run signoff/rde_top.toml -j 4 --out build/signoff/rde_top
+	signoff run signoff/rde_slice.toml -j 4 --release --out build/signoff/rde_slice
+	signoff run signoff/rde_top.toml -j 4 --release --out build/signoff/rde_top
 	$(MAKE) flat-timing flat-timing-fails checks
 
 # HAND-OFF VIEWS
 # The slice's abstract, GDS, Liberty by corner, netlist and SPEF, the top's
-# GDS, netlist and SPEF, and the constraints by mode of both levels.
+# GDS, abstract, Liberty, netlist and SPEF, the stand-alone constraints of
+# both levels by mode and corner with their read-back, and the H-tree stage
+# with the files it sources.
 HANDOFF := build/handoff
+HTREE_FILES := flow/top/htree.tcl flow/top/open_corners.tcl flow/top/clock_figures.tcl \
+    flow/common/corners.tcl flow/common/save.tcl tools/layout_settings.tcl
 handoff: FORCE
 	$(MAKE) slice-views gds-top top-views flat-timing
 	mkdir -p $(HANDOFF)/rde_slice $(HANDOFF)/rde_top
 	cp $(SLICE_VIEW_DIR)/rde_slice.lef $(SLICE_VIEW_DIR)/rde_slice.gds $(SLICE_VIEW_DIR)/rde_slice.v \
 	    $(SLICE_VIEW_DIR)/rde_slice_slow.lib $(SLICE_VIEW_DIR)/rde_slice_typical.lib $(SLICE_VIEW_DIR)/rde_slice_fast.lib \
-	    $(SLICE_PNR)/final.spef constraints/rde_slice_func.sdc constraints/rde_slice_shift.sdc $(HANDOFF)/rde_slice/
+	    $(SLICE_PNR)/final.spef $(HANDOFF)/rde_slice/
 	cp $(TOP)/final.gds $(HANDOFF)/rde_top/rde_top.gds
 	cp $(TOP_VIEW_DIR)/rde_top.lef $(TOP_VIEW_DIR)/rde_top_slow.lib $(TOP_VIEW_DIR)/rde_top_typical.lib \
 	    $(TOP_VIEW_DIR)/rde_top_fast.lib $(HANDOFF)/rde_top/
 	cp $(TOP_PNR)/final.v $(HANDOFF)/rde_top/rde_top.v
 	cp $(TOP_PNR)/final.spef $(HANDOFF)/rde_top/rde_top.spef
-	cp constraints/rde_top_func.sdc constraints/rde_top_shift.sdc flow/top/htree.tcl $(HANDOFF)/rde_top/
+	for file in $(HTREE_FILES); do mkdir -p $(HANDOFF)/rde_top/htree/$$(dirname $$file); cp $$file $(HANDOFF)/rde_top/htree/$$file; done
+	$(MAKE) -j 4 handoff-sdc
+	$(MAKE) -j 4 handoff-readback handoff-sram-arcs
+	$(MAKE) handoff-readback-fails
 	ls -l $(HANDOFF)/*
 
 .PHONY: ci early-top-synth signoff handoff

@@ -25,15 +25,145 @@ abstract LEF       outline, pins, obstructions     outline, pins, the bump
 Liberty            SS, TT and FF, ``func``         SS, TT and FF, ``func``
 netlist            scan stitched                   scan stitched, slices as
                                                    instances
-SPEF               one extraction                  one extraction
-SDC                ``func`` and ``shift``          ``func`` and ``shift``
-H-tree script                                      ``flow/top/htree.tcl``
+SPEF               one extraction, every corner    one extraction, every corner
+SDC                ``func`` and ``shift``, one     ``func`` and ``shift``, one
+                   file a corner, stand-alone      file a corner, stand-alone
+H-tree script                                      ``htree/flow/top/htree.tcl``
+                                                   with the files it sources
 =================  ==============================  ============================
 
 The corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each with 5% OCV.
 The block is timed flat across both levels, so the slice views are for
 reference and for an integrator who rebuilds the top. A chip needs the block
 views only.
+
+Hand-off constraints
+--------------------
+
+The project's SDCs count every port budget from the clock at one register
+near the mean clock arrival of the level's registers. Sign-off's helper finds
+that register in the layout, so an integrator's session cannot read those
+files. ``make handoff-sdc`` writes a stand-alone SDC for each level, mode and
+corner into ``build/handoff/rde_slice`` and ``build/handoff/rde_top``
+(``rde_top_func_ss.sdc``, ``rde_top_func_tt.sdc``, ``rde_top_func_ff.sdc``,
+the same for ``shift`` and for the slice). Each file is the project's SDC with
+its comments and exceptions, the clocks propagated, and the port budgets
+written as plain delays against the rising edge at the level's own clock port
+(``clk``, or ``hclk`` for the AHB-Lite ports and scan chain 39).
+
+The generator reads the routed layout in openroad, one mode and one corner a
+session as sign-off does, asks the helper for its reference register and
+reads that register's clock arrival. The timer takes a reference pin's late
+arrival for ``-max`` and its early arrival for ``-min``, and gives such paths
+no common-path credit. The plain delays are therefore:
+
+- input delay: the budget plus the reference's arrival,
+- output delay: the budget less the reference's arrival.
+
+The arrivals differ by corner, so there is one file per corner. Each file
+names its reference registers and their arrivals in its port budget section.
+In every mode and corner the generator chose the register that sign-off's own
+run chose.
+
+=========  ======  ============  ============  ============
+Level      Clock   SS (ps)       TT (ps)       FF (ps)
+=========  ======  ============  ============  ============
+rde_slice  clk     174.6/211.9   127.9/153.9   102.8/122.3
+rde_top    clk     338.9/391.8   258.4/298.9   215.3/248.8
+rde_top    hclk    54.3/64.9     40.1/47.6     32.4/38.1
+=========  ======  ============  ============  ============
+
+The table gives the early and late clock arrival at the reference register,
+the same in ``func`` and ``shift``. The top's ``func`` input budget of 470 ps
+on ``host_*`` thus becomes an input delay of 861.8 ps at SS and 718.8 ps at
+FF.
+
+In ``shift``, ``test_mode`` holds the SE pin of every ICG at 1, and OpenSTA
+then passes no rising edge through the gate. A plain session would leave the
+registers behind those gates untimed (3,596 endpoints at the slice, 24,432 at
+the top). The ``shift`` files therefore set those gates' SE to 0, with a
+comment, which times them as open gates with ENA free.
+
+Read-back
+~~~~~~~~~
+
+``make handoff-readback`` reads each hand-off SDC at SS and FF in a plain
+openroad session with nothing but the level's hand-off netlist and SPEF, the
+kit's cell views and the SRAMs' views (the top reads the slice's hand-off
+abstract and Liberty for its four slices). The run fails when a file is
+missing, when the SDC names something that does not exist, when
+``check_setup`` finds an unconstrained endpoint or a port without a delay, or
+when a loaded net has no parasitics. The asynchronous resets ``rst_n`` and
+``hresetn`` are expected exceptions. They are bounded by ``set_max_delay``
+and have no input delay, and in ``shift`` the registers that only they reach
+through the bypass have no hold check. ``make
+handoff-readback-fails`` shows the check failing on two spoilt slice SDCs,
+one without its output delays (590 outputs unconstrained) and one that names
+a port ``scan_enable``.
+
+Sign-off figures are those of ``signoff run ... --only slack`` on the same
+layouts, which gave the recorded top-19 and slice-12 figures.
+
+=========  =====  ======  ===============  ==============  ==============  =============
+Level      Mode   Corner  Setup read-back  Setup sign-off  Hold read-back  Hold sign-off
+=========  =====  ======  ===============  ==============  ==============  =============
+rde_slice  func   SS      +26.59 ps        +26.59 ps       +13.96 ps       +13.97 ps
+rde_slice  func   FF      +146.09 ps       +146.09 ps      +6.10 ps        +6.10 ps
+rde_slice  shift  SS      +7,150.59 ps     +7,150.59 ps    +13.96 ps       +13.97 ps
+rde_slice  shift  FF      +7,270.09 ps     +7,270.09 ps    +6.10 ps        +6.10 ps
+rde_top    func   SS      +28.06 ps        +28.06 ps       +9.78 ps        +9.78 ps
+rde_top    func   FF      +184.64 ps       +184.64 ps      +8.06 ps        +8.06 ps
+rde_top    shift  SS      +639.10 ps       +639.11 ps      +9.78 ps        +9.78 ps
+rde_top    shift  FF      +786.68 ps       +786.68 ps      +8.06 ps        +8.06 ps
+=========  =====  ======  ===============  ==============  ==============  =============
+
+The read-back gives sign-off's worst paths and slacks. The last digit differs
+only by rounding, because sign-off reports in ns to six places. The plain
+delays lose nothing against the reference pin, since the timer gives the
+reference's clock path no common-path credit either. The worst setup and
+hold of each level are sign-off's, +28.1 ps and +8.1 ps at the top and
++26.6 ps and +6.1 ps at the slice.
+
+Parasitics by corner
+~~~~~~~~~~~~~~~~~~~~
+
+Each level is handed over with one SPEF, which serves every corner. Sign-off
+extracts slow corners with maximum RC and fast ones with minimum RC where the
+kit has such rules, but ASAP7 has one rule set (``signoff help timing``,
+"corners, parasitics"). The kit's OpenRCX rules hold a single corner, and our
+limits name no corner of their own, so no other RC applies. In the sign-off
+runs above, sign-off extracted each level once, and its SS, TT and FF SPEF
+files are identical. Each equals our own extraction of that level apart from
+its date line.
+
+Arcs through the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs have typical views alone, so any arc of a level's Liberty view that
+an SRAM path sets is an estimate. ``make handoff-sram-arcs`` marks each arc
+of each view, in ``func``, as set by an SRAM when the worst path behind it at
+that corner starts or ends at an SRAM (at the top, also at a slice pin whose
+own arc is so marked), and as reached when an SRAM lies on a slower path of
+that arc.
+
+=========  =============  ==============  ========  ========  ========  ========================
+Level      Pin            Arc             SS        TT        FF        SRAM
+=========  =============  ==============  ========  ========  ========  ========================
+rde_slice  ``eg_ready``   setup           reached   set       set       payload banks
+rde_slice  ``eg_ready``   hold            reached   reached   set       payload banks
+rde_top    ``mac_ready``  setup           set       set       set       peer table (write enable)
+rde_top    ``mac_ready``  hold            reached   reached   reached   peer table (write enable)
+rde_top    ``clk``        minimum period  set                           peer table (read data)
+=========  =============  ==============  ========  ========  ========  ========================
+
+Every other arc has no SRAM on its paths: 1,314 of the slice's 1,316 arcs at
+every corner, and 2,040 of the top's 2,043 at SS and 2,041 at TT and FF,
+counting an arc's early and late groups once. A minimum period is judged by
+the worst register-to-register path of its clock. The clock pins'
+tree-latency and pulse-width arcs come from the clock network and the flops,
+and were not traced further. No top arc passes the slice's ``eg_ready``. The
+unregistered ``eg_ready`` and ``mac_ready`` inputs are the only ports whose
+budgets rest on an SRAM's typical view.
 
 Clocks and resets
 -----------------
@@ -300,6 +430,24 @@ both clocks run at 10 ns, and ``scan_en`` and ``test_mode`` are held at 1.
 ``test_mode`` bypasses both reset synchronizers, so the tester holds
 ``rst_n`` and ``hresetn`` steady while it shifts. A load takes 2,131 shift cycles (21.3 us). No chain ends on a
 synchronizer's first stage.
+
+What was run on the hand-off views
+----------------------------------
+
+``make handoff`` builds the views and then runs these on the hand-off files
+alone:
+
+- the read-back of every hand-off SDC at SS and FF with the level's netlist,
+  SPEF, abstract and Liberty (``make handoff-readback``), and its two
+  bad-input runs,
+- the search for Liberty arcs that an SRAM sets (``make handoff-sram-arcs``),
+- the count of open M6 tracks in the slice abstract (``make open-tracks``).
+
+The sign-off command ran on the same GDS, DEF and netlists, and flat timing
+read the same netlists and SPEF files. The following were not run: a chip
+session that places the block's abstract and times it by its Liberty views
+against a parent design, any comparison of the top's Liberty view with flat
+timing, and the H-tree script on any placement other than the block's own.
 
 Estimates
 ---------

@@ -211,3 +211,6 @@ early-top: $(TOP_PNR)/9_repair.odb
 	signoff run signoff/rde_top.toml --early $(TOP_PNR)/9_repair.def --out build/signoff-early/rde_top
 
 .PHONY: cell-counts cell-counts-fails synth-top place-top top-picture slice-views top-views slice-budgets early-top htree-top groute-top route-top gds-top flat-timing flat-timing-fails
+
+# HAND-OFF CONSTRAINTS AND THEIR READ-BACK
+include mk/handoff.mk
