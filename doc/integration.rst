@@ -194,6 +194,15 @@ Inside the block the insertion delay to slice flops is at most 595 ps and the
 skew at most 100 ps, port registers included. The Liberty views carry the
 block's clock latency, so the chip tree only has to reach the ``clk`` pin.
 
+Slice pins
+----------
+
+The slice's 972 signal pins all lie on one edge, the east edge in ``R0``,
+which faces the arm in every copy: 485 on M4 and 487 on M6, with the 256-bit
+ingress and 512-bit egress links nearest the inner corner. Its supply pins
+are M6 straps between the reserved tracks. The block's own pins and sides
+are in the table below.
+
 Port budgets
 ------------
 
@@ -343,6 +352,13 @@ on VSS in the top grid (top-19, an estimate).
 - Static IR drop within the block stays within 3% of the supply on each rail,
   1% inside the slices and 2% in the top grid. The chip's grid above the bumps
   is not part of that budget.
+- The sign-off command measures each share alone, as a static drop with
+  ideal supplies at the level's own supply pins: the slice from its 672 M6
+  pin shapes a rail (0.74% on VDD, 0.74% on VSS, slice-12), and the top from
+  its 1,650 M9 pin shapes a rail under the bumps, with each slice's cells
+  and macros drawing through the top grid (0.84% and 0.93%, top-19). Both
+  rest on the macros' stated power and the workload's activity at the
+  typical corner, so both are estimates.
 - Macro power is taken as 4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per
   register file, about 93 mW for the block's 34 macros.
 - The block routes signals on M1 to M7 and leaves M8 and M9 to power, so the
