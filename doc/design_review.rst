@@ -7,8 +7,9 @@ cases through it step by step, recomputed its budgets, and reported only
 faults that they could show with a failing case. The plan was then fixed, and
 the specification carries every fix. DR-16 and DR-17 come from a second review
 of the fixed plan, made the same way, DR-18 and DR-19 from the review of
-changes made while the slice was built, and DR-20 to DR-22 from the top's
-first whole sign-off run.
+changes made while the slice was built, DR-20 to DR-22 from the top's
+first whole sign-off run, and DR-23 from the mutants that no test caught
+after RTL freeze.
 
 Bench runs are named by their ``+test`` argument.
 
@@ -214,3 +215,13 @@ Bench runs are named by their ``+test`` argument.
        edge after the reset input is first seen low. The interface states the
        new timing and the transfers that the reset discards.
      - top sign-off crossings, ``+test=reset_core``, ``+test=reset_fabric``
+   * - DR-23
+     - None at the ports. The reset of ``u_ctx_complete.reported`` can be lost
+       with no change at any output, because the bits are read only while
+       their context is pending and every fence or quiet clears them as it
+       becomes pending. The logic serves no observable function.
+     - none
+     - The reset is kept, so the bits are known from reset in four-state runs
+       and for debug, at the cost of 128 flop resets.
+     - sequential equivalence proof of the mutant at the ``ctx_complete``
+       ports (``make prove-mutants``, runs/mutants-survivors.rst)

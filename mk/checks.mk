@@ -10,7 +10,8 @@ MACRO_MODELS := $(wildcard rtl/models/fake*.sv)
 CELL_MODELS := $(CHECKS)/cells.v
 
 .PHONY: checks scan-shift-slice scan-shift-top xreset-top xreset-top-netlist xreset-slice \
-        scan-shift-fails scan-shift-top-fails xreset-slice-fails xreset-top-fails
+        scan-shift-fails scan-shift-top-fails xreset-slice-fails xreset-top-fails \
+        counter-carry counter-carry-fails store-latency-fails prove-mutants prove-mutants-fails
 
 # CELL MODELS
 # A run-time copy of the kit's models with every threshold flavour.
@@ -139,11 +140,62 @@ open-tracks-fails: $(SLICE_VIEW_DIR)/rde_slice.lef scripts/open_tracks.py
 	! python3 scripts/open_tracks.py $(CHECKS)/closed_track/rde_slice.lef
 	@echo "OPEN TRACKS FAILS PASS: the closed reserved track is caught"
 
+# COUNTER CARRY
+# The slice's ACK_STALE and ACK_RETIRED counters are preset below each power of
+# two and take one stale word, on the RTL and on a copy whose stale counter
+# reads bit 29 as 0, which must fail.
+SLICE_MODELS := $(filter-out $(SLICE_RTL),$(wildcard rtl/models/*.sv))
+
+counter-carry:
+	mkdir -p $(CHECKS)/rtl
+	@$(call simulate_check,counter_carry_slice_tb,$(SLICE_MODELS) $(SLICE_RTL) tb/counter_carry_slice_tb.sv,, \
+	    $(CHECKS)/rtl/counter_carry.log,CARRY)
+
+counter-carry-fails:
+	mkdir -p $(CHECKS)/rtl_stale_bit29
+	python3 tests/cases/stale_bit29.py < rtl/slice/slice_regs.sv > $(CHECKS)/rtl_stale_bit29/slice_regs.sv
+	@! $(call simulate_check,counter_carry_slice_tb,$(SLICE_MODELS) $(filter-out rtl/slice/slice_regs.sv,$(SLICE_RTL)) \
+	    $(CHECKS)/rtl_stale_bit29/slice_regs.sv tb/counter_carry_slice_tb.sv,,$(CHECKS)/rtl_stale_bit29/counter_carry.log,CARRY)
+	grep -q '^CARRY FAIL: from 1fffffff one stale word reads ACK_STALE 00000000' $(CHECKS)/rtl_stale_bit29/counter_carry.log
+	@echo "COUNTER CARRY FAILS PASS: the stale counter without bit 29 is caught"
+
+# STORE LATENCY
+# The ack_latency run times a store through an idle engine.  A copy of
+# dest_pipe whose store waits for its turn although no acknowledgment waits
+# must fail it by one cycle.
+store-latency-fails:
+	mkdir -p $(CHECKS)/rtl_store_turn
+	python3 tests/cases/store_waits_turn.py < rtl/slice/dest_pipe.sv > $(CHECKS)/rtl_store_turn/dest_pipe.sv
+	@! $(call simulate_check,$(BENCH_TOP),$(MODEL_FILES) $(filter-out rtl/slice/dest_pipe.sv,$(TOP_RTL)) \
+	    $(CHECKS)/rtl_store_turn/dest_pipe.sv $(BENCH_FILES),+test=ack_latency +seed=2 +period_ns=0.941, \
+	    $(CHECKS)/rtl_store_turn/ack_latency.log,BENCH)
+	grep -q 'store latency, slice 0: 20 cycles from host port to MAC port, expected 19' \
+	    $(CHECKS)/rtl_store_turn/ack_latency.log
+	@echo "STORE LATENCY FAILS PASS: the store that waits for its turn is caught"
+
+# MUTANT PROOFS
+# Mutants that no port shows are proved equal to the RTL, and a mutant that
+# the bench catches must fail the same proof.
+PROVED_MUTANTS := top-99
+
+prove-mutants:
+	@failed=""; \
+	for mutant in $(PROVED_MUTANTS); do \
+	    python3 scripts/prove_mutant.py $$mutant --out $(CHECKS)/prove || failed="$$failed $$mutant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "PROVE MUTANTS FAIL:$$failed"; exit 1; fi
+
+prove-mutants-fails:
+	! python3 scripts/prove_mutant.py slice-17 --depth 12 --timeout 900 --out $(CHECKS)/prove
+	grep -q "was asserted in frame" $(CHECKS)/prove/slice-17/bmc.log
+	@echo "PROVE MUTANTS FAILS PASS: the caught mutant slice-17 fails the proof"
+
 # ALL
 # Every check runs, and the target fails if any did.
 CHECK_TARGETS := scan-shift-slice scan-shift-top xreset-top xreset-top-netlist xreset-slice \
                  scan-shift-fails scan-shift-top-fails xreset-slice-fails xreset-top-fails \
-                 open-tracks open-tracks-fails
+                 open-tracks open-tracks-fails counter-carry counter-carry-fails store-latency-fails \
+                 prove-mutants prove-mutants-fails
 
 checks: FORCE
 	@failed=""; \

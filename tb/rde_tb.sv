@@ -1318,19 +1318,55 @@ module rde_tb;
       worst = latency;
   endtask
 
+  // STORE LATENCY
+  // A one-beat store into an idle engine, from the clk edge that takes its beat at the host port
+  // to the edge that takes its beat at the MAC port. No acknowledgment waits in the slice, so the
+  // store leaves arbitration in the cycle after its row is written. Each slice gets two stores,
+  // and only the second is timed, because the first may spend a cycle turning its egress half's
+  // owner register from the other slice.
+  localparam longint STORE_LATENCY = 19;
+
+  task automatic store_latency(input int dests[$]);
+    foreach (dests[i]) begin
+      for (int trial = 0; trial < 2; trial++) begin
+        int seq_end = model.nxt[dests[i]] + 1;
+        longint sent = -1;
+        wait_cycles(40);
+        egress_logging = 1;
+        egress_log.delete();
+        stream.send_store(dests[i], 5, 1);
+        wait_sent(dests[i], seq_end, 200, "store latency");
+        foreach (egress_log[j])
+          if (egress_log[j].dest == dests[i] && !egress_log[j].retx)
+            sent = egress_log[j].cycle;
+        egress_logging = 0;
+        if (trial == 1) begin
+          $display("store latency, slice %0d: %0d cycles", dests[i] % 4, sent - host_first_taken_cycle);
+          if (sent - host_first_taken_cycle != STORE_LATENCY)
+            fail($sformatf("store latency, slice %0d: %0d cycles from host port to MAC port, expected %0d",
+                           dests[i] % 4, sent - host_first_taken_cycle, STORE_LATENCY));
+        end
+      end
+    end
+    drain(1000, "store latency");
+  endtask
+
   task automatic test_ack_latency();
     int full[4] = '{0, 4, 8, 12};
     int waiting[4] = '{16, 20, 24, 28};
     int dests[$] = '{0, 4, 8, 12, 16, 20, 24, 28};
+    int lone[$] = '{spread_dest(0, 60), spread_dest(1, 60), spread_dest(2, 60), spread_dest(3, 60)};
     longint worst = 0;
     longint taken_before;
     bring_up();
     write_peers(dests);
+    write_peers(lone);
     set_timers(0, 0);
+    set_ctrl(run_gen, 1);
+    store_latency(lone);
     fabric_auto_ack = 0;
     fabric_delay_min = 10;
     fabric_delay_max = 10;
-    set_ctrl(run_gen, 1);
     for (int i = 0; i < 64; i++)
       stream.send_store(full[i % 4], i % CONTEXTS, 1);
     for (int d = 0; d < 4; d++)
