@@ -1458,6 +1458,7 @@ module rde_tb;
              model.total_stores, fabric_dropped, fabric_duplicated, model.total_retx, model.late_retx);
     if (model.total_retx < fabric_dropped)
       fail("fewer retransmissions than lost packets");
+    timer_every_slot();
   endtask
 
   // RING CASES
@@ -1587,6 +1588,7 @@ module rde_tb;
     fast_positions();
     drain(3000, "fast retransmission");
     audit("fast retransmission");
+    full_window_word_pairs();
   endtask
 
   // FAST RETRANSMISSION AT EVERY RING POSITION
@@ -1866,6 +1868,8 @@ module rde_tb;
     back_to_back_words();
     drain(3000, "back-to-back words");
     malformed_input();
+    beyond_at_nxt();
+    refill_after_oldest();
     audit("acknowledgment rules");
   endtask
 
@@ -2098,6 +2102,9 @@ module rde_tb;
     drain(3000, "backpressure");
     $display("exhaustion: %0d packets went out after their acknowledgment, before their first transmission",
              model.late_first);
+    queued_release_all_slots();
+    queued_fast_retransmissions();
+    released_during_retransmission();
     audit("exhaustion");
   endtask
 
@@ -2253,9 +2260,575 @@ module rde_tb;
     host_offer_permille = 1000;
     full_pool_commands();
     drain(4000, "full pool");
+    command_slot_sweep();
+    command_phase_sweep();
     audit("fence");
     $display("fence: %0d completions; worst %0d cycles from the last acknowledgment, %0d for an idle context; %0d beats taken behind a held command",
              model.total_done, model.worst_done_after_ack, model.worst_done_empty, skid_worst);
+  endtask
+
+  // DIRECTED CORNERS
+  // One PEER_LO write, then PEER_HI of every peer, which takes its low half from the staging
+  // register. The entries are fixed, so the run's random stream is left as it was.
+  task automatic write_peers_staged(input int dests[$]);
+    bit [31:0] low;
+    for (int i = 0; i < 5; i++)
+      low[6*i +: 6] = 6'(11 + 13 * i);
+    low[31:30] = 2'b01;
+    reg_write(PEER_BASE + 16'(8 * dests[0]), low);
+    model.peer_stage = low;
+    foreach (dests[i]) begin
+      bit [31:0] high = {16'(16'h5A00 + dests[i]), 16'(16'h0C71 + 16'(7 * dests[i]))};
+      reg_write(PEER_BASE + 16'(8 * dests[i]) + 16'h4, high);
+      model.peer[dests[i]] = {high, model.peer_stage};
+      model.peer_valid[dests[i]] = 1;
+    end
+  endtask
+
+  // Quiets of all 32 contexts arrive while each context has one store in flight in every slice,
+  // each on a slot of its own. The first round uses slots 0 to 31. In the second, fillers take
+  // slots 0 to 31 and are acknowledged before the quiets, so the stores sit on slots 32 to 63.
+  task automatic command_slot_sweep();
+    int dests[SLICES][4];
+    int all_dests[$];
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 4; k++) begin
+        dests[s][k] = spread_dest(s, 112 + k);
+        all_dests.push_back(dests[s][k]);
+        fabric_mute[dests[s][k]] = 1;
+      end
+    write_peers_staged(all_dests);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        for (int i = 0; i < 32; i++)
+          for (int s = 0; s < SLICES; s++)
+            stream.send_store(dests[s][2 + i % 2], 0, 1);
+      for (int c = 0; c < CONTEXTS; c++)
+        for (int s = 0; s < SLICES; s++)
+          stream.send_store(dests[s][c % 2], c, 1);
+      wait_host_idle(2000, "command slots");
+      foreach (all_dests[i])
+        wait_sent(all_dests[i], model.nxt[all_dests[i]], 2000, "command slots");
+      if (round == 1) begin
+        for (int s = 0; s < SLICES; s++)
+          for (int k = 2; k < 4; k++)
+            ack_fifo.push_back(cum_word(dests[s][k], model.nxt[dests[s][k]]));
+        wait_acks_taken(200);
+        wait_cycles(20);
+      end
+
+      // an early completion is reported by the model
+      for (int c = 0; c < CONTEXTS; c++)
+        stream.send_command(OP_QUIET, c);
+      wait_host_idle(200, "command slots");
+      wait_cycles(80);
+      if (model.pending_cmds() != CONTEXTS)
+        fail($sformatf("command slots, round %0d: %0d of %0d quiets pending with every store unacknowledged", round,
+                       model.pending_cmds(), CONTEXTS));
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < 2; k++)
+          ack_fifo.push_back(cum_word(dests[s][k], model.nxt[dests[s][k]]));
+      wait_commands(1000, "command slots");
+    end
+    foreach (all_dests[i]) begin
+      fabric_mute[all_dests[i]] = 0;
+      remote.cum[all_dests[i]] = model.nxt[all_dests[i]];
+      remote.got[all_dests[i]] = 0;
+    end
+  endtask
+
+  // A fast retransmission of slot p waits in the slice's transmit pipeline behind first
+  // transmissions while mac_ready is low, and the acknowledgment of its packet frees slot p
+  // meanwhile. Every other slot is in use, so a store that follows takes slot p if the slot comes
+  // back before the read ends, and its payload then goes out under the old header. The number of
+  // first transmissions ahead moves the retransmission along the pipeline. The egress merge lets
+  // one more packet of slices 1 and 3 through before mac_ready stops it, so with three ahead in
+  // slices 0 and 2 and two in slices 1 and 3 the retransmission waits in the metadata stage, and
+  // there slot p takes every value.
+  task automatic released_during_retransmission();
+    int fillers[SLICES][4];
+    int spare[SLICES];
+    int lost[$];
+    int blocker[SLICES];
+    int later[SLICES];
+    int all_dests[$];
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        fillers[s][k] = spread_dest(s, 84 + k);
+        all_dests.push_back(fillers[s][k]);
+      end
+      spare[s] = spread_dest(s, 88);
+      lost.push_back(spread_dest(s, 89));
+      blocker[s] = spread_dest(s, 90);
+      later[s] = spread_dest(s, 91);
+      all_dests.push_back(spare[s]);
+      all_dests.push_back(lost[s]);
+      all_dests.push_back(blocker[s]);
+      all_dests.push_back(later[s]);
+    end
+    write_peers_staged(all_dests);
+    set_timers(0, 1);
+    for (int trial = 0; trial < 22; trial++) begin
+      int ahead[SLICES];
+      int slot[SLICES];
+      int base[SLICES];
+      foreach (all_dests[i])
+        fabric_mute[all_dests[i]] = 1;
+      for (int s = 0; s < SLICES; s++) begin
+        ahead[s] = (trial < 6) ? trial : 3 - s % 2;
+        slot[s] = (trial < 6) ? 24 + 12 * s : 4 * (trial - 6) + s;
+        base[s] = model.nxt[lost[s]];
+      end
+
+      // Slots are taken lowest first. The lost packet takes slot p and fillers every other slot,
+      // the lowest of them from a spare destination whose acknowledgment makes room for the two
+      // packets after the lost one and for the first transmissions ahead. The second of those is
+      // selectively acknowledged, so the first holds una once the lost packet is acknowledged,
+      // and no slot but p comes free.
+      for (int i = 0; i < SLOTS; i++)
+        for (int s = 0; s < SLICES; s++)
+          if (i == slot[s])
+            stream.send_store(lost[s], 5, 4);
+          else if (i - (i > slot[s] ? 1 : 0) <= ahead[s] + 1)
+            stream.send_store(spare[s], 5, 1);
+          else
+            stream.send_store(fillers[s][i % 4], 5, 1);
+      wait_host_idle(2000, "release during retransmission");
+      foreach (all_dests[i])
+        wait_sent(all_dests[i], model.nxt[all_dests[i]], 2000, "release during retransmission");
+      foreach (spare[s])
+        ack_fifo.push_back(cum_word(spare[s], model.nxt[spare[s]]));
+      wait_acks_taken(100);
+      wait_cycles(12);
+      fill_dests(lost, 2, 5, "release during retransmission");
+
+      mac_ready_permille = 0;
+      wait_cycles(2);
+      for (int i = 0; i < 5; i++)
+        foreach (blocker[s])
+          if (i < ahead[s])
+            stream.send_store(blocker[s], 5, 4);
+      wait_host_idle(500, "release during retransmission");
+      wait_cycles(40);
+      foreach (lost[s])
+        ack_fifo.push_back(cum_word(lost[s], base[s], 32'h2));
+      wait_acks_taken(100);
+      wait_cycles(20);
+      foreach (lost[s])
+        ack_fifo.push_back(cum_word(lost[s], base[s] + 1));
+      wait_acks_taken(100);
+      wait_cycles(4);
+      foreach (later[s])
+        stream.send_store(later[s], 5, 4);
+      wait_cycles(80);
+      mac_ready_permille = 1000;
+
+      wait_cycles(200);
+      foreach (all_dests[i]) begin
+        fabric_mute[all_dests[i]] = 0;
+        ack_all_sent(all_dests[i]);
+      end
+      drain(3000, "release during retransmission");
+    end
+    set_timers(0, 0);
+  endtask
+
+  // A selective bit at nxt, in a word that meets no other operation of its destination in the
+  // slice, marks nothing. The store that takes that position next stays in flight until it is
+  // acknowledged, so a quiet of its context waits. The rounds move nxt twice over every ring
+  // position, the second time over positions that were released before.
+  task automatic beyond_at_nxt();
+    int dests[$];
+    for (int s = 0; s < SLICES; s++)
+      dests.push_back(spread_dest(s, 22));
+    write_peers_staged(dests);
+    foreach (dests[s])
+      fabric_mute[dests[s]] = 1;
+    for (int round = 0; round < 2 * WINDOW; round++) begin
+      int base[SLICES];
+      int ctx = 24 + round % 8;
+      if (round % WINDOW == WINDOW / 2) begin
+        fill_dests(dests, 1, 2, "beyond at nxt");
+        foreach (dests[s])
+          ack_fifo.push_back(cum_word(dests[s], model.nxt[dests[s]]));
+        wait_acks_taken(100);
+      end
+      foreach (dests[s])
+        base[s] = model.nxt[dests[s]];
+      fill_dests(dests, 1, 2, "beyond at nxt");
+      wait_cycles(8);
+      foreach (dests[s])
+        ack_fifo.push_back(cum_word(dests[s], base[s], 32'h1));
+      wait_acks_taken(100);
+      wait_cycles(12);
+      fill_dests(dests, 1, ctx, "beyond at nxt");
+      wait_cycles(8);
+      foreach (dests[s])
+        ack_fifo.push_back(cum_word(dests[s], base[s] + 1));
+      wait_acks_taken(100);
+      stream.send_command(OP_QUIET, ctx);
+      wait_cycles(60);
+      foreach (dests[s])
+        ack_fifo.push_back(cum_word(dests[s], base[s] + 2));
+      wait_commands(200, "beyond at nxt");
+    end
+    foreach (dests[s]) begin
+      fabric_mute[dests[s]] = 0;
+      remote.cum[dests[s]] = model.nxt[dests[s]];
+      remote.got[dests[s]] = 0;
+    end
+  endtask
+
+  // Two words of one destination in consecutive cycles on a full window. The first leaves una
+  // where it is and the second acknowledges the whole window, so every slot must come back. One
+  // more store a round moves una over every ring position.
+  task automatic full_window_word_pairs();
+    int dests[$];
+    for (int s = 0; s < SLICES; s++)
+      dests.push_back(spread_dest(s, 124));
+    write_peers_staged(dests);
+    foreach (dests[s])
+      fabric_mute[dests[s]] = 1;
+    for (int shift = 0; shift < WINDOW; shift++) begin
+      fill_dests(dests, 1, 3, "word pairs");
+      foreach (dests[s])
+        ack_fifo.push_back(cum_word(dests[s], model.nxt[dests[s]]));
+      wait_acks_taken(200);
+      fill_dests(dests, WINDOW, 3, "word pairs");
+      wait_cycles(8);
+      foreach (dests[s]) begin
+        ack_fifo.push_back(cum_word(dests[s], model.una[dests[s]], (shift % 2) ? 32'h2 : 32'h0));
+        ack_fifo.push_back(cum_word(dests[s], model.nxt[dests[s]]));
+      end
+      wait_acks_taken(200);
+      wait_cycles(12);
+    end
+    foreach (dests[s])
+      reg_check(slice_reg(s, SLICE_SLOTS_FREE), SLOTS, 32'h7F, "word pairs: SLOTS_FREE after every window was acknowledged");
+    foreach (dests[s]) begin
+      fabric_mute[dests[s]] = 0;
+      remote.cum[dests[s]] = model.nxt[dests[s]];
+      remote.got[dests[s]] = 0;
+    end
+    drain(2000, "word pairs");
+    audit("word pairs");
+  endtask
+
+  // SACK_BEYOND of one slice counted past 2^14, one word a cycle to an idle destination.
+  task automatic sack_beyond_count();
+    int dest = spread_dest(3, 125);
+    int words = 16400;
+    for (int i = 0; i < words; i++)
+      ack_fifo.push_back(cum_word(dest, model.nxt[dest], 32'h1));
+    wait_acks_taken(words + 200);
+    wait_cycles(12);
+    reg_check(slice_reg(3, SLICE_SACK_BEYOND), model.sack_beyond[3], '1, "SACK_BEYOND after 16,400 counted words");
+  endtask
+
+  // After a core reset every destination has its whole window, so while a run of acknowledgments
+  // holds a slice's stores back, six stores of one destination are admitted, as many as the
+  // store list holds, and take six payload slots. Two stores of another destination go ahead to
+  // fill the slice's acknowledgment queue, whose words alternate between counted and plain. Once
+  // the run ends, exactly W of the destination's 17 stores go out. Every local destination is
+  // tried once, in a slice that turns with it, before any other operation reaches it, and the
+  // first of them had a full window when the reset came.
+  task automatic admission_after_reset();
+    int flood[SLICES];
+    int ahead[SLICES];
+    int all_dests[$];
+    bit [31:0] value;
+    for (int s = 0; s < SLICES; s++) begin
+      flood[s] = 4 * ((s + 1) % 4) + s;
+      ahead[s] = 4 * ((s + 1) % 4 + 4) + s;
+      all_dests.push_back(ahead[s]);
+    end
+    for (int local_dest = 0; local_dest < 128; local_dest++)
+      all_dests.push_back(4 * local_dest + local_dest % 4);
+    write_peers_staged(all_dests);
+    foreach (all_dests[i])
+      fabric_mute[all_dests[i]] = 1;
+    fill_dests('{all_dests[SLICES]}, WINDOW, 7, "admission after reset");
+    core_reset_pulse(16, 0.2);
+    wait_cycles(10);
+    restart_engine();
+    set_ctrl(run_gen, 1);
+
+    for (int local_dest = 0; local_dest < 128; local_dest++) begin
+      int s = local_dest % 4;
+      int dest = 4 * local_dest + s;
+      int words = 0;
+      bit holding = 1;
+      fork
+        while (holding) begin
+          if (ack_fifo.size() < 4) begin
+            ack_fifo.push_back(cum_word(flood[s], model.nxt[flood[s]], 32'(words % 2)));
+            words++;
+          end
+          @(negedge clk);
+        end
+        begin
+          wait_cycles(4);
+          for (int i = 0; i < 2; i++)
+            stream.send_store(ahead[s], 7, 1);
+          for (int i = 0; i <= WINDOW; i++)
+            stream.send_store(dest, 7, 1);
+          wait_cycles(24);
+          reg_read(slice_reg(s, SLICE_SLOTS_FREE), value);
+          holding = 0;
+        end
+      join
+      if (value[6:0] != SLOTS - 8)
+        fail($sformatf("admission after reset: dest %0d (slice %0d local %0d) held back with SLOTS_FREE %0d, expected %0d",
+                       dest, s, local_dest, value[6:0], SLOTS - 8));
+      wait_sent(dest, WINDOW, 500, "admission after reset");
+      wait_sent(ahead[s], model.nxt[ahead[s]], 500, "admission after reset");
+      wait_cycles(16);
+      if (model.sent_next[dest] != WINDOW)
+        fail($sformatf("admission after reset: dest %0d sent %0d packets with none acknowledged", dest,
+                       model.sent_next[dest]));
+      ack_all_sent(dest);
+      ack_all_sent(ahead[s]);
+      wait_sent(dest, WINDOW + 1, 200, "admission after reset");
+      ack_all_sent(dest);
+      wait_acks_taken(200);
+      wait_cycles(12);
+    end
+    foreach (all_dests[i])
+      fabric_mute[all_dests[i]] = 0;
+    drain(2000, "admission after reset");
+    for (int s = 0; s < SLICES; s++)
+      reg_check(slice_reg(s, SLICE_SACK_BEYOND), model.sack_beyond[s], '1, "admission after reset: SACK_BEYOND");
+  endtask
+
+  // Quiets of all 32 contexts, each with one store in flight in one slice, start at each of 32
+  // phases of the cycle count, so that every context's command meets each step of a slice's walk
+  // over the contexts.
+  task automatic command_phase_sweep();
+    int dests[SLICES][2];
+    int all_dests[$];
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 2; k++) begin
+        dests[s][k] = spread_dest(s, 116 + k);
+        all_dests.push_back(dests[s][k]);
+        fabric_mute[dests[s][k]] = 1;
+      end
+    write_peers_staged(all_dests);
+    for (int phase = 0; phase < 32; phase++) begin
+      int s = phase % SLICES;
+      for (int c = 0; c < CONTEXTS; c++)
+        stream.send_store(dests[s][c % 2], c, 1);
+      wait_host_idle(500, "command phases");
+      for (int k = 0; k < 2; k++)
+        wait_sent(dests[s][k], model.nxt[dests[s][k]], 500, "command phases");
+      while (cycle % 32 != phase)
+        @(negedge clk);
+      for (int c = 0; c < CONTEXTS; c++)
+        stream.send_command(OP_QUIET, c);
+      wait_host_idle(200, "command phases");
+      wait_cycles(60);
+      if (model.pending_cmds() != CONTEXTS)
+        fail($sformatf("command phases, phase %0d: %0d of %0d quiets pending with every store unacknowledged", phase,
+                       model.pending_cmds(), CONTEXTS));
+      for (int k = 0; k < 2; k++)
+        ack_fifo.push_back(cum_word(dests[s][k], model.nxt[dests[s][k]]));
+      wait_commands(1000, "command phases");
+    end
+    foreach (all_dests[i]) begin
+      fabric_mute[all_dests[i]] = 0;
+      remote.cum[all_dests[i]] = model.nxt[all_dests[i]];
+      remote.got[all_dests[i]] = 0;
+    end
+  endtask
+
+  // A full window whose oldest packet is acknowledged takes one store on the ring position just
+  // released. That store stays in flight when every packet before it is acknowledged, so a quiet
+  // of its context waits. The rounds move the position over the ring.
+  task automatic refill_after_oldest();
+    int dests[$];
+    for (int s = 0; s < SLICES; s++)
+      dests.push_back(spread_dest(s, 23));
+    write_peers_staged(dests);
+    foreach (dests[s])
+      fabric_mute[dests[s]] = 1;
+    for (int round = 0; round < WINDOW; round++) begin
+      int base[SLICES];
+      int ctx = 24 + round % 8;
+      foreach (dests[s])
+        base[s] = model.nxt[dests[s]];
+      fill_dests(dests, WINDOW, 2, "refill after the oldest");
+      wait_cycles(8);
+      foreach (dests[s])
+        ack_fifo.push_back(cum_word(dests[s], base[s] + 1));
+      wait_acks_taken(100);
+      wait_cycles(8);
+      fill_dests(dests, 1, ctx, "refill after the oldest");
+      wait_cycles(8);
+      foreach (dests[s])
+        ack_fifo.push_back(cum_word(dests[s], base[s] + WINDOW));
+      wait_acks_taken(100);
+      stream.send_command(OP_QUIET, ctx);
+      wait_cycles(60);
+      foreach (dests[s])
+        ack_fifo.push_back(cum_word(dests[s], base[s] + WINDOW + 1));
+      wait_commands(200, "refill after the oldest");
+    end
+    foreach (dests[s]) begin
+      fabric_mute[dests[s]] = 0;
+      remote.cum[dests[s]] = model.nxt[dests[s]];
+      remote.got[dests[s]] = 0;
+    end
+  endtask
+
+  // Every payload slot of every slice holds a packet that the fabric loses, and the timer must
+  // resend each one: first with all 64 unacknowledged, then with every third slot selectively
+  // acknowledged, which the timer must leave alone.
+  task automatic timer_every_slot();
+    int dests[SLICES][4];
+    int all_dests[$];
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 4; k++) begin
+        dests[s][k] = spread_dest(s, 92 + k);
+        all_dests.push_back(dests[s][k]);
+      end
+    write_peers_staged(all_dests);
+    for (int trial = 0; trial < 2; trial++) begin
+      int base[SLICES][4];
+      set_timers(0, 0);
+      foreach (all_dests[i])
+        fabric_mute[all_dests[i]] = 1;
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < 4; k++)
+          base[s][k] = model.nxt[dests[s][k]];
+      for (int i = 0; i < SLOTS; i++)
+        for (int s = 0; s < SLICES; s++)
+          stream.send_store(dests[s][i % 4], 6, 1);
+      wait_host_idle(2000, "timer on every slot");
+      foreach (all_dests[i])
+        wait_sent(all_dests[i], model.nxt[all_dests[i]], 2000, "timer on every slot");
+      if (trial == 1) begin
+        for (int s = 0; s < SLICES; s++)
+          for (int k = 0; k < 4; k++) begin
+            bit [31:0] sack = 0;
+            for (int j = 1; j < WINDOW; j++)
+              sack[j - 1] = ((4 * j + k) % 3 == 1);
+            ack_fifo.push_back(cum_word(dests[s][k], base[s][k], sack));
+          end
+        wait_acks_taken(100);
+        wait_cycles(12);
+      end
+      set_timers(32, 0);
+      wait_cycles(1500);
+      set_timers(0, 0);
+      wait_cycles(100);
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < 4; k++)
+          for (int j = 0; j < WINDOW; j++) begin
+            int sent = count_transmissions(dests[s][k], base[s][k] + j);
+            bit skipped = (trial == 1) && j > 0 && ((4 * j + k) % 3 == 1);
+            if (skipped && sent != 1)
+              fail($sformatf("timer on every slot, trial %0d: dest %0d seq %0d, selectively acknowledged, sent %0d times",
+                             trial, dests[s][k], base[s][k] + j, sent));
+            if (!skipped && sent < 2)
+              fail($sformatf("timer on every slot, trial %0d: dest %0d seq %0d, lost, sent %0d times", trial, dests[s][k],
+                             base[s][k] + j, sent));
+          end
+      foreach (all_dests[i]) begin
+        fabric_mute[all_dests[i]] = 0;
+        ack_all_sent(all_dests[i]);
+      end
+      drain(3000, "timer on every slot");
+    end
+    audit("timer on every slot");
+  endtask
+
+  // Every slot of every slice is acknowledged while its packet still waits behind mac_ready, so
+  // each slot returns once its packet has been read, and all 64 must come back.
+  task automatic queued_release_all_slots();
+    int dests[SLICES][4];
+    int all_dests[$];
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 4; k++) begin
+        dests[s][k] = spread_dest(s, 92 + k);
+        all_dests.push_back(dests[s][k]);
+        fabric_mute[dests[s][k]] = 1;
+      end
+    write_peers_staged(all_dests);
+    mac_ready_permille = 0;
+    for (int i = 0; i < SLOTS; i++)
+      for (int s = 0; s < SLICES; s++)
+        stream.send_store(dests[s][i % 4], 8, 1);
+    wait_host_idle(2000, "queued release");
+    wait_cycles(100);
+    foreach (all_dests[i])
+      ack_fifo.push_back(cum_word(all_dests[i], model.nxt[all_dests[i]]));
+    wait_acks_taken(100);
+    wait_cycles(20);
+    mac_ready_permille = 1000;
+    foreach (all_dests[i]) begin
+      fabric_mute[all_dests[i]] = 0;
+      remote.cum[all_dests[i]] = model.nxt[all_dests[i]];
+      remote.got[all_dests[i]] = 0;
+    end
+    drain(3000, "queued release");
+    for (int s = 0; s < SLICES; s++)
+      reg_check(slice_reg(s, SLICE_SLOTS_FREE), SLOTS, 32'h7F, "queued release: SLOTS_FREE once every packet was read");
+  endtask
+
+  // With mac_ready low and the transmit pipeline full, one to four fast retransmissions of a
+  // slice wait in its retransmit queue together. Each must go out once mac_ready returns.
+  task automatic queued_fast_retransmissions();
+    int lost[$];
+    int blocker[$];
+    int all_dests[$];
+    int base[$];
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 4; k++)
+        lost.push_back(spread_dest(s, 96 + k));
+      blocker.push_back(spread_dest(s, 100));
+    end
+    all_dests = lost;
+    foreach (blocker[i])
+      all_dests.push_back(blocker[i]);
+    write_peers_staged(all_dests);
+    set_timers(0, 1);
+    for (int count = 1; count <= 4; count++) begin
+      foreach (lost[i])
+        fabric_mute[lost[i]] = 1;
+      foreach (blocker[i])
+        fabric_mute[blocker[i]] = 1;
+      base.delete();
+      foreach (lost[i])
+        base.push_back(model.nxt[lost[i]]);
+      fill_dests(lost, 2, 9, "queued fast retransmissions");
+      mac_ready_permille = 0;
+      wait_cycles(2);
+      for (int i = 0; i < 4; i++)
+        foreach (blocker[s])
+          stream.send_store(blocker[s], 9, 4);
+      wait_host_idle(500, "queued fast retransmissions");
+      wait_cycles(40);
+      foreach (lost[i])
+        if (i % 4 < count)
+          ack_fifo.push_back(cum_word(lost[i], base[i], 32'h1));
+      wait_acks_taken(100);
+      wait_cycles(20);
+      mac_ready_permille = 1000;
+      wait_cycles(200);
+      foreach (lost[i])
+        if (i % 4 < count && count_transmissions(lost[i], base[i]) != 2)
+          fail($sformatf("queued fast retransmissions, %0d queued: dest %0d seq %0d sent %0d times, expected 2", count,
+                         lost[i], base[i], count_transmissions(lost[i], base[i])));
+      foreach (lost[i]) begin
+        fabric_mute[lost[i]] = 0;
+        ack_all_sent(lost[i]);
+      end
+      foreach (blocker[i]) begin
+        fabric_mute[blocker[i]] = 0;
+        ack_all_sent(blocker[i]);
+      end
+      drain(3000, "queued fast retransmissions");
+    end
+    set_timers(0, 0);
   endtask
 
   // AHB-LITE AND THE PEER TABLE
@@ -2434,6 +3007,7 @@ module rde_tb;
     for (int i = 0; i < 8; i++)
       stream.send_store(active[i % 2], 1, 2);
     drain(3000, "peer rewrite");
+    sack_beyond_count();
     audit("ahb");
   endtask
 
@@ -2755,6 +3329,7 @@ module rde_tb;
     feed_random(dests, cycle + 800);
     drain(3000, "core reset end");
     audit("core reset end");
+    admission_after_reset();
   endtask
 
   // FABRIC RESET, BOTH RESETS TOGETHER
