@@ -86,8 +86,8 @@ early-top-synth: $(TOP)/synth/synth.v $(SLICE_VIEW_DIR)/rde_slice.lef $(SLICE_VI
 signoff: FORCE
 	$(MAKE) route-slice gds-slice slice-views
 	$(MAKE) route-top gds-top
-	signoff run signoff/rde_slice.toml -j 4 --release --out build/signoff/rde_slice
-	signoff run signoff/rde_top.toml -j 4 --release --out build/signoff/rde_top
+	signoff run signoff/rde_slice.toml -j 8 --release --out build/signoff/rde_slice
+	signoff run signoff/rde_top.toml -j 8 --release --out build/signoff/rde_top
 	$(MAKE) flat-timing flat-timing-fails checks
 
 # HAND-OFF VIEWS
