@@ -62,7 +62,7 @@
     ],
     "inc": [],
     "timescale": "1ns/1ps",
-    "seconds": 6,
+    "seconds": 12,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=ack_latency +seed=2",

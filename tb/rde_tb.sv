@@ -3061,6 +3061,25 @@ module rde_tb;
   // TEST MODE
   // With test_mode high, scan_en low and both clocks running, each reset input reaches its
   // registers without the synchronizer.
+  // A fabric reset of one hclk edge in test mode, in the data phase of an access,
+  // must cut that access through the synchronizer's bypass.
+  task automatic test_mode_fabric_pulse();
+    ahb_response_t response;
+    fork
+      ahb_access(slice_reg(1, SLICE_TIMEOUT), 0, 0, response);
+      begin
+        wait (ahb_data_phase && ahb_hreadyout === 1'b0);
+        @(negedge hclk);
+        fabric_reset_assert();
+        @(negedge hclk);
+        hresetn = 1;
+      end
+    join
+    if (!response.cut)
+      fail("test mode: an access met by a one-edge fabric reset was not cut");
+    reg_check(REG_ID, ID_VALUE, '1, "test mode: ID after a one-edge fabric reset");
+  endtask
+
   task automatic test_mode_resets(input int dest);
     ahb_response_t response;
     wait_fabric_empty(1000);
@@ -3081,6 +3100,7 @@ module rde_tb;
     if (response.error || response.cut || response.rdata != ID_VALUE)
       fail($sformatf("test mode: first access after the fabric reset ended %s with 0x%08h",
                      response.error ? "ERROR" : "OKAY", response.rdata));
+    test_mode_fabric_pulse();
 
     // core reset of the minimum length; ack_ready rises one cycle after rst_n
     @(negedge clk);
