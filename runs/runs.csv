@@ -30,3 +30,10 @@ top-16,rde_top,whole sign-off: SIGNOFF FAIL (routing; power ir levels not run; o
 top-17,rde_top,routed; sign-off routing lvs timing electrical only: routing and lvs pass (keep-out markers gone); 1 slew over,+1.9,0.0,+0.7,0,not run,8675.6,not recorded
 top-18,rde_top,whole sign-off: SIGNOFF FAIL (slack: input hold at SS; electrical: 3 slews; open drc),+22.9,0.0,-17.1,0,1 DRC marker,8628.4,29667
 top-19,rde_top,whole sign-off: SIGNOFF PASS (first run failed only on the stale DRC pending row),+28.1,0.0,+8.1,0,0 DRC markers in the drawn windows,8712.8,29658
+slice-12-record,rde_slice,whole sign-off with --record on the rebuilt slice-12 layout: SIGNOFF PASS,+26.6,0.0,+6.1,0,0 DRC markers in the drawn windows,4351.7,23493
+top-19-record,rde_top,whole sign-off with --record on the rebuilt top-19 layout: SIGNOFF PASS,+28.1,0.0,+8.1,0,0 DRC markers in the drawn windows,8712.8,29658
+slice-12-release,rde_slice,whole sign-off under --release: SIGNOFF PASS,+26.6,0.0,+6.1,0,0 DRC markers in the drawn windows,4351.7,23493
+top-19-release,rde_top,whole sign-off under --release: SIGNOFF PASS,+28.1,0.0,+8.1,0,0 DRC markers in the drawn windows,8712.8,29658
+slice-12-seed101,rde_slice,drc and mutants with --seed 101: drc pass; mutants 24 of 30 (fail) then 30 of 30 with the new bench,not run,not run,not run,not run,0 DRC markers in 45 windows,4351.7,23493
+slice-12-seed102,rde_slice,drc and mutants with --seed 102: drc pass; mutants 25 of 30 (fail) then 28 of 30 with the new bench,not run,not run,not run,not run,0 DRC markers in 45 windows,4351.7,23493
+slice-12-seed103,rde_slice,drc and mutants with --seed 103: drc pass; mutants 21 of 30 (fail) then 29 of 30 with the new bench,not run,not run,not run,not run,0 DRC markers in 45 windows,4351.7,23493
