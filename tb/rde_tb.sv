@@ -1459,6 +1459,7 @@ module rde_tb;
     if (model.total_retx < fabric_dropped)
       fail("fewer retransmissions than lost packets");
     timer_every_slot();
+    retransmit_labels_in_traffic();
   endtask
 
   // RING CASES
@@ -1917,6 +1918,7 @@ module rde_tb;
     $display("400G: hold %0d cycles, %0d stores at %0d.%03d beats a cycle, %0d stall cycles, fewest free slots seen %0d",
              fabric_hold, model.total_stores, host_rate_ppm / 1000000, (host_rate_ppm / 1000) % 1000, host_stalls,
              min_free);
+    window_every_dest();
   endtask
 
   // With the windows of muted destinations full, exactly W packets of each are out, and exactly
@@ -2262,6 +2264,7 @@ module rde_tb;
     drain(4000, "full pool");
     command_slot_sweep();
     command_phase_sweep();
+    command_slots_per_slice();
     audit("fence");
     $display("fence: %0d completions; worst %0d cycles from the last acknowledgment, %0d for an idle context; %0d beats taken behind a held command",
              model.total_done, model.worst_done_after_ack, model.worst_done_empty, skid_worst);
@@ -2831,6 +2834,173 @@ module rde_tb;
     set_timers(0, 0);
   endtask
 
+  // WINDOWS, LOOKUPS, LABELS AND CONTEXT TAGS
+  // Every destination, three a slice at a time, gets W + 1 stores whose packets are lost.
+  // Exactly W go out until an acknowledgment opens the window. The extra stores go one
+  // destination of each slice at a time, so that none waits behind another held store. The
+  // peers of the next batch are written while a batch runs.
+  task automatic window_every_dest();
+    int batches[$][$];
+    int una[$];
+    host_rate_ppm = 0;
+    for (int b = 0; b < DESTS / 12 + 1; b++) begin
+      int batch[$];
+      for (int k = 3 * b; k < 3 * b + 3 && k < DESTS / SLICES; k++)
+        for (int s = 0; s < SLICES; s++)
+          batch.push_back(4 * k + s);
+      batches.push_back(batch);
+    end
+    write_peers_staged(batches[0]);
+    foreach (batches[b]) begin
+      int batch[$] = batches[b];
+      una.delete();
+      foreach (batch[i]) begin
+        fabric_mute[batch[i]] = 1;
+        una.push_back(model.una[batch[i]]);
+      end
+      fork
+        if (b + 1 < batches.size())
+          write_peers_staged(batches[b + 1]);
+        begin
+          for (int n = 0; n < WINDOW; n++)
+            foreach (batch[i])
+              stream.send_store(batch[i], 12, 1);
+          foreach (batch[i])
+            wait_sent(batch[i], una[i] + WINDOW, 1000, "window of every destination");
+          for (int first = 0; first < batch.size(); first += SLICES) begin
+            for (int i = first; i < first + SLICES; i++)
+              stream.send_store(batch[i], 12, 1);
+            wait_cycles(40);
+            for (int i = first; i < first + SLICES; i++) begin
+              if (model.sent_next[batch[i]] != ((una[i] + WINDOW) & 16'hFFFF))
+                fail($sformatf("window of every destination: dest %0d sent up to seq %0d with una %0d", batch[i],
+                               model.sent_next[batch[i]], una[i]));
+              ack_all_sent(batch[i]);
+            end
+          end
+          foreach (batch[i])
+            wait_sent(batch[i], una[i] + WINDOW + 1, 1000, "window of every destination");
+          foreach (batch[i]) begin
+            ack_all_sent(batch[i]);
+            fabric_mute[batch[i]] = 0;
+          end
+          wait_acks_taken(200);
+        end
+      join
+    end
+  endtask
+
+  // Slices 2 and 3 hold single-beat packets behind a stalled MAC port and then send them back to
+  // back, so bank 1 of the peer table is looked up in nearly every cycle while PEER_LO of a south
+  // peer is read. reg_read holds each read to the peer-table bound.
+  task automatic peer_reads_in_lookup_burst();
+    int dests[$];
+    int reads = 0;
+    int ready_permille = mac_ready_permille;
+    for (int k = 0; k < 6; k++)
+      dests.push_back(spread_dest(2 + k % 2, 100 + k / 2));
+    write_peers_staged(dests);
+    mac_ready_permille = 0;
+    for (int n = 0; n < WINDOW; n++)
+      foreach (dests[i])
+        stream.send_store(dests[i], 13, 1);
+    wait_host_idle(2000, "lookup burst");
+    wait_cycles(40);
+    mac_ready_permille = 1000;
+    wait_cycles(4);
+    while (egress_idle_run == 0 || reads == 0) begin
+      reg_check(PEER_BASE + 16'(8 * dests[reads % 6]), model.peer[dests[reads % 6]][31:0], '1,
+                "PEER_LO read in a burst of south lookups");
+      reads++;
+    end
+    if (reads < 2)
+      fail($sformatf("bench: only %0d peer reads met the burst of south lookups", reads));
+    mac_ready_permille = ready_permille;
+    drain(3000, "lookup burst");
+  endtask
+
+  // The timer resends every packet of every slice while stores keep each slice's sequence writes
+  // busy, so a retransmission's count is recorded next to first transmissions and sequence writes
+  // in the transmit pipeline. The model checks each transmission's path label.
+  task automatic retransmit_labels_in_traffic();
+    int dests[$];
+    longint stop;
+    int index = 0;
+    for (int k = 0; k < 8; k++)
+      dests.push_back(spread_dest(k % 4, 104 + k / 4));
+    write_peers(dests);
+    set_timers(1, 0);
+    fabric_delay_min = 20;
+    fabric_delay_max = 40;
+    fabric_drop_permille = 200;
+    mac_ready_permille = 1000;
+    host_offer_permille = 1000;
+    stop = cycle + 1500;
+    while (cycle < stop) begin
+      while (stream.queue.size() < 8) begin
+        stream.send_store(dests[index % 8], 14, 1);
+        index++;
+      end
+      @(negedge clk);
+    end
+    fabric_drop_permille = 0;
+    drain(4000, "labels in traffic");
+    set_timers('h100, 3);
+  endtask
+
+  // Quiets of all 32 contexts arrive while one slice alone holds one store of each context, on
+  // slots 0 to 31 or, behind acknowledged fillers, on slots 32 to 63. The other slices report at
+  // once, so an early report of that slice completes a quiet early. In the second pass each slot
+  // holds the context of complemented bits.
+  task automatic command_slots_per_slice();
+    int dests[SLICES][4];
+    int all_dests[$];
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 4; k++) begin
+        dests[s][k] = spread_dest(s, 116 + k);
+        all_dests.push_back(dests[s][k]);
+        fabric_mute[dests[s][k]] = 1;
+      end
+    write_peers_staged(all_dests);
+    for (int pass = 0; pass < 2; pass++)
+      for (int s = 0; s < SLICES; s++)
+        for (int half = 0; half < 2; half++) begin
+          if (half == 1) begin
+            for (int i = 0; i < 32; i++)
+              stream.send_store(dests[s][2 + i % 2], 0, 1);
+            wait_host_idle(2000, "command slots per slice");
+            for (int k = 2; k < 4; k++)
+              wait_sent(dests[s][k], model.nxt[dests[s][k]], 2000, "command slots per slice");
+          end
+          for (int c = 0; c < CONTEXTS; c++)
+            stream.send_store(dests[s][c % 2], pass == 0 ? c : CONTEXTS - 1 - c, 1);
+          wait_host_idle(2000, "command slots per slice");
+          for (int k = 0; k < 2; k++)
+            wait_sent(dests[s][k], model.nxt[dests[s][k]], 2000, "command slots per slice");
+          if (half == 1) begin
+            for (int k = 2; k < 4; k++)
+              ack_fifo.push_back(cum_word(dests[s][k], model.nxt[dests[s][k]]));
+            wait_acks_taken(200);
+            wait_cycles(20);
+          end
+          for (int c = 0; c < CONTEXTS; c++)
+            stream.send_command(OP_QUIET, c);
+          wait_host_idle(200, "command slots per slice");
+          wait_cycles(60);
+          if (model.pending_cmds() != CONTEXTS)
+            fail($sformatf("command slots, slice %0d, pass %0d, half %0d: %0d of %0d quiets pending", s, pass, half,
+                           model.pending_cmds(), CONTEXTS));
+          for (int k = 0; k < 2; k++)
+            ack_fifo.push_back(cum_word(dests[s][k], model.nxt[dests[s][k]]));
+          wait_commands(1000, "command slots per slice");
+        end
+    foreach (all_dests[i]) begin
+      fabric_mute[all_dests[i]] = 0;
+      remote.cum[all_dests[i]] = model.nxt[all_dests[i]];
+      remote.got[all_dests[i]] = 0;
+    end
+  endtask
+
   // AHB-LITE AND THE PEER TABLE
   task automatic test_ahb();
     int active[$];
@@ -3007,6 +3177,7 @@ module rde_tb;
     for (int i = 0; i < 8; i++)
       stream.send_store(active[i % 2], 1, 2);
     drain(3000, "peer rewrite");
+    peer_reads_in_lookup_burst();
     sack_beyond_count();
     audit("ahb");
   endtask
