@@ -41,9 +41,9 @@ Hand-off constraints
 --------------------
 
 The project's SDCs count every port budget from the clock at one register
-near the mean clock arrival of the level's registers. Sign-off's helper finds
-that register in the layout, so an integrator's session cannot read those
-files. ``make handoff-sdc`` writes a stand-alone SDC for each level, mode and
+near the mean clock arrival of the level's registers. The sign-off
+command's SDC procedure finds that register in the layout, so an
+integrator's session cannot read those files. ``make handoff-sdc`` writes a stand-alone SDC for each level, mode and
 corner into ``build/handoff/rde_slice`` and ``build/handoff/rde_top``
 (``rde_top_func_ss.sdc``, ``rde_top_func_tt.sdc``, ``rde_top_func_ff.sdc``,
 the same for ``shift`` and for the slice). Each file is the project's SDC with
@@ -52,7 +52,7 @@ written as plain delays against the rising edge at the level's own clock port
 (``clk``, or ``hclk`` for the AHB-Lite ports and scan chain 39).
 
 The generator reads the routed layout in openroad, one mode and one corner a
-session as sign-off does, asks the helper for its reference register and
+session as sign-off does, asks that procedure for its reference register and
 reads that register's clock arrival. The timer takes a reference pin's late
 arrival for ``-max`` and its early arrival for ``-min``, and gives such paths
 no common-path credit. The plain delays are therefore:

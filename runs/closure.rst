@@ -244,3 +244,85 @@ The six that stay, by reading the RTL (no proof):
   (the slice's own assertion against it never fires).
 - 103-94: bit 14 of RETX_DROPPED needs 16,384 dropped retransmission
   requests in one slice, far beyond a run's time.
+
+Survivors of the top draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's draws share most of their mutants with the slices inside it. With
+the new bench, and the test-mode fabric reset check (commit ``5ac7966``),
+which catches the two mutants that break the reset synchronizer's bypass
+(101-23, 103-19), the reruns give:
+
+.. code-block:: text
+
+   seed 101: PASS  mutants      2 of 2 items passed   survivors 5, 30, 102
+   seed 102: PASS  mutants      2 of 2 items passed   survivors 13, 27, 29, 97, 98
+   seed 103: PASS  mutants      2 of 2 items passed   survivors 1, 8, 17, 23, 102, 108
+
+Four more checks (commit ``9b375ff``) catch 101-5, 101-30, 101-102 and
+103-1:
+
+- ``window_every_dest`` (rate400): exactly ``W`` packets in flight for each
+  of the 512 destinations until an acknowledgment arrives.
+- ``peer_reads_in_lookup_burst`` (ahb): peer-table reads over AHB-Lite keep
+  their bound while the south slices release 96 packets back to back.
+- ``retransmit_labels_in_traffic`` (loss): path labels of retransmissions
+  while every slice's sequence writes are busy.
+- ``command_slots_per_slice`` (fence): quiets with one slice loaded at a
+  time, over every slot, with the context bits and their complements.
+
+Rerun with that bench:
+
+.. code-block:: text
+
+   seed 101: all 30 of 30, control 20 of 20
+   seed 102: all 27 of 30, control 18 of 20   survivors 13, 27, 29, 97, 98
+   seed 103: all 27 of 30, control 18 of 20   survivors 8, 17, 23, 102, 108
+
+By reading the RTL, these change no port, or only what the interface
+leaves free (no proof):
+
+- 103-17: the timer fires when the age equals TIMEOUT x 16 rather than one
+  cycle later. The interface states "older than TIMEOUT x 16 cycles" and no
+  latency from the timer to the MAC port, which also grows under
+  backpressure, so a check to the cycle would be fitted to the RTL.
+- 103-8 and 103-108: HRDATA changes only at the end of a write, after an
+  ERROR response or between transfers, where AHB-Lite leaves it undefined.
+- 103-23: extra reads of a ring memory whose data nothing uses in those
+  cycles.
+- 103-102: needs a half outside an open store, which the top never sends.
+- 102-13: a write-buffer clock gate clocked on the falling edge captures
+  the same data half a cycle early, and nothing reads the entry meanwhile.
+- 102-27: the same one-hot argument as slice 102-18.
+- 102-97: the acknowledgment queue never holds four words, by a count of
+  its arbitration (the RTL asserts at most four).
+- 102-98: the AHB-Lite bridge's address changes only after the core side
+  has captured it.
+
+102-29 (slot 58 counted as sent from its allocation) can show as a timer
+retransmission ahead of the first transmission; a directed try with all
+slots held behind a stalled MAC did not catch it, and it stays open.
+
+Cell counts and hold cells
+--------------------------
+
+``make cell-counts`` counts each level as synthesized and as placed and
+traces the top's hold cells to their paths (``runs/cell-counts.rst``).
+Hold cells are 9.2% of the top's cell area. Most sit on scan hops and short
+pipeline paths between registers under different clock gates, and most are
+surplus on the routed layout, because the global-route stage repaired hold
+on estimated wires. The cause is in the flow and the scan order, not in the
+clock structure, so no change was made: the fix it points to (hold repair
+on the extracted routes in the ECO, and scan stitching by clock gate) is
+recorded there. Hold stays met flat at SS (+8.6 ps) and FF (+8.1 ps).
+
+Not done
+--------
+
+- No proof settles the survivors that are thought to change no port.
+- The windows that no draw reached were not checked.
+- The bench checks of commit ``9b375ff`` came after the release run of
+  ``5ac7966``. They passed CI's function checks (bench, coverage and the
+  default mutant draw) and the slice's gate-level runs (``--only
+  bench,gatesim``, 24 of 24); the top's gate-level runs with them were not
+  made.

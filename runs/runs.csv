@@ -37,3 +37,8 @@ top-19-release,rde_top,whole sign-off under --release: SIGNOFF PASS,+28.1,0.0,+8
 slice-12-seed101,rde_slice,drc and mutants with --seed 101: drc pass; mutants 24 of 30 (fail) then 30 of 30 with the new bench,not run,not run,not run,not run,0 DRC markers in 45 windows,4351.7,23493
 slice-12-seed102,rde_slice,drc and mutants with --seed 102: drc pass; mutants 25 of 30 (fail) then 28 of 30 with the new bench,not run,not run,not run,not run,0 DRC markers in 45 windows,4351.7,23493
 slice-12-seed103,rde_slice,drc and mutants with --seed 103: drc pass; mutants 21 of 30 (fail) then 29 of 30 with the new bench,not run,not run,not run,not run,0 DRC markers in 45 windows,4351.7,23493
+top-19-seed101,rde_top,drc and mutants with --seed 101: drc pass; mutants 25 of 30 (fail) then 30 of 30 with the new bench,not run,not run,not run,not run,0 DRC markers in 210 windows,8712.8,29658
+top-19-seed102,rde_top,drc and mutants with --seed 102: drc pass; mutants 26 of 30 then 27 of 30 with the new bench,not run,not run,not run,not run,0 DRC markers in 210 windows,8712.8,29658
+top-19-seed103,rde_top,drc and mutants with --seed 103: drc pass; mutants 24 of 30 (fail) then 27 of 30 with the new bench,not run,not run,not run,not run,0 DRC markers in 210 windows,8712.8,29658
+release-1.0,rde_slice,make signoff from a clean checkout of 5ac7966: SIGNOFF PASS under --release,+26.6,0.0,+6.1,0,0 DRC markers in the drawn windows,4351.7,23493
+release-1.0,rde_top,make signoff from a clean checkout of 5ac7966: SIGNOFF PASS under --release; flat timing and checks pass; make handoff status 0,+28.1,0.0,+8.1,0,0 DRC markers in the drawn windows,8712.8,29658
