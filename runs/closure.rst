@@ -323,6 +323,5 @@ Not done
 - The windows that no draw reached were not checked.
 - The bench checks of commit ``9b375ff`` came after the release run of
   ``5ac7966``. They passed CI's function checks (bench, coverage and the
-  default mutant draw) and the slice's gate-level runs (``--only
-  bench,gatesim``, 24 of 24); the top's gate-level runs with them were not
-  made.
+  default mutant draw) and the gate-level runs of both levels (``--only
+  bench,gatesim``, 24 of 24 each); no whole sign-off run has used them.

@@ -56,7 +56,8 @@ a delay, a port that does not exist).
 The default draw's survivors in this run are slice 21 and 98, and top 99
 (proved unobservable, ``make prove-mutants``) and 108 (caught by ``make
 counter-carry``, outside the sign-off bench). CI passed from a fresh clone
-of the same commit in 14 minutes.
+of the same commit in 14 minutes, and from one of ``9b375ff``, which adds
+bench checks, in 15.
 
 Commits after ``5ac7966`` add records, documents and ``signoff/pending``
 rows of the project's own (no sign-off key). A whole slice run under
