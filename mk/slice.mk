@@ -3,7 +3,7 @@ SLICE := build/rde_slice
 SLICE_RTL := $(shell $(FIELD) designs/rde_slice.json files)
 SLICE_SDC := constraints/rde_slice_func.sdc
 SLICE_PNR := $(SLICE)/pnr
-FLOW_COMMON := flow/common/libs.tcl flow/common/open.tcl flow/common/save.tcl
+FLOW_COMMON := flow/common/libs.tcl flow/common/open.tcl flow/common/save.tcl flow/common/scan_order.tcl
 
 synth-slice: $(SLICE)/synth/synth.v
 place-slice: $(SLICE_PNR)/reports/figures.txt
@@ -38,7 +38,7 @@ $(eval $(call slice_stage,10_repair,flow/slice/repair.tcl,$(SLICE_PNR)/9_stitch.
 
 # CLOCK TREE AND ROUTING
 # Timed and repaired at SS and FF together.
-SLICE_CORNERS := flow/common/corners.tcl flow/common/open_corners.tcl flow/common/save.tcl
+SLICE_CORNERS := flow/common/corners.tcl flow/common/open_corners.tcl flow/common/save.tcl flow/common/scan_order.tcl
 route-slice: $(SLICE_PNR)/final.odb
 
 # $(call slice_late_stage,NAME,SCRIPT,INPUT)

@@ -1,25 +1,18 @@
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/scan_order.tcl
 
 # SCAN CHAINS
-# The scan flops are ordered along a serpentine of 5 um strips from the south
-# edge up, and the order is cut into as many chains as there are scan_in
-# bits.  Each chain runs scan_in[i], SI to QN through its flops, and then the
-# port buffer of scan_out[i], which synthesis left on a tie.  SDFH has only
-# QN, so every chain inverts at each flop.
+# The scan flops are ordered by clock gate, and the order is cut into as many
+# chains as there are scan_in bits, with equal counts.  Each chain runs
+# scan_in[i], SI to QN through its flops, and then the port buffer of
+# scan_out[i], which synthesis left on a tie.  SDFH has only QN, so every
+# chain inverts at each flop.
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set strip [expr {round(5.0 * $dbu)}]
-
 set flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $strip}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $row $key $inst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
 }
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
+set flops [order_by_gate $flops]
 
 set chains [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
 set count [llength $flops]
@@ -27,8 +20,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$count * $chain / $chains}]
     set last [expr {$count * ($chain + 1) / $chains - 1}]
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    foreach entry [lrange $flops $first $last] {
-        set flop [lindex $entry 2]
+    foreach flop [end_near_port [lrange $flops $first $last] [$block findBTerm "scan_out\[$chain\]"]] {
         [$flop findITerm SI] connect $previous
         set previous [[$flop findITerm QN] getNet]
     }

@@ -143,6 +143,13 @@ estimate_parasitics -placement
 report_clock_skew -corner SS
 report_clock_skew -corner FF
 
+# SCAN ORDER ALONG THE TREE
+# Within each chain the flops of one leaf now go one after the other, inside
+# their gate's run.
+source [file dirname [info script]]/../common/scan_order.tcl
+order_chains_by_leaf
+estimate_parasitics -placement
+
 # PORT BUDGETS FROM THE TREE
 # The port delays now count from the registers' mean clock arrival.
 set ::clock_tree_built 1

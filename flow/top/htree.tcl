@@ -218,75 +218,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SCAN ORDER ALONG THE TREE
-# A shift path joins two neighbouring flops with almost no wire, so any
-# skew between them is a hold miss at FF.  Within each of the top's chains
-# (32 to 39) the flops that share a leaf of the tree now go one after the
-# other, the leaves in the order in which the chain first reached them, so
-# that only the steps from one leaf to the next see skew.
-proc chain_loads {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-            lappend found $iterm
-        } elseif {[string match BUF* $master]} {
-            lappend found {*}[chain_loads [[$inst findITerm Y] getNet]]
-        }
-    }
-    return $found
-}
-proc leaf_of {flop} { [[$flop findITerm CLK] getNet] getName }
-for {set chain 32} {$chain < 40} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set flops {}
-    while {[llength [set loads [chain_loads $net]]] == 1} {
-        set flop [[lindex $loads 0] getInst]
-        lappend flops $flop
-        set net [[$flop findITerm QN] getNet]
-    }
-    if {[llength $loads] > 1} { error "chain $chain forks after [llength $flops] flops" }
-    set first_seen [dict create]
-    set members [dict create]
-    foreach flop $flops {
-        set leaf [leaf_of $flop]
-        if {![dict exists $first_seen $leaf]} { dict set first_seen $leaf [dict size $first_seen] }
-        dict lappend members $leaf $flop
-    }
-    set order {}
-    foreach leaf [lsort -command {apply {{a b} {
-        upvar first_seen first_seen
-        expr {[dict get $first_seen $a] - [dict get $first_seen $b]}
-    }}} [dict keys $members]] {
-        lappend order {*}[dict get $members $leaf]
-    }
-    # The chain keeps its head and tail nets, with the port buffers and the
-    # repeaters on them, and only the flops between are put in a new order.
-    # The tail is the first buffer on the way from the last flop to scan_out.
-    set previous [[[lindex $flops 0] findITerm SI] getNet]
-    set tail [[[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst] findITerm A]
-    while {[set driver [[$tail getNet] getFirstOutput]] ne "NULL"
-           && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set tail [[$driver getInst] findITerm A]
-    }
-    if {$driver eq "NULL" || [$driver getInst] ne [lindex $flops end]} {
-        error "scan_out\[$chain\] is not reached from the chain's last flop"
-    }
-    foreach flop $order {
-        set si [$flop findITerm SI]
-        $si disconnect
-        $si connect $previous
-        set previous [[$flop findITerm QN] getNet]
-    }
-    set tail_buffer [$tail getInst]
-    set kept [$tail_buffer isDoNotTouch]
-    $tail_buffer setDoNotTouch 0
-    $tail disconnect
-    $tail connect $previous
-    $tail_buffer setDoNotTouch $kept
-    puts "HTREE scan chain $chain: [llength $order] flops on [dict size $members] leaves"
-}
+# Within each of the top's chains (32 to 39) the flops of one leaf now go one
+# after the other, inside their gate's run.
+source [file dirname [info script]]/../common/scan_order.tcl
+order_chains_by_leaf
 
 # ARRIVALS
 source [file dirname [info script]]/clock_figures.tcl

@@ -1,12 +1,12 @@
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/../common/scan_order.tcl
 
 # SCAN CHAINS
 # Chains 0 to 31 are the slices' own and are wired in the RTL.  The top's flops
 # form chains 32 to 38 on clk and chain 39 on hclk, so no chain mixes clocks.
-# Each domain's flops are cut by x into as many lanes as it has chains, with
-# equal counts.  A chain climbs the west half of its lane and comes back down
-# the east half, so that both its ends lie at the south end of the arm, where
-# the test pins are.  SDFH has only QN, so every chain inverts at each flop.
+# Each domain's flops are ordered by clock gate and cut into as many chains as
+# it has, with equal counts.  SDFH has only QN, so every chain inverts at each
+# flop.
 set block [ord::get_db_block]
 set core_clock [[$block findBTerm clk] getNet]
 set fabric_clock [[$block findBTerm hclk] getNet]
@@ -35,24 +35,20 @@ foreach inst [$block getInsts] {
     if {![dict exists $domains $root]} {
         error "[$inst getName] is clocked by [$root getName], neither clk nor hclk"
     }
-    lassign [$inst getLocation] x y
-    dict lappend domains $root [list $x $y $inst]
+    dict lappend domains $root $inst
 }
 puts "SCAN $kept_out synchronizer first stages kept out of the chains"
 
 proc stitch {flops first_chain chains} {
     set block [ord::get_db_block]
-    set flops [lsort -integer -index 0 $flops]
+    set flops [order_by_gate $flops]
     set count [llength $flops]
     for {set index 0} {$index < $chains} {incr index} {
         set chain [expr {$first_chain + $index}]
-        set lane [lrange $flops [expr {$count * $index / $chains}] [expr {$count * ($index + 1) / $chains - 1}]]
-        set half [expr {[llength $lane] / 2}]
-        set order [concat [lsort -integer -index 1 [lrange $lane 0 [expr {$half - 1}]]] \
-            [lsort -integer -decreasing -index 1 [lrange $lane $half end]]]
+        set order [lrange $flops [expr {$count * $index / $chains}] [expr {$count * ($index + 1) / $chains - 1}]]
+        set order [end_near_port $order [$block findBTerm "scan_out\[$chain\]"]]
         set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        foreach entry $order {
-            set flop [lindex $entry 2]
+        foreach flop $order {
             [$flop findITerm SI] connect $previous
             set previous [[$flop findITerm QN] getNet]
         }
