@@ -32,50 +32,79 @@ for {set step 0} {$step < abs($steps)} {incr step} {
     }
 }
 
-# SURPLUS HOLD BUFFERS
-# Hold buffers put in on estimated wires stand on setup paths that the routed
-# wires leave short (three on u_egress_merge.mac_path[2], with 60 ps of hold
-# slack through them, runs/top-17).  On every path below the setup margin a
-# hold buffer is taken out, one at a time, while the hold slack through it
-# stays above the hold margin plus its own delay and 2 ps.
-proc min_arrival {pin} {
-    set times {}
-    foreach property {arrival_min_rise arrival_min_fall} {
-        set time [get_property $pin $property]
-        if {$time ne "" && $time ne "INF" && $time ne "-INF"} { lappend times $time }
-    }
-    if {![llength $times]} { error "no arrival at [get_full_name $pin]" }
-    tcl::mathfunc::min {*}$times
-}
-# The paths are found again after each removal, since a removed cell's pins
-# may stand on other paths.
-proc surplus_hold_buffer {} {
-    foreach path [find_timing_paths -path_delay max -slack_max 10 -group_path_count 1000 -endpoint_path_count 1] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
-            set cell [get_cells -of_objects $pin]
-            set name [get_full_name $cell]
-            if {![string match hold* $name] || ![string match BUF* [get_property $cell ref_name]]} continue
-            set in [get_pins -of_objects $cell -filter "direction == input"]
-            set delay [expr {[min_arrival $pin] - [min_arrival $in]}]
-            set hold [get_property $pin slack_min]
-            if {$hold - $delay < 8 + 2} continue
-            puts [format "ECO removes %s: hold slack %.1f ps, delay %.1f ps, setup slack %.1f ps at %s" $name $hold $delay \
-                [get_property $path slack] [get_full_name [get_property $path endpoint]]]
-            return $name
+# SURPLUS HOLD CELLS
+# The clock tree's hold cells were put in on estimated wires, and some answer
+# skew that the routed tree does not have.  A hold cell goes when the worst
+# hold path through it keeps, at SS and at FF, more slack than the margin
+# plus the cell's own delay and 2 ps.  Cells joined output to input share
+# their paths, so a round takes at most one cell of each such run; the next
+# round times again the runs that lost one.  The repair below puts back what
+# the removals take too far.
+set hold_margin 8.0
+proc hold_surplus {cell corner} {
+    set out [get_pins -of_objects $cell -filter "direction == output"]
+    set path [find_timing_paths -path_delay min -through $out -scenes $corner -group_path_count 1 -endpoint_path_count 1]
+    if {$path eq ""} { return -1e9 }
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_full_name $pin] eq [get_full_name $out]} {
+            set delay [expr {[get_property $point arrival] - [get_property $previous arrival]}]
+            return [expr {[get_property $path slack] - $delay}]
         }
+        set previous $point
     }
-    return ""
+    error "the hold path through [get_full_name $out] does not show it"
+}
+
+set block [ord::get_db_block]
+set hold_cells {}
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} { lappend hold_cells [$inst getName] }
+}
+# Runs of hold cells: each cell points at the hold cell that drives it.
+proc run_head {name} {
+    set driver [[[[ord::get_db_block] findInst $name] findITerm A] getNet]
+    set driver [$driver getFirstOutput]
+    if {$driver ne "NULL" && [string match hold* [[$driver getInst] getName]]} {
+        return [run_head [[$driver getInst] getName]]
+    }
+    return $name
 }
 set removed 0
-while {[set name [surplus_hold_buffer]] ne ""} {
-    remove_buffers $name
-    if {[get_cells -quiet $name] ne ""} { error "$name is still in place after remove_buffers" }
-    incr removed
-    if {$removed > 500} { error "more than 500 surplus hold buffers" }
+set to_time $hold_cells
+for {set round 1} {[llength $to_time] && $round <= 20} {incr round} {
+    set best [dict create]
+    foreach name $to_time {
+        set cell [get_cells $name]
+        set pin [get_pins -of_objects $cell -filter "direction == output"]
+        set worst [get_property $pin slack_min]
+        if {$worst eq "INF" || $worst < $hold_margin + 2.0} continue
+        set surplus [tcl::mathfunc::min [hold_surplus $cell SS] [hold_surplus $cell FF]]
+        if {$surplus < $hold_margin + 2.0} continue
+        set head [run_head $name]
+        if {![dict exists $best $head] || [lindex [dict get $best $head] 1] < $surplus} {
+            dict set best $head [list $name $surplus]
+        }
+    }
+    set names [lmap {head entry} $best {lindex $entry 0}]
+    if {![llength $names]} break
+    # Runs that lose a cell are timed again in the next round.
+    set heads [dict keys $best]
+    set to_time {}
+    foreach name $hold_cells {
+        if {[lsearch -exact $names $name] >= 0 || [get_cells -quiet $name] eq ""} continue
+        if {[lsearch -exact $heads [run_head $name]] >= 0} { lappend to_time $name }
+    }
+    remove_buffers $names
+    foreach name $names {
+        if {[get_cells -quiet $name] ne ""} { error "$name is still in place after remove_buffers" }
+    }
+    set hold_cells [lmap name $hold_cells {expr {[lsearch -exact $names $name] >= 0 ? [continue] : $name}}]
+    incr removed [llength $names]
+    puts "ECO round $round removed [llength $names] surplus hold cells"
 }
-puts "ECO removed $removed hold buffers from setup paths"
+puts "ECO removed $removed surplus hold cells, [llength $hold_cells] stay"
 
 # REPAIR
 # As at placement, the electrical repair runs without the case analysis on
@@ -94,7 +123,9 @@ repair_timing -setup -setup_margin 10
 # worse than this session (-3.5 ps against +8.0 ps, runs/top-19).  26 input
 # paths lay within 22 ps of hold.
 set_input_delay {*}$core -min -12 [concat $host_in $ack_in [get_ports mac_ready]]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 30 -warn_on_max_buffer_count
+# Ends that meet the margin get no more cells (the tool's hold options in
+# tools/layout_settings.tcl).
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options -max_buffer_percent 30 -warn_on_max_buffer_count
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -30,10 +30,14 @@ report_clock_figures "balanced"
 report_hold_misses "balanced"
 
 # REPAIR AT SS AND FF
+# No hold repair here: the estimates on global routes put the top's own tree
+# up to 43 ps later at FF than the routed wires do, and most of the 5,618
+# hold cells that this stage once put in were not needed on the routed
+# design (runs/cell-counts).  Hold is repaired once, in the ECO, on extracted
+# wires.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 0 -max_buffer_percent 30 -warn_on_max_buffer_count
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -336,7 +336,9 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
 
 report_hold_misses "ahead of the hold repair"
-repair_timing -hold -hold_margin 0 -max_buffer_percent 30 -warn_on_max_buffer_count
+# Only ends that miss get cells (tools/layout_settings.tcl), and the ECO
+# takes out those that the routed design leaves surplus.
+repair_timing -hold -hold_margin 0 {*}$::hold_repair_options -max_buffer_percent 30 -warn_on_max_buffer_count
 
 # LEGAL PLACES
 detailed_placement
