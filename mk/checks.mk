@@ -9,7 +9,7 @@ KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS := $(wildcard rtl/models/fake*.sv)
 CELL_MODELS := $(CHECKS)/cells.v
 
-.PHONY: checks scan-shift-slice scan-shift-top xreset-top xreset-top-netlist xreset-slice \
+.PHONY: checks scan-shift-slice scan-shift-top scan-shift-slice-routed scan-shift-top-routed xreset-top xreset-top-netlist xreset-slice \
         scan-shift-fails scan-shift-top-fails xreset-slice-fails xreset-top-fails \
         counter-carry counter-carry-fails store-latency-fails prove-mutants prove-mutants-fails
 
@@ -54,6 +54,31 @@ scan-shift-top: $(CHECKS)/top/scan_chains.svh $(CELL_MODELS)
 	grep -h '^SCAN' $(CHECKS)/top/scan_chains.txt
 	@$(call simulate_check,scan_shift_top_tb,+incdir+$(CHECKS)/top $(CELL_MODELS) $(MACRO_MODELS) \
 	    $(SLICE_PNR)/placed.v $(TOP_PLACED) $(SHIFT_BENCH) tb/scan_shift_top_tb.sv,,$(CHECKS)/top/scan_shift.log,SCAN SHIFT)
+
+# The routed netlists too: the clock tree stage orders each chain again by
+# leaf, so the chains as routed differ from the placed ones.
+ROUTED_SLICE := $(SLICE)/views/rde_slice.v
+ROUTED_TOP := $(TOP_PNR)/final.v
+
+$(CHECKS)/slice_routed/scan_chains.svh: $(ROUTED_SLICE) scripts/scan_chains.py
+	mkdir -p $(@D)
+	$(TRACE) --top rde_slice --chains 8 --svh $@ $< > $(@D)/scan_chains.txt \
+	    || { cat $(@D)/scan_chains.txt; exit 1; }
+
+$(CHECKS)/top_routed/scan_chains.svh: $(TOP_PNR)/final.odb $(ROUTED_SLICE) scripts/scan_chains.py
+	mkdir -p $(@D)
+	$(TRACE) --top rde_top --chains 40 --block rde_slice=$(ROUTED_SLICE) --svh $@ $(ROUTED_TOP) > $(@D)/scan_chains.txt \
+	    || { cat $(@D)/scan_chains.txt; exit 1; }
+
+scan-shift-slice-routed: $(CHECKS)/slice_routed/scan_chains.svh $(CELL_MODELS)
+	grep -h '^SCAN' $(CHECKS)/slice_routed/scan_chains.txt
+	@$(call simulate_check,scan_shift_slice_tb,+incdir+$(CHECKS)/slice_routed $(CELL_MODELS) $(MACRO_MODELS) \
+	    $(ROUTED_SLICE) $(SHIFT_BENCH) tb/scan_shift_slice_tb.sv,,$(CHECKS)/slice_routed/scan_shift.log,SCAN SHIFT)
+
+scan-shift-top-routed: $(CHECKS)/top_routed/scan_chains.svh $(CELL_MODELS)
+	grep -h '^SCAN' $(CHECKS)/top_routed/scan_chains.txt
+	@$(call simulate_check,scan_shift_top_tb,+incdir+$(CHECKS)/top_routed $(CELL_MODELS) $(MACRO_MODELS) \
+	    $(ROUTED_SLICE) $(ROUTED_TOP) $(SHIFT_BENCH) tb/scan_shift_top_tb.sv,,$(CHECKS)/top_routed/scan_shift.log,SCAN SHIFT)
 
 # RESET FROM THE UNKNOWN STATE
 # The top runs three orders of release on its RTL and on its netlist.
@@ -192,7 +217,7 @@ prove-mutants-fails:
 
 # ALL
 # Every check runs, and the target fails if any did.
-CHECK_TARGETS := scan-shift-slice scan-shift-top xreset-top xreset-top-netlist xreset-slice \
+CHECK_TARGETS := scan-shift-slice scan-shift-top scan-shift-slice-routed scan-shift-top-routed xreset-top xreset-top-netlist xreset-slice \
                  scan-shift-fails scan-shift-top-fails xreset-slice-fails xreset-top-fails \
                  open-tracks open-tracks-fails counter-carry counter-carry-fails store-latency-fails \
                  prove-mutants prove-mutants-fails

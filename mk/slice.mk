@@ -110,6 +110,11 @@ check-floorplan-fails: $(SLICE_PNR)/reports/figures.txt
 equiv-slice: $(SLICE_PNR)/placed.v $(SLICE)/synth/synth.v
 	$(call equivalence,rde_slice,$(SLICE_RTL),$(SLICE_PNR)/placed.v,$(SLICE)/synth/stages,$(abspath $(SLICE))/equiv)
 
+# The routed netlist too.  Sign-off's own comparison leaves the popcount
+# into u_slot_pool.slots_free on random cycles; this proof covers it.
+equiv-slice-final: $(SLICE)/views/rde_slice.v $(SLICE)/synth/synth.v
+	$(call equivalence,rde_slice,$(SLICE_RTL),$(SLICE)/views/rde_slice.v,$(SLICE)/synth/stages,$(abspath $(SLICE))/equiv_final)
+
 # EARLY SIGN-OFF
 early-slice: $(SLICE_PNR)/10_repair.odb
 	signoff run signoff/rde_slice.toml --early $(SLICE_PNR)/10_repair.def --out build/signoff-early/rde_slice
@@ -135,7 +140,7 @@ $(SLICE_PNR)/routed.png: $(SLICE_PNR)/final.odb flow/slice/image_routed.tcl
 runs/rde_slice_routed.png: $(SLICE_PNR)/routed.png
 	cp $< $@
 
-.PHONY: synth-slice place-slice route-slice route-report-slice gds-slice check-floorplan check-floorplan-fails equiv-slice early-slice
+.PHONY: synth-slice place-slice route-slice route-report-slice gds-slice check-floorplan check-floorplan-fails equiv-slice equiv-slice-final early-slice
 
 # EXTRACTION
 # Routed layouts are extracted in OpenROAD from their DEF, as sign-off

@@ -71,7 +71,8 @@ def read_netlist(path, masters):
 
 
 # DEF
-# Components, ports and the connections of each net (routing is skipped).
+# Components and their places, ports and the connections of each net
+# (routing is skipped).
 def def_section(text, name, path):
     match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
     if not match:
@@ -82,6 +83,7 @@ def def_section(text, name, path):
 def read_def(path, masters, connections=False):
     text = read_text(path)
     cells = {}
+    places = {}
     for statement in def_section(text, "COMPONENTS", path).split(";"):
         words = statement.split()
         if len(words) < 3 or words[0] != "-":
@@ -90,9 +92,15 @@ def read_def(path, masters, connections=False):
         if master not in masters:
             raise CountError(f"{path}: component {name} of unknown master {master}")
         cells[name] = master
+        place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        if place:
+            places[name] = (int(place.group(1)), int(place.group(2)))
     if not cells:
         raise CountError(f"{path}: no components")
-    design = {"cells": cells, "ports": {}, "nets": {}}
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not units:
+        raise CountError(f"{path}: no UNITS DISTANCE MICRONS")
+    design = {"cells": cells, "ports": {}, "nets": {}, "places": places, "units": int(units.group(1))}
     if not connections:
         return design
     for statement in def_section(text, "PINS", path).split(";"):
@@ -351,6 +359,81 @@ def path_class(start, end):
     raise CountError(f"hold chain with no known start ({sorted(start)}) or end ({sorted(end)})")
 
 
+# SCAN CHAINS
+# Each chain from its scan_in port through repeaters and hold cells to the
+# SI pins of its flops.  A flop's gate is the ICG that its clock comes from,
+# up through the tree's buffers, and its leaf is its clock net.  The hop
+# length is the Manhattan distance between consecutive flops.
+REPEATER = re.compile(r"(BUF|INV|HB)")
+
+
+def clock_gate(design, index, flop):
+    drivers, loads, inputs, outputs = index
+    net = inputs[flop].get("CLK")
+    for _ in range(100):
+        driver = drivers.get(net)
+        if driver is None or driver[0] == "port":
+            return net
+        master = design["cells"][driver[0]]
+        if master.startswith("ICG"):
+            return driver[0]
+        if not REPEATER.match(master):
+            return net
+        net = inputs[driver[0]].get("A")
+    raise CountError(f"the clock of {flop} runs through over 100 buffers")
+
+
+def scan_chains(design, index):
+    drivers, loads, inputs, outputs = index
+    cells = design["cells"]
+    places = design["places"]
+    chains = []
+    for port, (net, port_direction) in sorted(design["ports"].items()):
+        found = re.match(r"scan_in\[(\d+)\]$", port)
+        if not found or port_direction != "INPUT":
+            continue
+        flops, holds = [], 0
+        while True:
+            reached, pending, seen = [], [net], set()
+            while pending:
+                current = pending.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                for inst, pin in loads.get(current, []):
+                    if inst == "port":
+                        continue
+                    master = cells[inst]
+                    if master.startswith("SDFH") and pin == "SI":
+                        # A synchronizer's first stage shifts in its own D.
+                        if inputs[inst].get("D") != current:
+                            reached.append(inst)
+                    elif REPEATER.match(master) and pin == "A":
+                        holds += inst.startswith("hold")
+                        pending.extend(outputs[inst])
+            if len(reached) != 1:
+                break
+            flops.append(reached[0])
+            net = next((out for out in outputs[reached[0]]), None)
+            if net is None:
+                raise CountError(f"scan flop {reached[0]} drives nothing")
+        if len(reached) > 1:
+            raise CountError(f"chain {found.group(1)} forks after {len(flops)} flops, to {' and '.join(sorted(reached))}")
+        if not flops:
+            continue
+        for flop in flops:
+            if flop not in places:
+                raise CountError(f"scan flop {flop} is not placed")
+        gates = [clock_gate(design, index, flop) for flop in flops]
+        leaves = [inputs[flop].get("CLK") for flop in flops]
+        runs = 1 + sum(1 for a, b in zip(gates, gates[1:]) if a != b)
+        leaf_runs = 1 + sum(1 for a, b in zip(leaves, leaves[1:]) if a != b)
+        length = sum(abs(places[a][0] - places[b][0]) + abs(places[a][1] - places[b][1])
+                     for a, b in zip(flops, flops[1:])) / design["units"]
+        chains.append((int(found.group(1)), len(flops), runs, leaf_runs, length, holds))
+    return sorted(chains)
+
+
 # REPORT
 def table(title, header, rows):
     widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
@@ -432,6 +515,17 @@ def main():
     rows = [[label, start, end, cells] for (label, start, end), cells in
             sorted(detail.items(), key=lambda item: (order.index(item[0][0]), -item[1]))]
     table("HOLD CELLS OF rde_top BY START AND END", ["class", "starts", "ends", "cells"], rows)
+
+    # SCAN CHAINS AND THE HOLD CELLS ON THEM
+    for level, (synthesized, design) in levels.items():
+        rows = [[chain, flops, runs - 1, leaf_runs - 1, f"{length:.0f}", holds]
+                for chain, flops, runs, leaf_runs, length, holds in scan_chains(design, indexes[level])]
+        if not rows:
+            raise CountError(f"{level}: no scan chain reaches a scan flop")
+        rows.append(["all", sum(row[1] for row in rows), sum(row[2] for row in rows), sum(row[3] for row in rows),
+                     f"{sum(float(row[4]) for row in rows):.0f}", sum(row[5] for row in rows)])
+        table(f"SCAN CHAINS OF {level}", ["chain", "flops", "gate changes", "leaf changes", "hop um", "hold cells"], rows)
+
 
 if __name__ == "__main__":
     sys.setrecursionlimit(100000)
