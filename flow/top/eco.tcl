@@ -134,11 +134,11 @@ global_route -end_incremental
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
-detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # A second pass takes up what the first left, from where it stopped.
 if {[detailed_route_num_drvs] > 0} {
-    detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 }
 
 source [file dirname [info script]]/../common/save.tcl

@@ -47,12 +47,15 @@ set channel [expr {44 * $row_height}]
 # a utilization of 60% in its rows it needs
 #   width = (placed_area / 0.6 + 2 * 16.72 * 42) / arm_height
 # and it stays within 36 to 40 um, the least that carries the vertical buses
-# to the slices and the most that the planned die allows.
+# to the slices and the most that the planned die allows.  The outline was
+# frozen at RTL freeze with the arm at 38.232 um (708 sites), so the need is
+# printed against it and no longer sets it: the synthesized area moves a
+# little with the slice's timing views.
 set arm_height [expr {2 * $slice_height + $channel}]
 set arm_need [expr {($placed_area / 0.6 + 2 * 16.72 * 42) / $arm_height}]
-set arm [to_sites [expr {min(40.0, max(36.0, $arm_need))}]]
+set arm [to_sites 38.232]
 puts [format "arm needs %.2f um at 60%%, drawn %.3f um" $arm_need $arm]
-if {$arm_need > 40.0} { puts "WARNING: the top's cells need a wider arm than planned" }
+if {$arm_need > $arm} { puts "WARNING: the top's cells need a wider arm than the frozen outline" }
 
 set core_width [expr {2 * $slice_width + $arm}]
 set core_height [expr {2 * $slice_height + $channel}]
