@@ -5,8 +5,8 @@ Ruvuma-RDE is delivered as the hardened block ``rde_top``, which contains four
 placed copies of the hardened slice ``rde_slice``. The NIC carries two blocks,
 one per 400G port. The block runs on ``clk`` at 1.0625 GHz (941 ps), with its
 AHB-Lite slave on ``hclk`` at 400 MHz. The die of the routed block is
-291.924 x 341.280 um and the slice 125.766 x 163.616 um (runs top-19 and
-slice-12). Both outlines are frozen at RTL freeze. The ports, registers and
+291.924 x 341.280 um and the slice 125.766 x 163.616 um (runs top-23 and
+slice-16). Both outlines are frozen at RTL freeze. The ports, registers and
 reset behaviour are specified in the Ruvuma-RDE interface.
 
 Hand-off views
@@ -225,26 +225,23 @@ acknowledgment pins around the middle of the east edge, level with the
 channel between the north and south slices.
 
 The slack that each group met in flat timing of both levels (``make
-flat-timing`` on the top-19 layout) is below. Flat timing counts the port
+flat-timing`` on the top-23 layout) is below. Flat timing counts the port
 budgets from the top register nearest the mean clock arrival of the top's own
-registers, as the top's sign-off does (248.7 ps at FF, 393.9 ps at SS). Setup
+registers, as the top's sign-off does (278.7 ps at FF, 438.1 ps at SS). Setup
 is read at SS and hold at FF, where each is least.
 
 =====================  =========  ============  ===========  ==========
 Block port group       Direction  Budget        Setup (SS)   Hold (FF)
 =====================  =========  ============  ===========  ==========
-host ingress           in         470 ps        +28.3 ps     +18.0 ps
-``host_ready``, done   out        470 ps        +75.8 ps     +100.2 ps
-acknowledgments        in         423 ps        +195.8 ps    +32.9 ps
-``ack_ready``          out        423 ps        +188.8 ps    +83.1 ps
-``mac_ready``          in         376 ps        +25.4 ps     +61.8 ps
-egress to the MAC      out        376 ps        +70.3 ps     +75.2 ps
-AHB-Lite inputs        in         1,375 ps      +756.4 ps    +8.1 ps
-AHB-Lite outputs       out        1,375 ps      +899.6 ps    +53.8 ps
+host ingress           in         470 ps        +26.1 ps     +14.9 ps
+``host_ready``, done   out        470 ps        +47.1 ps     +90.8 ps
+acknowledgments        in         423 ps        +168.5 ps    +23.6 ps
+``ack_ready``          out        423 ps        +132.1 ps    +100.1 ps
+``mac_ready``          in         376 ps        +37.8 ps     +51.5 ps
+egress to the MAC      out        376 ps        +67.3 ps     +72.9 ps
+AHB-Lite inputs        in         1,375 ps      +683.8 ps    +8.9 ps
+AHB-Lite outputs       out        1,375 ps      +880.1 ps    +54.4 ps
 =====================  =========  ============  ===========  ==========
-
-The host ingress group also has its least hold at SS (+8.6 ps), where the
-port reference lies later.
 
 Slice budgets
 ~~~~~~~~~~~~~
@@ -252,13 +249,13 @@ Slice budgets
 Each slice port is registered inside the slice and meets a register in the
 top. The slice is closed alone with 565 ps of input and output delay on every
 port (60% of the period), against the slice register nearest the mean clock
-arrival of its own registers (``u_ingress.g_entry[1].high[35]`` at 209.7 ps
-at SS and ``u_regs.events[5]`` at 122.4 ps at FF, from the slice's clock
-pin). The top keeps the other 40% for its register, the 2:1 merge on the
+arrival of its own registers (``u_tx_sched.eg_data[224]`` at 211.3 ps at
+SS and ``u_tx_sched.skid_data[16]`` at 121.6 ps at FF, from the slice's
+clock pin). The top keeps the other 40% for its register, the 2:1 merge on the
 egress links, and the skew and derate of the two trees. Flat timing is the
 final word, so the table gives both: the slack that each group met in the
-slice alone (``make slice-budgets`` on slice-12) and through the pins of all
-four copies in flat timing (top-19).
+slice alone (``make slice-budgets`` on slice-16) and through the pins of all
+four copies in flat timing (top-23).
 
 .. list-table::
    :header-rows: 1
@@ -273,66 +270,66 @@ four copies in flat timing (top-19).
    * - ingress link (``in_``)
      - in
      - 273
-     - +133.4
-     - +7.9
-     - +165.7
-     - +51.4
+     - +137.5
+     - +5.4
+     - +128.6
+     - +45.6
    * - ``in_ready``
      - out
      - 1
-     - +203.2
-     - +36.3
-     - +178.7
-     - +80.5
+     - +209.6
+     - +25.6
+     - +168.0
+     - +27.7
    * - egress link (``eg_``)
      - out
      - 542
-     - +176.8
-     - +18.0
-     - +200.9
-     - +17.4
+     - +164.2
+     - +19.3
+     - +237.6
+     - +3.1
    * - ``eg_ready``
      - in
      - 1
-     - +28.8
-     - +21.3
-     - +369.8
-     - +64.4
+     - +35.0
+     - +19.7
+     - +284.0
+     - +77.3
    * - acknowledgments (``ak_``)
      - in
      - 56
-     - +163.1
-     - +5.9
-     - +510.4
-     - +22.0
+     - +146.1
+     - +11.7
+     - +464.9
+     - +26.0
    * - completions (``done_``)
      - out
      - 6
-     - +213.0
-     - +29.1
-     - +228.7
-     - +43.0
+     - +210.8
+     - +22.9
+     - +243.8
+     - +35.7
    * - register bus (``rb_``)
      - in
      - 38
-     - +153.8
-     - +8.7
-     - +135.2
-     - +36.6
+     - +159.5
+     - +10.5
+     - +128.9
+     - +44.1
    * - register read data
      - out
      - 33
-     - +199.0
-     - +28.2
-     - +145.9
-     - +85.3
+     - +200.0
+     - +21.1
+     - +130.7
+     - +74.0
    * - ``rst_n``
      - in
      - 1
-     - +55.7
-     - +27.9
-     - +405.6
-     - +70.0
+     - +51.1
+     - +22.3
+     - +381.5
+     - +67.7
 
 All figures are in ps. The scan ports are timed in ``shift`` and are left out
 here.
@@ -409,18 +406,19 @@ at the centre of the cross:
    * - Balance
      - ``BUFx4`` stages ahead of the trunk or of the top's head buffer, until
        the slices' registers (tap plus the slice's own latency from its
-       timing views) and the top's registers agree within 5 ps at FF; two
-       stages went ahead of the trunk in top-19
+       timing views) and the top's registers agree within 5 ps at FF; five
+       stages stand ahead of the trunk in top-23, four from the clock tree
+       and two from the global routes, less one that the ECO took out
    * - Banks
      - their own branch, about 50 ps ahead of the top's registers at FF, for
        the banks' 50 ps input hold
    * - Kept
      - every tree cell and net is set don't-touch for the later repairs
 
-The tap arrivals lie within 0.3 ps of each other at SS and 0.2 ps at FF in
-flat timing (top-19), against the 15 ps allowed. The latest slice register
-sees the clock 398.9 ps after the ``clk`` pin at SS and 252.0 ps after it at
-FF; the top's registers lie between 367.1 and 420.6 ps at SS. The chip's tree
+The tap arrivals lie within 2.1 ps of each other at SS and 1.8 ps at FF in
+flat timing (top-23), against the 15 ps allowed. The latest slice register
+sees the clock 448.4 ps after the ``clk`` pin at SS and 274.0 ps after it at
+FF; the top's registers lie between 408.8 and 465.3 ps at SS. The chip's tree
 therefore only has to reach the ``clk`` pin, and the Liberty views of the
 block carry this latency. An integrator who moves the block keeps the tree,
 because it depends only on the block's own outline.

@@ -512,35 +512,38 @@ from flop area rather than from a cell count:
 We plan the arm at 36 to 40 um. At 36 um it offers about 2,300 vertical tracks
 on M3, M5 and M7, which leaves room for the buses over the logic. The first
 die estimate is 2 x 117 + 40 = 274 um wide and 2 x 152 + 12 = 316 um high.
+At RTL freeze the arm was drawn at 38.232 um (708 sites) and the die at
+291.924 x 341.280 um, and both stay so.
 
 Size
 ~~~~
 
 The estimates were 24,000 cells a slice, 15,000 in the top and about 111,000
 in all as placed. The routed levels count as below (``make cell-counts`` on
-the slice-12 and top-19 layouts, with taps, fill and decap left out and tie
-cells in; the 34 SRAMs are not cells).
+the release 1.1 layouts, with taps, fill and decap left out and tie cells in;
+the 34 SRAMs are not cells).
 
 =========================  ========  ===========  ======
 Level                      Estimate  Synthesized  Placed
 =========================  ========  ===========  ======
-``rde_slice``, one copy    24,000    23,493       27,731
-``rde_top`` alone          15,000    29,658       47,363
-block (top and 4 slices)   111,000   123,630      158,287
+``rde_slice``, one copy    24,000    23,493       26,996
+``rde_top`` alone          15,000    29,421       38,299
+block (top and 4 slices)   111,000   123,393      146,283
 =========================  ========  ===========  ======
 
-The slice meets its estimate at synthesis, and the layout adds 18% (1,435
-hold cells, 1,789 repair buffers, 361 port buffers, 218 clock tree cells and
-357 scan repeaters and buffers). The top's planned size is corrected to about
-30,000 cells as synthesized and 47,000 as placed. Its registers set it: the
+The slice meets its estimate at synthesis, and the layout adds 15% (690 hold
+cells, 1,748 repair buffers, 361 port buffers, 210 clock tree cells and 347
+scan repeaters and buffers). The top's planned size is corrected to about
+30,000 cells as synthesized and 38,000 as placed. Its registers set it: the
 host ingress holds four beats of 528 bits for each slice (8,448 flops), the
 host side comes to 10,644 registers with the head, skid and link registers,
 and the egress merge adds 3,323, about 15,000 registers in all where the plan
-counted 9,000. The layout then adds 17,817 cells to the top: 9,758 hold
-cells, 4,893 repair buffers, 1,538 clock tree cells, 796 port buffers and 650
-scan repeaters, with the rest remapped logic and ties. Most hold cells sit on
-scan hops and short pipeline paths between registers under different clock
-gates (runs/cell-counts.rst). Nothing was cut or added to meet an estimate.
+counted 9,000. The layout then adds 9,104 cells to the top: 4,740 repair
+buffers, 1,488 clock tree cells, 1,032 hold cells, 808 port buffers and 682
+scan repeaters, with the rest remapped logic and ties. The top's synthesized
+count moves a little with the slice, because synthesis reads the slice's
+timing views (29,658 cells in release 1.0). Nothing was cut or added to meet
+an estimate.
 
 Slice placement and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -678,7 +681,10 @@ SLVT is kept for the paths that still fail after placement, and the limit of
 Hold buffers stay under 10% of cell area because the two large sources of hold
 are met by the clock structure: the SRAM inputs by the early branch, and the
 slice-to-top paths by the top tree balanced to the slices. What remains is
-short register-to-register paths at the fast corner.
+short register-to-register paths at the fast corner. The top repairs those
+once on the extracted routes, since estimated wires put its tree up to 43 ps
+late at FF, and the scan chains follow the clock gates and the leaves of the
+tree, so that a shift path seldom spans two branches.
 
 Power and IR drop
 -----------------
@@ -729,7 +735,11 @@ The design has full scan with synchronous-reset scan flops (``SDFHx1``, which
 has only QN, so chains invert). Each slice has 8 chains on ``clk``. The top has
 7 on ``clk`` and 1 on ``hclk`` and brings all 40 out on ``scan_in`` and
 ``scan_out``. Chains never mix domains and never end on a synchronizer's first
-stage. They are stitched by location after the first global placement.
+stage. They are stitched after the first global placement: each level's
+flops are grouped by the clock gate that drives them, the groups run from
+south to north, and the order is cut into chains of equal length. After the
+clock tree each chain is ordered again by leaf within its gates, and each
+chain ends on a flop near its ``scan_out`` pin.
 
 Clock gates sit behind a wrapper (``clock_gate``, on ``ICGx1``) whose test
 enable is ``scan_en``, so every gate is open during shift. Two simulations of

@@ -42,3 +42,11 @@ top-19-seed102,rde_top,drc and mutants with --seed 102: drc pass; mutants 26 of 
 top-19-seed103,rde_top,drc and mutants with --seed 103: drc pass; mutants 24 of 30 (fail) then 27 of 30 with the new bench,not run,not run,not run,not run,0 DRC markers in 210 windows,8712.8,29658
 release-1.0,rde_slice,make signoff from a clean checkout of 5ac7966: SIGNOFF PASS under --release,+26.6,0.0,+6.1,0,0 DRC markers in the drawn windows,4351.7,23493
 release-1.0,rde_top,make signoff from a clean checkout of 5ac7966: SIGNOFF PASS under --release; flat timing and checks pass; make handoff status 0,+28.1,0.0,+8.1,0,0 DRC markers in the drawn windows,8712.8,29658
+slice-13,rde_slice,routed; sign-off equiv and rtl: 3 registers differ (a chain tail re-wired through a shared inverter),+25.0,0.0,+8.0,0,0,4354.9,27764
+top-20,rde_top,routed on slice-13's views; the top's own session only (hold cells 1.1%),+9.3,0.0,+8.0,0,0,8011.0,38806
+slice-14,rde_slice,routed with the tail re-wiring fixed; sign-off equiv and rtl pass,not read,not read,not read,0,0,not read,not read
+top-21,rde_top,routed; flat timing FAIL: setup -7.2 ps at SS on scan_out[7] and scan_out[15] (hold cells 0.9%),-7.2,not read,+2.4,0,0,7971.9,38434
+slice-15,rde_slice,global route stopped: 1 gcell edge over by 1 track (nearest flop put last in each chain),not routed,not routed,not routed,1 edge,not routed,not routed,not routed
+slice-16,rde_slice,whole sign-off with --record: SIGNOFF PASS (hold cells 1.3%),+34.9,0.0,+5.1,0,0,4285.6,26996
+top-22,rde_top,whole sign-off with --record: SIGNOFF FAIL (drc: 3 V0.M1.AUX.3; levels; goals: die 99665 um2); flat +19.4 setup,+19.0,0.0,+7.1,0,3 DRC markers,8063.7,38299
+top-23,rde_top,whole sign-off with --record: SIGNOFF PASS (hold cells 1.3%); flat setup +11.6 ps and hold +3.1 ps at FF,+20.5,0.0,+5.9,0,0 DRC markers in the drawn windows,8077.6,39160
