@@ -68,14 +68,14 @@ run chose.
 =========  ======  ============  ============  ============
 Level      Clock   SS (ps)       TT (ps)       FF (ps)
 =========  ======  ============  ============  ============
-rde_slice  clk     174.6/211.9   127.9/153.9   102.8/122.3
-rde_top    clk     338.9/391.8   258.4/298.9   215.3/248.8
-rde_top    hclk    54.3/64.9     40.1/47.6     32.4/38.1
+rde_slice  clk     173.6/211.4   127.6/153.0   102.0/121.8
+rde_top    clk     375.4/438.5   289.7/334.4   241.8/278.6
+rde_top    hclk    224.2/255.5   166.7/189.5   134.8/153.0
 =========  ======  ============  ============  ============
 
 The table gives the early and late clock arrival at the reference register,
 the same in ``func`` and ``shift``. The top's ``func`` input budget of 470 ps
-on ``host_*`` thus becomes an input delay of 861.8 ps at SS and 718.8 ps at
+on ``host_*`` thus becomes an input delay of 908.5 ps at SS and 748.6 ps at
 FF.
 
 In ``shift``, ``test_mode`` holds the SE pin of every ICG at 1, and OpenSTA
@@ -102,27 +102,27 @@ one without its output delays (590 outputs unconstrained) and one that names
 a port ``scan_enable``.
 
 Sign-off figures are those of ``signoff run ... --only slack`` on the same
-layouts, which gave the recorded top-19 and slice-12 figures.
+layouts, which gave the recorded top-23 and slice-16 figures.
 
 =========  =====  ======  ===============  ==============  ==============  =============
 Level      Mode   Corner  Setup read-back  Setup sign-off  Hold read-back  Hold sign-off
 =========  =====  ======  ===============  ==============  ==============  =============
-rde_slice  func   SS      +26.59 ps        +26.59 ps       +13.96 ps       +13.97 ps
-rde_slice  func   FF      +146.09 ps       +146.09 ps      +6.10 ps        +6.10 ps
-rde_slice  shift  SS      +7,150.59 ps     +7,150.59 ps    +13.96 ps       +13.97 ps
-rde_slice  shift  FF      +7,270.09 ps     +7,270.09 ps    +6.10 ps        +6.10 ps
-rde_top    func   SS      +28.06 ps        +28.06 ps       +9.78 ps        +9.78 ps
-rde_top    func   FF      +184.64 ps       +184.64 ps      +8.06 ps        +8.06 ps
-rde_top    shift  SS      +639.10 ps       +639.11 ps      +9.78 ps        +9.78 ps
-rde_top    shift  FF      +786.68 ps       +786.68 ps      +8.06 ps        +8.06 ps
+rde_slice  func   SS      +34.87 ps        +34.88 ps       +14.69 ps       +14.69 ps
+rde_slice  func   FF      +146.44 ps       +146.45 ps      +5.14 ps        +5.14 ps
+rde_slice  shift  SS      +7,158.87 ps     +7,158.87 ps    +14.69 ps       +14.69 ps
+rde_slice  shift  FF      +7,270.45 ps     +7,270.45 ps    +5.14 ps        +5.14 ps
+rde_top    func   SS      +20.50 ps        +20.50 ps       +5.94 ps        +5.94 ps
+rde_top    func   FF      +187.05 ps       +187.05 ps      +7.64 ps        +7.64 ps
+rde_top    shift  SS      +561.19 ps       +561.19 ps      +5.94 ps        +5.94 ps
+rde_top    shift  FF      +748.55 ps       +748.55 ps      +7.64 ps        +7.64 ps
 =========  =====  ======  ===============  ==============  ==============  =============
 
 The read-back gives sign-off's worst paths and slacks. The last digit differs
 only by rounding, because sign-off reports in ns to six places. The plain
 delays lose nothing against the reference pin, since the timer gives the
 reference's clock path no common-path credit either. The worst setup and
-hold of each level are sign-off's, +28.1 ps and +8.1 ps at the top and
-+26.6 ps and +6.1 ps at the slice.
+hold of each level are sign-off's, +20.5 ps and +5.9 ps at the top and
++34.9 ps and +5.1 ps at the slice.
 
 Parasitics by corner
 ~~~~~~~~~~~~~~~~~~~~
@@ -149,15 +149,15 @@ that arc.
 =========  =============  ==============  ========  ========  ========  ========================
 Level      Pin            Arc             SS        TT        FF        SRAM
 =========  =============  ==============  ========  ========  ========  ========================
-rde_slice  ``eg_ready``   setup           reached   set       set       payload banks
-rde_slice  ``eg_ready``   hold            reached   reached   set       payload banks
-rde_top    ``mac_ready``  setup           set       set       set       peer table (write enable)
-rde_top    ``mac_ready``  hold            reached   reached   reached   peer table (write enable)
-rde_top    ``clk``        minimum period  set                           peer table (read data)
+rde_slice  ``eg_ready``   setup           set       set       set       payload banks (address)
+rde_slice  ``eg_ready``   hold            reached   set       set       payload banks
+rde_slice  ``clk``        minimum period  set                           state register file (read data)
+rde_top    ``mac_ready``  setup           set       set       set       peer table (address)
+rde_top    ``mac_ready``  hold            reached   reached   reached   peer table (address)
 =========  =============  ==============  ========  ========  ========  ========================
 
-Every other arc has no SRAM on its paths: 1,314 of the slice's 1,316 arcs at
-every corner, and 2,040 of the top's 2,043 at SS and 2,041 at TT and FF,
+Every other arc has no SRAM on its paths: 1,313 of the slice's 1,316 arcs at
+SS and 1,314 at TT and FF, and 2,041 of the top's 2,043 at every corner,
 counting an arc's early and late groups once. A minimum period is judged by
 the worst register-to-register path of its clock. The clock pins'
 tree-latency and pulse-width arcs come from the clock network and the flops,
@@ -342,24 +342,25 @@ array on M9: VDD and VSS bumps alternate on a 30 um grid, with 16 um pads
 over the M9 straps of their rail. The block's supply pins are those straps'
 stretches under the pads, so the chip's bumps must land there. Each slice
 has its own grid on M1, M5 and M6 with supply pins on M6, joined to the top
-grid through M7. The block draws 300 mW on the workload at the typical
-corner (top-19, an estimate). Its static IR drop reads 0.84% on VDD and 0.93%
-on VSS in the top grid (top-19, an estimate).
+grid through M7. The block draws 299 mW on the workload at the typical
+corner (top-23, an estimate). Its static IR drop reads 1.00% on VDD and 1.00%
+on VSS in the top grid (top-23, an estimate).
 
 - Static IR drop within the block stays within 3% of the supply on each rail,
   1% inside the slices and 2% in the top grid. The chip's grid above the bumps
   is not part of that budget.
 - The sign-off command measures each share alone, as a static drop with
   ideal supplies at the level's own supply pins: the slice from its 672 M6
-  pin shapes a rail (0.74% on VDD, 0.74% on VSS, slice-12), and the top from
+  pin shapes a rail (0.74% on VDD, 0.74% on VSS, slice-16), and the top from
   its 1,650 M9 pin shapes a rail under the bumps, with each slice's cells
-  and macros drawing through the top grid (0.84% and 0.93%, top-19). Both
+  and macros drawing through the top grid (1.00% and 1.00%, top-23). Both
   rest on the macros' stated power and the workload's activity at the
   typical corner, so both are estimates.
 - Macro power is taken as 4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per
   register file, about 93 mW for the block's 34 macros.
-- The block routes signals on M1 to M7 and leaves M8 and M9 to power, so the
-  chip may not route signals over it.
+- The block's layers are M1 to M7 for signals (its router draws wires from
+  M2 up, M1 holding the cells' pins and rails) and M8 and M9 for power, so
+  the chip may not route signals over it.
 
 Reserved M6 tracks
 ------------------

@@ -50,3 +50,5 @@ slice-15,rde_slice,global route stopped: 1 gcell edge over by 1 track (nearest f
 slice-16,rde_slice,whole sign-off with --record: SIGNOFF PASS (hold cells 1.3%),+34.9,0.0,+5.1,0,0,4285.6,26996
 top-22,rde_top,whole sign-off with --record: SIGNOFF FAIL (drc: 3 V0.M1.AUX.3; levels; goals: die 99665 um2); flat +19.4 setup,+19.0,0.0,+7.1,0,3 DRC markers,8063.7,38299
 top-23,rde_top,whole sign-off with --record: SIGNOFF PASS (hold cells 1.3%); flat setup +11.6 ps and hold +3.1 ps at FF,+20.5,0.0,+5.9,0,0 DRC markers in the drawn windows,8077.6,39160
+release-1.1,rde_slice,make signoff from a clean checkout of 30d168e: SIGNOFF PASS under --release,+34.9,0.0,+5.1,0,0 DRC markers in 9 draws,4285.6,26996
+release-1.1,rde_top,make signoff from a clean checkout of 30d168e: SIGNOFF PASS under --release; flat timing and checks pass; make handoff status 0,+20.5,0.0,+5.9,0,0 DRC markers in 9 draws,8077.6,39160
