@@ -95,14 +95,14 @@ With the nearest flop put last, the slice's first global route ended with
 one gcell edge over by one track, and the stage stopped. We routed three
 choices of the last flop side by side, each in a build of its own:
 
-=====================================  ==========  ==========  ===========
-Last flop of a chain                   Overflow    Hold cells  Longest tail
-=====================================  ==========  ==========  ===========
-nearest the pin (slice-15)             1 edge      not routed  not routed
-nearest among the last 64 flops        none        1,042       140 um
-chain reversed when its head is nearer none        1,549       129 um
-pin distance plus half the new hop     none        690         103 um
-=====================================  ==========  ==========  ===========
+======================================  ==========  ==========  ============
+Last flop of a chain                    Overflow    Hold cells  Longest tail
+======================================  ==========  ==========  ============
+nearest the pin (slice-15)              1 edge      not routed  not routed
+nearest among the last 64 flops         none        1,042       140 um
+chain reversed when its head is nearer  none        1,549       129 um
+pin distance plus half the new hop      none        690         103 um
+======================================  ==========  ==========  ============
 
 The last choice is the one that the flow now makes (slice-16). The spread
 of hold cells among the three is the slice's padding at global route, which
