@@ -215,12 +215,53 @@ prove-mutants-fails:
 	grep -q "was asserted in frame" $(CHECKS)/prove/slice-17/bmc.log
 	@echo "PROVE MUTANTS FAILS PASS: the caught mutant slice-17 fails the proof"
 
+# METADATA REREAD
+# The timer's waiting cycle at the scheduler and timer with the metadata
+# register file: checks that a repeated read of the timer's row returns the
+# data already read, a proof of them and of mutant 21 of the slice (the timer
+# asks again in its waiting cycle), and broken units that must fail.
+REREAD := $(CHECKS)/reread
+REREAD_UNIT := rtl/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeregfile_64x64.sv rtl/common/clock_gate.sv \
+               rtl/common/mem_1r1w_64x64.sv tb/transmit_unit.sv tb/meta_reread_check.sv tb/transmit_unit_tb.sv
+
+.PHONY: reread-unit reread-properties reread-mutant reread-fails
+
+reread-unit:
+	mkdir -p $(REREAD)
+	@$(call simulate_check,transmit_unit_tb,$(REREAD_UNIT) rtl/slice/retx_timer.sv rtl/slice/tx_sched.sv,, \
+	    $(REREAD)/unit.log,REREAD)
+
+reread-properties:
+	python3 scripts/prove_reread.py properties --out $(REREAD)
+
+reread-mutant:
+	python3 scripts/prove_reread.py mutant --out $(REREAD)
+
+# The scheduler that grants the timer while its row is written must fail the
+# first check in the proof.  The unit testbench never writes a live slot's
+# row, so it cannot reach that case.  The timer that moves on at its grant
+# must fail the second check in the proof and in the unit run, and with it
+# the mutant must differ from its RTL.
+reread-fails:
+	mkdir -p $(REREAD)/timer_moves
+	! python3 scripts/prove_reread.py properties --broken write-between --out $(REREAD)
+	grep -q "failed assertion .*u_meta_reread_check.no_collision" $(REREAD)/properties-write-between/sby.log
+	! python3 scripts/prove_reread.py properties --broken timer-moves --out $(REREAD)
+	grep -q "failed assertion .*u_meta_reread_check.row_kept" $(REREAD)/properties-timer-moves/sby.log
+	! python3 scripts/prove_reread.py mutant --broken timer-moves --out $(REREAD)
+	grep -q "failed assertion miter.*create_miter_equiv" $(REREAD)/mutant-timer-moves/sby.log
+	python3 tests/cases/timer_moves_at_grant.py < rtl/slice/retx_timer.sv > $(REREAD)/timer_moves/retx_timer.sv
+	@! $(call simulate_check,transmit_unit_tb,$(REREAD_UNIT) $(REREAD)/timer_moves/retx_timer.sv rtl/slice/tx_sched.sv,, \
+	    $(REREAD)/timer_moves/unit.log,REREAD)
+	grep -q "timer waits on a row that was not read" $(REREAD)/timer_moves/unit.log
+	@echo "REREAD FAILS PASS: both broken units fail the reread checks, and the mutant differs with the moving timer"
+
 # ALL
 # Every check runs, and the target fails if any did.
 CHECK_TARGETS := scan-shift-slice scan-shift-top scan-shift-slice-routed scan-shift-top-routed xreset-top xreset-top-netlist xreset-slice \
                  scan-shift-fails scan-shift-top-fails xreset-slice-fails xreset-top-fails \
                  open-tracks open-tracks-fails counter-carry counter-carry-fails store-latency-fails \
-                 prove-mutants prove-mutants-fails
+                 prove-mutants prove-mutants-fails reread-unit reread-properties reread-mutant reread-fails
 
 checks: FORCE
 	@failed=""; \
