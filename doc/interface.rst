@@ -267,9 +267,10 @@ A fence or quiet for context ``c`` completes when every store of context ``c``
 that entered before the command has been acknowledged cumulatively: the
 destination's ``una`` has passed it. Completion is one ``host_done_valid``
 pulse with ``host_done_ctx`` = ``c`` and ``host_done_kind`` for the command.
-While a fence of context ``c`` is pending, a store of context ``c`` at the head
-of the stream waits. A quiet holds nothing. At most one fence or quiet is
-pending per context. Completions of different contexts come out one per cycle
+Both fields are defined only in a cycle with ``host_done_valid`` = 1. While a
+fence of context ``c`` is pending, a store of context ``c`` at the head of the
+stream waits. A quiet holds nothing. At most one fence or quiet is pending per
+context. Completions of different contexts come out one per cycle
 in an order that is not specified. A command whose context has no store in
 flight completes within 20 cycles. A core reset discards pending commands
 without a completion.

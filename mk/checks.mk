@@ -11,7 +11,8 @@ CELL_MODELS := $(CHECKS)/cells.v
 
 .PHONY: checks scan-shift-slice scan-shift-top scan-shift-slice-routed scan-shift-top-routed xreset-top xreset-top-netlist xreset-slice \
         scan-shift-fails scan-shift-top-fails xreset-slice-fails xreset-top-fails \
-        counter-carry counter-carry-fails store-latency-fails prove-mutants prove-mutants-fails
+        counter-carry counter-carry-fails counter-carry-retx counter-carry-retx-fails store-latency-fails \
+        prove-mutants prove-mutants-fails
 
 # CELL MODELS
 # A run-time copy of the kit's models with every threshold flavour.
@@ -184,6 +185,24 @@ counter-carry-fails:
 	grep -q '^CARRY FAIL: from 1fffffff one stale word reads ACK_STALE 00000000' $(CHECKS)/rtl_stale_bit29/counter_carry.log
 	@echo "COUNTER CARRY FAILS PASS: the stale counter without bit 29 is caught"
 
+# TRANSMISSION COUNTER CARRY
+# SENT and RETX of the slice are preset below each power of two and take two
+# stores and one fast retransmission, on the RTL and on a copy whose RETX
+# adder drops bit 30, which must fail.
+counter-carry-retx:
+	mkdir -p $(CHECKS)/rtl
+	@$(call simulate_check,counter_carry_retx_slice_tb,$(SLICE_MODELS) $(SLICE_RTL) tb/counter_carry_retx_slice_tb.sv,, \
+	    $(CHECKS)/rtl/counter_carry_retx.log,CARRY)
+
+counter-carry-retx-fails:
+	mkdir -p $(CHECKS)/rtl_retx_bit30
+	python3 tests/cases/retx_bit30.py < rtl/slice/slice_regs.sv > $(CHECKS)/rtl_retx_bit30/slice_regs.sv
+	@! $(call simulate_check,counter_carry_retx_slice_tb,$(SLICE_MODELS) $(filter-out rtl/slice/slice_regs.sv,$(SLICE_RTL)) \
+	    $(CHECKS)/rtl_retx_bit30/slice_regs.sv tb/counter_carry_retx_slice_tb.sv,,$(CHECKS)/rtl_retx_bit30/counter_carry_retx.log,CARRY)
+	grep -q '^CARRY FAIL: from SENT 3ffffffe, RETX 3fffffff two stores and one retransmission read SENT 40000000, RETX 00000000' \
+	    $(CHECKS)/rtl_retx_bit30/counter_carry_retx.log
+	@echo "COUNTER CARRY RETX FAILS PASS: the retransmission counter without bit 30 is caught"
+
 # STORE LATENCY
 # The ack_latency run times a store through an idle engine.  A copy of
 # dest_pipe whose store waits for its turn although no acknowledgment waits
@@ -201,7 +220,7 @@ store-latency-fails:
 # MUTANT PROOFS
 # Mutants that no port shows are proved equal to the RTL, and a mutant that
 # the bench catches must fail the same proof.
-PROVED_MUTANTS := top-99
+PROVED_MUTANTS := top-99 completion-96 bridge-92 access-10
 
 prove-mutants:
 	@failed=""; \
@@ -260,7 +279,8 @@ reread-fails:
 # Every check runs, and the target fails if any did.
 CHECK_TARGETS := scan-shift-slice scan-shift-top scan-shift-slice-routed scan-shift-top-routed xreset-top xreset-top-netlist xreset-slice \
                  scan-shift-fails scan-shift-top-fails xreset-slice-fails xreset-top-fails \
-                 open-tracks open-tracks-fails counter-carry counter-carry-fails store-latency-fails \
+                 open-tracks open-tracks-fails counter-carry counter-carry-fails counter-carry-retx counter-carry-retx-fails \
+                 store-latency-fails \
                  prove-mutants prove-mutants-fails reread-unit reread-properties reread-mutant reread-fails
 
 checks: FORCE

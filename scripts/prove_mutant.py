@@ -31,6 +31,10 @@ module fakeram_256x128 (input clk, input ce_in, input we_in, input [7:0] addr_in
                         input [127:0] wd_in, output [127:0] rd_out);
 endmodule
 (* blackbox *)
+module fakeram_256x64 (input clk, input ce_in, input we_in, input [7:0] addr_in,
+                       input [63:0] wd_in, output [63:0] rd_out);
+endmodule
+(* blackbox *)
 module fakeregfile_128x64 (input rclk, input wclk, input ren_in, input [6:0] raddr_in, output [63:0] rdata_out,
                            input wen_in, input [6:0] waddr_in, input [63:0] wdata_in, input [63:0] wmask_in);
 endmodule
@@ -150,6 +154,347 @@ TRANSMIT_UNIT = """module transmit_unit (
 endmodule
 """
 
+# Fence and quiet completion with the completed context compared only with its
+# pulse, as the host reads it.  Every other output is compared in every cycle.
+COMPLETION_UNIT = """module completion_unit (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        command_valid,
+  input  logic [4:0]  command_ctx,
+  input  logic        command_quiet,
+  input  logic [3:0]  done_valid,
+  input  logic [4:0]  done_ctx [4],
+  output logic [31:0] ctx_pending,
+  output logic [31:0] ctx_fence,
+  output logic        host_done_valid,
+  output logic [4:0]  host_done_ctx,
+  output logic        host_done_kind
+);
+  logic [4:0] completed_ctx;
+
+  ctx_complete u_ctx_complete (.*, .host_done_ctx (completed_ctx));
+
+  assign host_done_ctx = host_done_valid ? completed_ctx : '0;
+endmodule
+"""
+
+# The register path from the AHB-Lite pins to the core's access port, with
+# both clock domains and the bridge between them.  The resets are the outputs
+# of the top's synchronizers.  Write data reach the registers only with a write.
+REGISTER_PATH_UNIT = """module register_path_unit (
+  input  logic        clk,
+  input  logic        hclk,
+  input  logic        core_reset_n,
+  input  logic        fabric_reset_n,
+  input  logic        ahb_hsel,
+  input  logic [15:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hresp,
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [15:0] access_address,
+  output logic [31:0] access_wdata,
+  input  logic        reply_valid,
+  input  logic        reply_error,
+  input  logic [31:0] reply_rdata
+);
+  logic        slave_request;
+  logic        slave_request_write;
+  logic [15:0] slave_request_address;
+  logic        slave_done;
+  logic        slave_done_error;
+  logic [31:0] slave_done_rdata;
+  logic        bridge_request;
+  logic        hold_write;
+  logic [15:0] hold_address;
+  logic [31:0] hold_wdata;
+  logic        bridge_acknowledge;
+  logic        response_error;
+  logic [31:0] response_rdata;
+  logic [31:0] core_wdata;
+
+  ahb_slave u_ahb_slave (
+    .hclk (hclk), .rst_n (fabric_reset_n), .ahb_hsel (ahb_hsel), .ahb_haddr (ahb_haddr),
+    .ahb_htrans (ahb_htrans), .ahb_hwrite (ahb_hwrite), .ahb_hsize (ahb_hsize), .ahb_hready (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout), .ahb_hrdata (ahb_hrdata), .ahb_hresp (ahb_hresp),
+    .request (slave_request), .request_write (slave_request_write), .request_address (slave_request_address),
+    .done (slave_done), .done_error (slave_done_error), .done_rdata (slave_done_rdata)
+  );
+
+  ahb_bridge_fabric u_ahb_bridge_fabric (
+    .hclk (hclk), .rst_n (fabric_reset_n), .request (slave_request), .request_write (slave_request_write),
+    .request_address (slave_request_address), .request_wdata (ahb_hwdata), .done (slave_done),
+    .done_error (slave_done_error), .done_rdata (slave_done_rdata), .core_reset_n (core_reset_n),
+    .bridge_request (bridge_request), .hold_write (hold_write), .hold_address (hold_address),
+    .hold_wdata (hold_wdata), .bridge_acknowledge (bridge_acknowledge), .response_error (response_error),
+    .response_rdata (response_rdata)
+  );
+
+  ahb_bridge_core u_ahb_bridge_core (
+    .clk (clk), .rst_n (core_reset_n), .bridge_request (bridge_request), .hold_write (hold_write),
+    .hold_address (hold_address), .hold_wdata (hold_wdata), .bridge_acknowledge (bridge_acknowledge),
+    .response_error (response_error), .response_rdata (response_rdata), .access_valid (access_valid),
+    .access_write (access_write), .access_address (access_address), .access_wdata (core_wdata),
+    .reply_valid (reply_valid), .reply_error (reply_error), .reply_rdata (reply_rdata)
+  );
+
+  assign access_wdata = access_write ? core_wdata : '0;
+endmodule
+"""
+
+# Each step of the two-clock model is an instant at which either clock may
+# rise.  Traces are kept that a real system can give:
+# - clk (941 ps) rises two or three times between rising edges of hclk (2.5 ns)
+# - the AHB-Lite inputs and the fabric reset change only as hclk rises, the
+#   core's reset and the register replies only as clk rises
+# - a single slave on the bus, so ahb_hready is the slave's own ahb_hreadyout
+# - a master holds ahb_hwdata through the wait states of a write
+CLOCK_RULES = """
+  logic        clk_before;
+  logic        hclk_before;
+  logic        ready_before;
+  logic        clk_rise;
+  logic        hclk_rise;
+  logic        hclk_seen;
+  logic [2:0]  clk_rises;
+  logic [2:0]  clk_count;
+  logic [55:0] fabric_inputs;
+  logic [55:0] fabric_before;
+  logic [34:0] core_inputs;
+  logic [34:0] core_before;
+  logic [31:0] cycle_wdata;
+  logic        write_phase;
+  logic        write_waited;
+  logic        rule_broken;
+  logic        rule_was_broken;
+
+  assign clk_rise = in_clk && !clk_before;
+  assign hclk_rise = in_hclk && !hclk_before;
+  assign clk_count = clk_rises + 3'(clk_rise);
+  assign fabric_inputs = {in_fabric_reset_n, in_ahb_hsel, in_ahb_haddr, in_ahb_htrans, in_ahb_hwrite, in_ahb_hsize,
+                          in_ahb_hwdata};
+  assign core_inputs = {in_core_reset_n, in_reply_valid, in_reply_error, in_reply_rdata};
+
+  // Values before a rising edge of hclk are those of the cycle that it ends
+  always_ff @($global_clock) begin
+    clk_before <= in_clk;
+    hclk_before <= in_hclk;
+    ready_before <= in_ahb_hready;
+    fabric_before <= fabric_inputs;
+    core_before <= core_inputs;
+    if (hclk_rise) begin
+      hclk_seen <= 1'b1;
+      clk_rises <= 3'd0;
+      cycle_wdata <= fabric_before[31:0];
+      if (ready_before) begin
+        write_phase <= fabric_before[54] && fabric_before[37] && fabric_before[35];
+      end
+      write_waited <= write_phase && !ready_before;
+    end
+    else if (clk_rise && clk_rises != 3'd7) begin
+      clk_rises <= clk_rises + 3'd1;
+    end
+    rule_was_broken <= rule_was_broken || rule_broken;
+  end
+
+  assign rule_broken = (hclk_rise && hclk_seen && (clk_count < 3'd2 || clk_count > 3'd3))
+                    || (!hclk_rise && fabric_inputs != fabric_before)
+                    || (!clk_rise && core_inputs != core_before)
+                    || (in_ahb_hready != gold_ahb_hreadyout)
+                    || (hclk_rise && write_waited && fabric_before[31:0] != cycle_wdata);
+
+  assign excluded = rule_was_broken || rule_broken;
+"""
+
+# The register path with the core's registers and the peer table behind it, so
+# that access_write is seen where it is used.  The peer macro's pins are
+# compared only where the macro reads them, and its read data are free.
+REGISTER_ACCESS_UNIT = """module register_access_unit (
+  input  logic        clk,
+  input  logic        hclk,
+  input  logic        core_reset_n,
+  input  logic        fabric_reset_n,
+  input  logic        ahb_hsel,
+  input  logic [15:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hresp,
+  output logic        enable,
+  output logic [2:0]  generation,
+  input  logic [6:0]  count_event,
+  output logic [3:0]  rb_valid,
+  output logic        rb_write,
+  output logic [3:0]  rb_addr,
+  output logic [31:0] rb_wdata,
+  input  logic [3:0]  rb_rvalid,
+  input  logic [31:0] rb_rdata [4],
+  input  logic        lookup_valid,
+  input  logic [8:0]  lookup_peer,
+  output logic [1:0]  lookup_blocked,
+  output logic [63:0] lookup_entry
+);
+  logic        slave_request;
+  logic        slave_request_write;
+  logic [15:0] slave_request_address;
+  logic        slave_done;
+  logic        slave_done_error;
+  logic [31:0] slave_done_rdata;
+  logic        bridge_request;
+  logic        hold_write;
+  logic [15:0] hold_address;
+  logic [31:0] hold_wdata;
+  logic        bridge_acknowledge;
+  logic        response_error;
+  logic [31:0] response_rdata;
+  logic        access_valid;
+  logic        access_write;
+  logic [15:0] access_address;
+  logic [31:0] access_wdata;
+  logic        reply_valid;
+  logic        reply_error;
+  logic [31:0] reply_rdata;
+  logic        peer_start;
+  logic        peer_write;
+  logic [8:0]  peer_index;
+  logic [63:0] peer_wdata;
+  logic        peer_done;
+  logic [63:0] peer_rdata;
+
+  ahb_slave u_ahb_slave (
+    .hclk (hclk), .rst_n (fabric_reset_n), .ahb_hsel (ahb_hsel), .ahb_haddr (ahb_haddr),
+    .ahb_htrans (ahb_htrans), .ahb_hwrite (ahb_hwrite), .ahb_hsize (ahb_hsize), .ahb_hready (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout), .ahb_hrdata (ahb_hrdata), .ahb_hresp (ahb_hresp),
+    .request (slave_request), .request_write (slave_request_write), .request_address (slave_request_address),
+    .done (slave_done), .done_error (slave_done_error), .done_rdata (slave_done_rdata)
+  );
+
+  ahb_bridge_fabric u_ahb_bridge_fabric (
+    .hclk (hclk), .rst_n (fabric_reset_n), .request (slave_request), .request_write (slave_request_write),
+    .request_address (slave_request_address), .request_wdata (ahb_hwdata), .done (slave_done),
+    .done_error (slave_done_error), .done_rdata (slave_done_rdata), .core_reset_n (core_reset_n),
+    .bridge_request (bridge_request), .hold_write (hold_write), .hold_address (hold_address),
+    .hold_wdata (hold_wdata), .bridge_acknowledge (bridge_acknowledge), .response_error (response_error),
+    .response_rdata (response_rdata)
+  );
+
+  ahb_bridge_core u_ahb_bridge_core (
+    .clk (clk), .rst_n (core_reset_n), .bridge_request (bridge_request), .hold_write (hold_write),
+    .hold_address (hold_address), .hold_wdata (hold_wdata), .bridge_acknowledge (bridge_acknowledge),
+    .response_error (response_error), .response_rdata (response_rdata), .access_valid (access_valid),
+    .access_write (access_write), .access_address (access_address), .access_wdata (access_wdata),
+    .reply_valid (reply_valid), .reply_error (reply_error), .reply_rdata (reply_rdata)
+  );
+
+  top_regs u_top_regs (
+    .clk (clk), .rst_n (core_reset_n), .access_valid (access_valid), .access_write (access_write),
+    .access_address (access_address), .access_wdata (access_wdata), .reply_valid (reply_valid),
+    .reply_error (reply_error), .reply_rdata (reply_rdata), .enable (enable), .generation (generation),
+    .store_taken (count_event[0]), .beat_dropped (count_event[1]), .ack_taken (count_event[2]),
+    .ack_malformed (count_event[3]), .ack_wrong_generation (count_event[4]), .packet_sent (count_event[5]),
+    .command_done (count_event[6]), .rb_valid (rb_valid), .rb_write (rb_write), .rb_addr (rb_addr),
+    .rb_wdata (rb_wdata), .rb_rvalid (rb_rvalid), .rb_rdata (rb_rdata), .peer_start (peer_start),
+    .peer_write (peer_write), .peer_index (peer_index), .peer_wdata (peer_wdata), .peer_done (peer_done),
+    .peer_rdata (peer_rdata)
+  );
+
+  peer_table u_peer_table (
+    .clk (clk), .rst_n (core_reset_n), .lookup_valid (lookup_valid), .lookup_peer (lookup_peer),
+    .lookup_blocked (lookup_blocked), .lookup_entry (lookup_entry), .access_start (peer_start),
+    .access_write (peer_write), .access_peer (peer_index), .access_wdata (peer_wdata), .access_done (peer_done),
+    .access_rdata (peer_rdata)
+  );
+endmodule
+
+module mem_sp_256x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (enable && write_enable),
+    .addr_in (enable ? address : 8'd0),
+    .wd_in   (enable && write_enable ? write_data : 64'd0),
+    .rd_out  (read_data)
+  );
+endmodule
+"""
+
+# The clock rules of the register path for this unit: clk rises two or three
+# times in each hclk cycle, the core's other inputs change only as clk rises,
+# and the egress never looks up a bank that the peer table has blocked.
+ACCESS_RULES = """
+  logic        clk_before;
+  logic        hclk_before;
+  logic        ready_before;
+  logic        clk_rise;
+  logic        hclk_rise;
+  logic        hclk_seen;
+  logic [2:0]  clk_rises;
+  logic [2:0]  clk_count;
+  logic [55:0] fabric_inputs;
+  logic [55:0] fabric_before;
+  logic [149:0] core_inputs;
+  logic [149:0] core_before;
+  logic [31:0] cycle_wdata;
+  logic        write_phase;
+  logic        write_waited;
+  logic        rule_broken;
+  logic        rule_was_broken;
+
+  assign clk_rise = in_clk && !clk_before;
+  assign hclk_rise = in_hclk && !hclk_before;
+  assign clk_count = clk_rises + 3'(clk_rise);
+  assign fabric_inputs = {in_fabric_reset_n, in_ahb_hsel, in_ahb_haddr, in_ahb_htrans, in_ahb_hwrite, in_ahb_hsize,
+                          in_ahb_hwdata};
+  assign core_inputs = {in_core_reset_n, in_count_event, in_rb_rvalid, in_rb_rdata, in_lookup_valid, in_lookup_peer};
+
+  always_ff @($global_clock) begin
+    clk_before <= in_clk;
+    hclk_before <= in_hclk;
+    ready_before <= in_ahb_hready;
+    fabric_before <= fabric_inputs;
+    core_before <= core_inputs;
+    if (hclk_rise) begin
+      hclk_seen <= 1'b1;
+      clk_rises <= 3'd0;
+      cycle_wdata <= fabric_before[31:0];
+      if (ready_before) begin
+        write_phase <= fabric_before[54] && fabric_before[37] && fabric_before[35];
+      end
+      write_waited <= write_phase && !ready_before;
+    end
+    else if (clk_rise && clk_rises != 3'd7) begin
+      clk_rises <= clk_rises + 3'd1;
+    end
+    rule_was_broken <= rule_was_broken || rule_broken;
+  end
+
+  assign rule_broken = (hclk_rise && hclk_seen && (clk_count < 3'd2 || clk_count > 3'd3))
+                    || (!hclk_rise && fabric_inputs != fabric_before)
+                    || (!clk_rise && core_inputs != core_before)
+                    || (in_ahb_hready != gold_ahb_hreadyout)
+                    || (in_lookup_valid && gold_lookup_blocked[in_lookup_peer[1]])
+                    || (hclk_rise && write_waited && fabric_before[31:0] != cycle_wdata);
+
+  assign excluded = rule_was_broken || rule_broken;
+"""
+
 # Each case: the level at which both sides are compared, its files, the edit
 # that makes the mutant, the macros kept as models, and an input constraint.
 CASES = {
@@ -192,6 +537,44 @@ CASES = {
                    REPORTED_IN_RESET)],
         "models": [],
         "summary": "reset of u_ctx_complete.reported lost (rst_n stuck at 1 in its logic)",
+    },
+    "completion-96": {
+        "top": "completion_unit",
+        "files": ["rtl/top/ctx_complete.sv"],
+        "extra": COMPLETION_UNIT,
+        "edits": [("rtl/top/ctx_complete.sv",
+                   r"      if \(select_valid\) begin\n        host_done_ctx <= select_ctx;\n",
+                   "      host_done_ctx <= select_ctx;\n      if (select_valid) begin\n")],
+        "models": [],
+        "summary": "host_done_ctx loaded in every cycle, not only with a completion (top 105-96)",
+    },
+    "bridge-92": {
+        "top": "register_path_unit",
+        "files": ["rtl/common/sync_2ff.sv", "rtl/top/ahb_slave.sv", "rtl/top/ahb_bridge_fabric.sv",
+                  "rtl/top/ahb_bridge_core.sv"],
+        "extra": REGISTER_PATH_UNIT,
+        "edits": [("rtl/top/ahb_bridge_fabric.sv",
+                   r"if \(\(state == IDLE\) && request && core_running\) begin",
+                   "if (!((state == IDLE) && request && core_running)) begin")],
+        "models": [],
+        "clocks": True,
+        "monitor": CLOCK_RULES,
+        "monitor_ports": ["gold_ahb_hreadyout"],
+        "summary": "holding registers of the AHB-Lite bridge loaded in every hclk cycle but the access's (top 105-92)",
+    },
+    "access-10": {
+        "top": "register_access_unit",
+        "files": ["rtl/common/sync_2ff.sv", "rtl/top/ahb_slave.sv", "rtl/top/ahb_bridge_fabric.sv",
+                  "rtl/top/ahb_bridge_core.sv", "rtl/top/top_regs.sv", "rtl/top/peer_table.sv"],
+        "extra": REGISTER_ACCESS_UNIT,
+        "edits": [("rtl/top/ahb_bridge_core.sv",
+                   r"(    if \(\(state == IDLE\) && request_sync\) begin\n)      access_write <= hold_write;\n",
+                   r"    access_write <= hold_write;\n\1")],
+        "models": [],
+        "clocks": True,
+        "monitor": ACCESS_RULES,
+        "monitor_ports": ["gold_ahb_hreadyout", "gold_lookup_blocked"],
+        "summary": "access_write of the bridge's core half loaded in every clk cycle (top 105-10)",
     },
     "slice-17": {
         "top": "rde_slice",
@@ -246,8 +629,9 @@ def prepare(case, side, folder):
     for name in case["files"]:
         with open(os.path.join(ROOT, name)) as source:
             text = source.read()
-        if side == "gate":
-            for file_name, pattern, replacement in case["edits"]:
+        edits = case.get("shared_edits", []) + (case["edits"] if side == "gate" else [])
+        if edits:
+            for file_name, pattern, replacement in edits:
                 if file_name == name:
                     text, count = re.subn(pattern, replacement, text)
                     if count != 1:
@@ -297,10 +681,13 @@ def wrapper(case, ports):
     inputs = [name for name, port in ports.items() if port["direction"] == "input"]
     lines = ["module proof ("]
     lines += ["  input  logic [{}:0] {},".format(len(ports[name]["bits"]) - 1, identifier(name)) for name in inputs]
-    lines += ["  output logic bad", ");", "", "  logic trigger;", "  logic excluded;", "  logic gold_in_ready;", ""]
+    lines += ["  output logic bad", ");", "", "  logic trigger;", "  logic excluded;"]
+    lines += ["  logic [{}:0] {};".format(len(ports[name]["bits"]) - 1 if name in ports else 0, name)
+              for name in case.get("monitor_ports", ["gold_in_ready"])] + [""]
     connections = ["    .{0}({0}),".format(identifier(name)) for name in inputs]
     if case.get("monitor"):
-        connections.append("    .gold_in_ready (gold_in_ready),")
+        for name in case.get("monitor_ports", ["gold_in_ready"]):
+            connections.append("    .{0} ({0}),".format(name))
     lines += ["  miter u_miter ("] + connections + ["    .trigger (trigger)", "  );", ""]
     if case.get("monitor"):
         lines.append(case["monitor"])
@@ -367,7 +754,7 @@ def main():
         "opt -fast",
         "memory_map",
         "opt -fast",
-        "async2sync",
+        "clk2fflogic" if case.get("clocks") else "async2sync",
         "setundef -undriven -anyseq",
         "setundef -init -zero",
         "techmap",
@@ -395,8 +782,22 @@ def main():
     run(["yosys-abc", "-c", "{}; bmc3 -F {} -T {}".format(reduce, args.depth, args.timeout)],
         folder, args.timeout + 120, log)
     with open(log) as source:
-        if "was asserted in frame" in source.read():
-            return verdict(args.case, "FAIL", "counterexample found, see bmc.log", start)
+        text = source.read()
+    if "was asserted in frame" in text:
+        return verdict(args.case, "FAIL", "counterexample found, see bmc.log", start)
+
+    # Signal correspondence is itself an inductive proof.  When it leaves no
+    # register, BMC and PDR refuse the network, and the output is instead shown
+    # to be constant 0.
+    if re.search(r"\blat =\s+0\b", text):
+        log = os.path.join(folder, "scorr.log")
+        run(["yosys-abc", "-c", "{}; iprove".format(reduce)], folder, args.timeout + 120, log)
+        with open(log) as source:
+            text = source.read()
+        if re.search(r"\blat =\s+0\b", text) and "UNSATISFIABLE" in text:
+            return verdict(args.case, "PASS", "outputs equal in every cycle (signal correspondence)", start)
+        return verdict(args.case, "FAIL", "no register left and the output is not shown 0, see scorr.log", start)
+
     log = os.path.join(folder, "pdr.log")
     status = run(["yosys-abc", "-c", "{}; pdr -T {}".format(reduce, args.timeout)], folder, args.timeout + 120, log)
     with open(log) as source:

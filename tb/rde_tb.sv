@@ -1764,6 +1764,23 @@ module rde_tb;
     end
   endtask
 
+  // SELECTIVE BIT SWEEP
+  // Each selective bit alone, in a stale word to an idle destination of every slice. The bit
+  // lands exactly on nxt, so each word must be counted in SACK_BEYOND.
+  task automatic selective_bit_sweep();
+    int dests[$];
+    for (int s = 0; s < SLICES; s++)
+      dests.push_back(spread_dest(s, 20));
+    for (int i = 0; i < 32; i++)
+      foreach (dests[s])
+        ack_fifo.push_back(cum_word(dests[s], model.nxt[dests[s]] - 1 - i, 32'h1 << i));
+    wait_acks_taken(400);
+    wait_cycles(20);
+    foreach (dests[s])
+      reg_check(slice_reg(s, SLICE_SACK_BEYOND), model.sack_beyond[s], '1,
+                $sformatf("selective bit sweep: slice %0d SACK_BEYOND", s));
+  endtask
+
   // BACK-TO-BACK WORDS
   // A word that empties a full window is followed 1 to 4 cycles later by a stale word whose
   // selective bit marks the position at nxt, for each ring position of nxt. Words of the wrong
@@ -1866,6 +1883,7 @@ module rde_tb;
     end
     drain(3000, "wrap");
     counted_words();
+    selective_bit_sweep();
     back_to_back_words();
     drain(3000, "back-to-back words");
     malformed_input();
@@ -2265,6 +2283,7 @@ module rde_tb;
     command_slot_sweep();
     command_phase_sweep();
     command_slots_per_slice();
+    reports_of_other_contexts();
     audit("fence");
     $display("fence: %0d completions; worst %0d cycles from the last acknowledgment, %0d for an idle context; %0d beats taken behind a held command",
              model.total_done, model.worst_done_after_ack, model.worst_done_empty, skid_worst);
@@ -2994,6 +3013,48 @@ module rde_tb;
             ack_fifo.push_back(cum_word(dests[s][k], model.nxt[dests[s][k]]));
           wait_commands(1000, "command slots per slice");
         end
+    foreach (all_dests[i]) begin
+      fabric_mute[all_dests[i]] = 0;
+      remote.cum[all_dests[i]] = model.nxt[all_dests[i]];
+      remote.got[all_dests[i]] = 0;
+    end
+  endtask
+
+  // Half of the contexts wait on one slice for a store each, and the quiets of the other half
+  // complete meanwhile, so that slice reports other contexts while each waiting one is pending.
+  // The halves swap, and every slice takes its turn.
+  task automatic reports_of_other_contexts();
+    int dests[SLICES][2];
+    int all_dests[$];
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 2; k++) begin
+        dests[s][k] = spread_dest(s, 122 + k);
+        all_dests.push_back(dests[s][k]);
+        fabric_mute[dests[s][k]] = 1;
+      end
+    write_peers_staged(all_dests);
+    for (int s = 0; s < SLICES; s++)
+      for (int half = 0; half < 2; half++) begin
+        for (int c = half; c < CONTEXTS; c += 2)
+          stream.send_store(dests[s][(c / 2) % 2], c, 1);
+        wait_host_idle(2000, "reports of other contexts");
+        for (int k = 0; k < 2; k++)
+          wait_sent(dests[s][k], model.nxt[dests[s][k]], 2000, "reports of other contexts");
+
+        // waiting half first, so each is pending when the others report
+        for (int c = half; c < CONTEXTS; c += 2)
+          stream.send_command(OP_QUIET, c);
+        for (int c = 1 - half; c < CONTEXTS; c += 2)
+          stream.send_command(OP_QUIET, c);
+        wait_host_idle(200, "reports of other contexts");
+        wait_cycles(60);
+        if (model.pending_cmds() != CONTEXTS / 2)
+          fail($sformatf("reports of other contexts, slice %0d, half %0d: %0d quiets pending, expected %0d", s, half,
+                         model.pending_cmds(), CONTEXTS / 2));
+        for (int k = 0; k < 2; k++)
+          ack_fifo.push_back(cum_word(dests[s][k], model.nxt[dests[s][k]]));
+        wait_commands(1000, "reports of other contexts");
+      end
     foreach (all_dests[i]) begin
       fabric_mute[all_dests[i]] = 0;
       remote.cum[all_dests[i]] = model.nxt[all_dests[i]];
