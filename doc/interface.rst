@@ -252,6 +252,15 @@ fence or quiet waits while another fence or quiet of the same context is
 pending. These are head-of-line stalls: later beats for other destinations or
 contexts wait too.
 
+Stores spread over the slices can enter at one beat a cycle. Each slice takes
+half a beat a cycle on its link and writes and reads every beat through one
+payload bank, so stores whose destinations all belong to one slice enter more
+slowly. With ``mac_ready`` held at 1, each packet acknowledged once and no
+store waiting for its window or a payload slot, a stream of one-beat stores to
+one slice enters at one beat every two cycles, and a stream of stores of any
+one size at no less than two beats every five cycles (the rate of four-beat
+stores).
+
 A store that is cut short, by a beat with ``host_first`` = 1 before its
 ``host_last`` or by ``CTRL.enable`` falling, is sent with the beats already
 taken, the last of them marked ``mac_last``.
@@ -357,6 +366,13 @@ last transmission is older than ``TIMEOUT`` x 16 cycles is retransmitted. A
 slot whose position is selectively acknowledged is not. ``TIMEOUT`` = 0 turns
 timed retransmission off. A slot is checked at least once every 256 cycles
 while egress is not saturated.
+
+The age counts from the cycle in which the engine starts to send the packet.
+On an idle engine (no other traffic, ``mac_ready`` held at 1) the packet of a
+one-beat store that is never acknowledged is first resent no sooner than
+16 x ``TIMEOUT`` + 23 cycles and no later than 16 x ``TIMEOUT`` + 87 cycles
+after the host port took the store. The spread of 64 cycles is the timer's walk
+over the slots.
 
 Registers
 ---------

@@ -330,6 +330,13 @@ the same):
 With stores spread over the slices each slice then takes a whole store while
 the previous one drains, and the stream enters at one beat a cycle.
 
+A slice on its own cannot keep its link busy with long stores. Every beat is
+written once and read once through the slice's single-port payload bank, a
+packet's rows are read back to back, and a waiting row write goes first only
+when the two-row write buffer is full, so the link waits for the buffer. The
+rate that a user can count on for one slice is given in the Ruvuma-RDE
+interface, Host store stream.
+
 A store holds its window position for the round trip, about 525 cycles in the
 workload run. With 4-beat stores and one destination a slice, ``W`` = 16 allows
 only about 490 beats per 1,000 cycles (4 x 16 x 4 / 525), so the run spreads

@@ -11,8 +11,8 @@ CELL_MODELS := $(CHECKS)/cells.v
 
 .PHONY: checks scan-shift-slice scan-shift-top scan-shift-slice-routed scan-shift-top-routed xreset-top xreset-top-netlist xreset-slice \
         scan-shift-fails scan-shift-top-fails xreset-slice-fails xreset-top-fails \
-        counter-carry counter-carry-fails counter-carry-retx counter-carry-retx-fails store-latency-fails \
-        prove-mutants prove-mutants-fails
+        counter-carry counter-carry-fails counter-carry-retx counter-carry-retx-fails retx-dropped-carry retx-dropped-carry-fails \
+        store-latency-fails timer-before-first-fails one-slice-rate-fails timer-latency-fails prove-mutants prove-mutants-fails
 
 # CELL MODELS
 # A run-time copy of the kit's models with every threshold flavour.
@@ -203,6 +203,25 @@ counter-carry-retx-fails:
 	    $(CHECKS)/rtl_retx_bit30/counter_carry_retx.log
 	@echo "COUNTER CARRY RETX FAILS PASS: the retransmission counter without bit 30 is caught"
 
+# DROPPED RETRANSMISSION COUNTER CARRY
+# The slice's RETX_DROPPED counter is preset below each power of two and takes
+# one dropped retransmission request, on the RTL and on a copy that reads bit 14
+# as 0, which must fail.
+retx-dropped-carry:
+	mkdir -p $(CHECKS)/rtl
+	@$(call simulate_check,retx_dropped_carry_slice_tb,$(SLICE_MODELS) $(SLICE_RTL) tb/retx_dropped_carry_slice_tb.sv,, \
+	    $(CHECKS)/rtl/retx_dropped_carry.log,CARRY)
+
+retx-dropped-carry-fails:
+	mkdir -p $(CHECKS)/rtl_retx_dropped_bit14
+	python3 tests/cases/retx_dropped_bit14.py < rtl/slice/slice_regs.sv > $(CHECKS)/rtl_retx_dropped_bit14/slice_regs.sv
+	@! $(call simulate_check,retx_dropped_carry_slice_tb,$(SLICE_MODELS) $(filter-out rtl/slice/slice_regs.sv,$(SLICE_RTL)) \
+	    $(CHECKS)/rtl_retx_dropped_bit14/slice_regs.sv tb/retx_dropped_carry_slice_tb.sv,, \
+	    $(CHECKS)/rtl_retx_dropped_bit14/retx_dropped_carry.log,CARRY)
+	grep -q '^CARRY FAIL: from 00003fff one dropped request reads RETX_DROPPED 00000000' \
+	    $(CHECKS)/rtl_retx_dropped_bit14/retx_dropped_carry.log
+	@echo "RETX DROPPED CARRY FAILS PASS: the dropped-retransmission counter without bit 14 is caught"
+
 # STORE LATENCY
 # The ack_latency run times a store through an idle engine.  A copy of
 # dest_pipe whose store waits for its turn although no acknowledgment waits
@@ -216,6 +235,41 @@ store-latency-fails:
 	grep -q 'store latency, slice 0: 20 cycles from host port to MAC port, expected 19' \
 	    $(CHECKS)/rtl_store_turn/ack_latency.log
 	@echo "STORE LATENCY FAILS PASS: the store that waits for its turn is caught"
+
+# TIMER AND ONE SLICE ALONE
+# Bench runs on copies that break a rule of the interface.  Slot 58 that counts
+# as sent from its allocation must fail the reset_core run with a retransmission
+# ahead of the first transmission, a write buffer whose entry 0 is freed late
+# must fail the rate400 run's one-slice rate, and a timer that resends a slot
+# exactly TIMEOUT x 16 cycles old must fail the ack_latency run by one cycle.
+BROKEN_BENCH = $(call simulate_check,$(BENCH_TOP),$(MODEL_FILES) $(filter-out $(1),$(TOP_RTL)) $(2) $(BENCH_FILES),$(3) +period_ns=0.941,$(4),BENCH)
+
+timer-before-first-fails:
+	mkdir -p $(CHECKS)/rtl_sent_early
+	python3 tests/cases/sent_from_allocation.py < rtl/slice/slot_pool.sv > $(CHECKS)/rtl_sent_early/slot_pool.sv
+	@! $(call BROKEN_BENCH,rtl/slice/slot_pool.sv,$(CHECKS)/rtl_sent_early/slot_pool.sv,+test=reset_core +seed=10, \
+	    $(CHECKS)/rtl_sent_early/reset_core.log)
+	grep -q 'packet dest 414 seq 0 marked as retransmission before its first transmission' \
+	    $(CHECKS)/rtl_sent_early/reset_core.log
+	@echo "TIMER BEFORE FIRST FAILS PASS: the retransmission ahead of the first transmission is caught"
+
+one-slice-rate-fails:
+	mkdir -p $(CHECKS)/rtl_entry_late
+	python3 tests/cases/entry_freed_late.py < rtl/slice/slice_ingress.sv > $(CHECKS)/rtl_entry_late/slice_ingress.sv
+	@! $(call BROKEN_BENCH,rtl/slice/slice_ingress.sv,$(CHECKS)/rtl_entry_late/slice_ingress.sv,+test=rate400 +seed=6, \
+	    $(CHECKS)/rtl_entry_late/rate400.log)
+	grep -q 'one slice alone, slice 3: 4-beat stores enter at [0-9]* beats in 1,000 cycles, expected at least 400' \
+	    $(CHECKS)/rtl_entry_late/rate400.log
+	@echo "ONE SLICE RATE FAILS PASS: the write buffer that frees entry 0 late is caught"
+
+timer-latency-fails:
+	mkdir -p $(CHECKS)/rtl_timer_bit3
+	python3 tests/cases/timer_age_bit3.py < rtl/slice/retx_timer.sv > $(CHECKS)/rtl_timer_bit3/retx_timer.sv
+	@! $(call BROKEN_BENCH,rtl/slice/retx_timer.sv,$(CHECKS)/rtl_timer_bit3/retx_timer.sv,+test=ack_latency +seed=2, \
+	    $(CHECKS)/rtl_timer_bit3/ack_latency.log)
+	grep -q 'timer latency, slice 0: resent 38 cycles after the host port took the store, expected 39 to 103' \
+	    $(CHECKS)/rtl_timer_bit3/ack_latency.log
+	@echo "TIMER LATENCY FAILS PASS: the timer that resends one cycle early is caught"
 
 # MUTANT PROOFS
 # Mutants that no port shows are proved equal to the RTL, and a mutant that
@@ -280,7 +334,8 @@ reread-fails:
 CHECK_TARGETS := scan-shift-slice scan-shift-top scan-shift-slice-routed scan-shift-top-routed xreset-top xreset-top-netlist xreset-slice \
                  scan-shift-fails scan-shift-top-fails xreset-slice-fails xreset-top-fails \
                  open-tracks open-tracks-fails counter-carry counter-carry-fails counter-carry-retx counter-carry-retx-fails \
-                 store-latency-fails \
+                 retx-dropped-carry retx-dropped-carry-fails \
+                 store-latency-fails timer-before-first-fails one-slice-rate-fails timer-latency-fails \
                  prove-mutants prove-mutants-fails reread-unit reread-properties reread-mutant reread-fails
 
 checks: FORCE

@@ -174,6 +174,7 @@ module rde_tb;
   longint ready_cycles;               // clk edges with mac_ready high
   bit core_started;                   // first core reset has acted
   int core_resets;
+  longint core_reset_cycle;           // last edge at which the core's registers took their reset
 
   // core reset as the synchronizer delivers it
   bit core_sync_first;                // cleared as rst_n falls
@@ -613,6 +614,7 @@ module rde_tb;
     core_sync_first = rst_n;
     if (core_reset_edge) begin
       core_started = 1;
+      core_reset_cycle = cycle;
       egress_in_packet = 0;
       egress_prev_valid = 0;
     end
@@ -1351,6 +1353,63 @@ module rde_tb;
     drain(1000, "store latency");
   endtask
 
+  // TIMER LATENCY
+  // One packet that is never acknowledged, on an otherwise idle engine with the shortest timeout,
+  // timed from the edge that takes its store's beat at the host port to the edge that takes its
+  // first retransmission at the MAC port. Each trial starts one cycle later than the last,
+  // counted from the last retransmission, so the timer's walk meets the packet at every age in
+  // turn and the trials reach both ends of the range.
+  localparam int TIMER_TIMEOUT = 1;
+  localparam longint TIMER_EARLIEST = 23;  // beyond TIMEOUT x 16
+  localparam longint TIMER_SPAN = 64;
+
+  task automatic timer_latency(input int dests[$]);
+    set_timers(TIMER_TIMEOUT, 0);
+    foreach (dests[i]) begin
+      longint resent = -1;
+      longint earliest = 64'h7fffffffffffffff;
+      longint latest = 0;
+      longint low = 16 * TIMER_TIMEOUT + TIMER_EARLIEST;
+      fabric_mute[dests[i]] = 1;
+      for (int trial = 0; trial <= TIMER_SPAN; trial++) begin
+        int seq = model.nxt[dests[i]];
+        int waited = 0;
+        longint delay;
+        if (resent >= 0)
+          while (cycle < resent + 20 + trial)
+            @(negedge clk);
+        stream.send_store(dests[i], 5, 1);
+        while (count_transmissions(dests[i], seq) < 2) begin
+          @(negedge clk);
+          if (++waited > 400) begin
+            fail($sformatf("timer latency, slice %0d: dest %0d seq %0d never resent", dests[i] % 4, dests[i], seq));
+            break;
+          end
+        end
+        resent = cycle;
+        delay = resent - host_first_taken_cycle;
+        if (delay < earliest)
+          earliest = delay;
+        if (delay > latest)
+          latest = delay;
+        if (delay < low || delay > low + TIMER_SPAN)
+          fail($sformatf("timer latency, slice %0d: resent %0d cycles after the host port took the store, expected %0d to %0d",
+                         dests[i] % 4, delay, low, low + TIMER_SPAN));
+        ack_all_sent(dests[i]);
+      end
+      wait_acks_taken(100);
+      fabric_mute[dests[i]] = 0;
+      $display("timer latency, slice %0d: TIMEOUT %0d resends %0d to %0d cycles after the host port", dests[i] % 4,
+               TIMER_TIMEOUT, earliest, latest);
+      if (earliest != low || latest != low + TIMER_SPAN)
+        fail($sformatf("bench: timer latency, slice %0d: the trials cover %0d to %0d cycles, not the whole range",
+                       dests[i] % 4, earliest, latest));
+      wait_cycles(100);
+    end
+    set_timers(0, 0);
+    drain(1000, "timer latency");
+  endtask
+
   task automatic test_ack_latency();
     int full[4] = '{0, 4, 8, 12};
     int waiting[4] = '{16, 20, 24, 28};
@@ -1364,6 +1423,7 @@ module rde_tb;
     set_timers(0, 0);
     set_ctrl(run_gen, 1);
     store_latency(lone);
+    timer_latency(lone);
     fabric_auto_ack = 0;
     fabric_delay_min = 10;
     fabric_delay_max = 10;
@@ -1936,7 +1996,52 @@ module rde_tb;
     $display("400G: hold %0d cycles, %0d stores at %0d.%03d beats a cycle, %0d stall cycles, fewest free slots seen %0d",
              fabric_hold, model.total_stores, host_rate_ppm / 1000000, (host_rate_ppm / 1000) % 1000, host_stalls,
              min_free);
+    one_slice_rate();
     window_every_dest();
+  endtask
+
+  // ONE SLICE ALONE
+  // Stores to four destinations of a single slice, with a beat offered in every cycle, mac_ready
+  // high and every packet acknowledged after a short round trip. Each slice takes stores of one
+  // size, from one beat in slice 0 to four in slice 3. The beats taken at the host port are
+  // counted over 1,000 cycles once the stream has settled.
+  task automatic one_slice_rate();
+    longint rate_ppm = host_rate_ppm;
+    int hold = fabric_hold;
+    host_rate_ppm = 0;
+    fabric_hold = 0;
+    fabric_delay_min = 20;
+    fabric_delay_max = 20;
+    for (int s = 0; s < SLICES; s++) begin
+      int dests[$];
+      int index = 0;
+      int size = s + 1;
+      int least = (size == 1) ? 500 : 400;
+      for (int k = 0; k < 4; k++)
+        dests.push_back(spread_dest(s, 40 + k));
+      write_peers(dests);
+      figure_beats = 0;
+      figure_from = cycle + 200;
+      figure_to = figure_from + 1000;
+      while (cycle < figure_to + 8) begin
+        while (stream.queue.size() < 16) begin
+          stream.send_store(dests[index % 4], index % CONTEXTS, size);
+          index++;
+        end
+        @(negedge clk);
+      end
+      drain(2000, "one slice alone");
+      $display("one slice alone, slice %0d: %0d-beat stores enter at %0d beats in 1,000 cycles", s, size,
+               figure_beats);
+      if (figure_beats < least)
+        fail($sformatf("one slice alone, slice %0d: %0d-beat stores enter at %0d beats in 1,000 cycles, expected at least %0d",
+                       s, size, figure_beats, least));
+    end
+    figure_from = -1;
+    figure_to = -1;
+    host_rate_ppm = rate_ppm;
+    fabric_hold = hold;
+    audit("one slice alone");
   endtask
 
   // With the windows of muted destinations full, exactly W packets of each are out, and exactly
@@ -2620,6 +2725,111 @@ module rde_tb;
     drain(2000, "admission after reset");
     for (int s = 0; s < SLICES; s++)
       reg_check(slice_reg(s, SLICE_SACK_BEYOND), model.sack_beyond[s], '1, "admission after reset: SACK_BEYOND");
+  endtask
+
+  // A slot's metadata row keeps the last packet's header until a new store is sequenced into it,
+  // and the register file keeps its rows through a core reset. Slot 58 of each slice takes the
+  // first store of one destination before a core reset and again after it, so its row already
+  // holds that header while the store is still arriving, with a time stamp from before the reset.
+  // Meanwhile every lower slot is in flight and mac_ready is low, with three (slices 0 and 2) or
+  // two (slices 1 and 3) stores filling the transmit pipeline below its metadata stage, which
+  // leaves the metadata port to the timer. The store's last beat is held back for more than a
+  // whole walk of the timer. Its packet must go out once, as a first transmission, and never be
+  // resent ahead of it.
+  localparam int HELD_SLOT = 58;
+
+  task automatic timer_before_first();
+    int held[SLICES];
+    int blocker[SLICES];
+    int ahead[SLICES];
+    int fillers[SLICES][4];
+    int all_dests[$];
+    for (int s = 0; s < SLICES; s++) begin
+      held[s] = 4 * (100 + (s + 1) % 4) + s;
+      blocker[s] = 4 * (124 + (s + 1) % 4) + s;
+      ahead[s] = 3 - s % 2;
+      all_dests.push_back(held[s]);
+      all_dests.push_back(blocker[s]);
+      for (int k = 0; k < 4; k++) begin
+        fillers[s][k] = 4 * (108 + 4 * k + (s + 1) % 4) + s;
+        all_dests.push_back(fillers[s][k]);
+      end
+    end
+    write_peers_staged(all_dests);
+    foreach (held[s])
+      if (model.nxt[held[s]] != 0)
+        fail($sformatf("bench: timer before first: dest %0d already used since the reset", held[s]));
+
+    // before the reset
+    // The row's time stamp must be later than the timer's clock will be when it reads the row
+    // again after the reset, so that its age wraps past any timeout.
+    while (cycle < core_reset_cycle + 6000)
+      @(negedge clk);
+    foreach (all_dests[i])
+      fabric_mute[all_dests[i]] = 1;
+    for (int i = 0; i < HELD_SLOT; i++)
+      foreach (fillers[s])
+        stream.send_store(fillers[s][i % 4], 10, 1);
+    wait_host_idle(2000, "timer before first");
+    foreach (all_dests[i])
+      wait_sent(all_dests[i], model.nxt[all_dests[i]], 2000, "timer before first");
+    foreach (held[s])
+      stream.send_store(held[s], 10, 2);
+    foreach (held[s])
+      wait_sent(held[s], 1, 500, "timer before first");
+    foreach (all_dests[i]) begin
+      fabric_mute[all_dests[i]] = 0;
+      ack_all_sent(all_dests[i]);
+    end
+    drain(2000, "timer before first");
+
+    // after the reset
+    core_reset_pulse(16, 0.2);
+    wait_cycles(10);
+    restart_engine();
+    set_ctrl(run_gen, 1);
+    set_timers('h8000, 0);
+    foreach (all_dests[i])
+      fabric_mute[all_dests[i]] = 1;
+    for (int i = 0; i < HELD_SLOT - 2; i++)
+      foreach (fillers[s])
+        if (i < HELD_SLOT - ahead[s])
+          stream.send_store(fillers[s][i % 4], 10, 1);
+    wait_host_idle(2000, "timer before first");
+    foreach (all_dests[i])
+      wait_sent(all_dests[i], model.nxt[all_dests[i]], 2000, "timer before first");
+    mac_ready_permille = 0;
+    wait_cycles(2);
+    for (int i = 0; i < 3; i++)
+      foreach (blocker[s])
+        if (i < ahead[s])
+          stream.send_store(blocker[s], 10, 4);
+    wait_host_idle(500, "timer before first");
+    wait_cycles(40);
+    foreach (held[s]) begin
+      host_beat_t last;
+      stream.send_store(held[s], 10, 2);
+      last = stream.queue.pop_back();
+      wait_cycles(300);
+      stream.queue.push_back(last);
+      wait_host_idle(200, "timer before first");
+    end
+    wait_cycles(40);
+    mac_ready_permille = 1000;
+    foreach (held[s])
+      wait_sent(held[s], 1, 500, "timer before first");
+    wait_cycles(100);
+    foreach (held[s])
+      if (count_transmissions(held[s], 0) != 1)
+        fail($sformatf("timer before first: dest %0d seq 0 sent %0d times, expected once", held[s],
+                       count_transmissions(held[s], 0)));
+    foreach (all_dests[i]) begin
+      fabric_mute[all_dests[i]] = 0;
+      ack_all_sent(all_dests[i]);
+    end
+    drain(2000, "timer before first");
+    set_timers('h100, 3);
+    audit("timer before first");
   endtask
 
   // Quiets of all 32 contexts, each with one store in flight in one slice, start at each of 32
@@ -3582,6 +3792,7 @@ module rde_tb;
     drain(3000, "core reset end");
     audit("core reset end");
     admission_after_reset();
+    timer_before_first();
   endtask
 
   // FABRIC RESET, BOTH RESETS TOGETHER
@@ -3831,6 +4042,7 @@ module rde_tb;
     ahb_last_response = 0;
     core_resets = 0;
     fabric_resets = 0;
+    core_reset_cycle = 0;
     rst_n = 1;
     hresetn = 1;
     host_valid = 0;

@@ -470,6 +470,9 @@ package rde_tb_pkg;
         return $sformatf("packet dest %0d seq %0d has generation %0d, CTRL.gen is %0d", dest, seq, pkt_gen, gen);
       if (rec == null)
         return $sformatf("packet dest %0d seq %0d matches no store (nxt %0d)", dest, seq, nxt[dest]);
+      // Ahead of the payload checks, because such a retransmission may carry another store's payload
+      if (retx_flag && rec.tx_count == 0)
+        return $sformatf("packet dest %0d seq %0d marked as retransmission before its first transmission", dest, seq);
       if (beats != rec.beats)
         return $sformatf("packet dest %0d seq %0d has %0d beats, expected %0d", dest, seq, beats, rec.beats);
       for (int b = 0; b < beats; b++)
@@ -486,8 +489,6 @@ package rde_tb_pkg;
         return $sformatf("packet dest %0d seq %0d has header 0x%04h, expected 0x%04h", dest, seq, hdr, peer[dest][63:48]);
       if (rec.tx_count == 0) begin
         int ahead;
-        if (retx_flag)
-          return $sformatf("packet dest %0d seq %0d marked as retransmission before its first transmission", dest, seq);
         if (rec.fence_id >= 0 && fence_open.exists(rec.fence_id))
           return $sformatf("dest %0d seq %0d of context %0d sent before the fence ahead of it completed", dest, seq,
                            rec.ctx);
