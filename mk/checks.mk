@@ -329,6 +329,33 @@ reread-fails:
 	grep -q "timer waits on a row that was not read" $(REREAD)/timer_moves/unit.log
 	@echo "REREAD FAILS PASS: both broken units fail the reread checks, and the mutant differs with the moving timer"
 
+# BRIDGE ACKNOWLEDGE
+# The slave, both halves of the bridge and their synchronizers at the two
+# clocks: every done of the fabric half answers an acknowledge that rose after
+# its own request, unless a core reset cut the access.  Mutant 14 of the top's
+# seed 104 draw (the fabric half skips WAIT_LOW after an access) must keep it.
+BRIDGE_ACK := $(CHECKS)/bridge-ack
+
+.PHONY: bridge-ack bridge-ack-fails
+
+bridge-ack:
+	@failed=""; \
+	for variant in rtl mutant-14; do \
+	    python3 scripts/prove_bridge_ack.py $$variant --out $(BRIDGE_ACK) || failed="$$failed $$variant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "BRIDGE ACK FAIL:$$failed"; exit 1; fi
+
+# The fabric half that keeps its request up after an access leaves the core's
+# acknowledge high into the next one, which must fail.  Mutant 14 must fail
+# too once clk may rise only once in an hclk cycle, because the acknowledge of
+# one access then outlasts the slave's start of the next.
+bridge-ack-fails:
+	! python3 scripts/prove_bridge_ack.py keeps-request --out $(BRIDGE_ACK)
+	grep -q "was asserted in frame" $(BRIDGE_ACK)/keeps-request/bmc.log
+	! python3 scripts/prove_bridge_ack.py mutant-14 --slow-clock --out $(BRIDGE_ACK)
+	grep -q "was asserted in frame" $(BRIDGE_ACK)/mutant-14-slow-clock/bmc.log
+	@echo "BRIDGE ACK FAILS PASS: the kept request, and mutant 14 with a slow clk, are caught"
+
 # ALL
 # Every check runs, and the target fails if any did.
 CHECK_TARGETS := scan-shift-slice scan-shift-top scan-shift-slice-routed scan-shift-top-routed xreset-top xreset-top-netlist xreset-slice \
@@ -336,7 +363,8 @@ CHECK_TARGETS := scan-shift-slice scan-shift-top scan-shift-slice-routed scan-sh
                  open-tracks open-tracks-fails counter-carry counter-carry-fails counter-carry-retx counter-carry-retx-fails \
                  retx-dropped-carry retx-dropped-carry-fails \
                  store-latency-fails timer-before-first-fails one-slice-rate-fails timer-latency-fails \
-                 prove-mutants prove-mutants-fails reread-unit reread-properties reread-mutant reread-fails
+                 prove-mutants prove-mutants-fails reread-unit reread-properties reread-mutant reread-fails \
+                 bridge-ack bridge-ack-fails
 
 checks: FORCE
 	@failed=""; \
