@@ -274,7 +274,7 @@ timer-latency-fails:
 # MUTANT PROOFS
 # Mutants that no port shows are proved equal to the RTL, and a mutant that
 # the bench catches must fail the same proof.
-PROVED_MUTANTS := top-99 completion-96 bridge-92 access-10
+PROVED_MUTANTS := top-99 completion-96 bridge-92 access-10 slice-103-93 slice-103-99 top-103-102
 
 prove-mutants:
 	@failed=""; \
@@ -286,7 +286,35 @@ prove-mutants:
 prove-mutants-fails:
 	! python3 scripts/prove_mutant.py slice-17 --depth 12 --timeout 900 --out $(CHECKS)/prove
 	grep -q "was asserted in frame" $(CHECKS)/prove/slice-17/bmc.log
-	@echo "PROVE MUTANTS FAILS PASS: the caught mutant slice-17 fails the proof"
+	! python3 scripts/prove_mutant.py slice-103-93 --no-rule --out $(CHECKS)/prove_free
+	grep -q "was asserted in frame" $(CHECKS)/prove_free/slice-103-93/bmc.log
+	@echo "PROVE MUTANTS FAILS PASS: the caught mutant slice-17 fails the proof, and 103-93 without the link rules"
+
+# LINK FRAMING
+# The slice link's half and packet rules (tb/link_rule.sv) are proved on one
+# ingress lane and on the host ingress with its four lanes, and under them the
+# order of admissions and completions at slice_ingress.  The mutant proofs
+# above assume these rules.  A lane that sends a store's last flag with a low
+# half must fail the first two.
+.PHONY: link-framing link-framing-fails
+
+FRAMING_PROOFS := lane host ingress
+
+link-framing:
+	@failed=""; \
+	for proof in $(FRAMING_PROOFS); do \
+	    python3 scripts/prove_framing.py $$proof --out $(CHECKS)/framing || failed="$$failed $$proof"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "LINK FRAMING FAIL:$$failed"; exit 1; fi
+
+link-framing-fails:
+	mkdir -p $(CHECKS)/lane_low_last
+	python3 tests/cases/last_on_low_half.py < rtl/top/ingress_lane.sv > $(CHECKS)/lane_low_last/ingress_lane.sv
+	! python3 scripts/prove_framing.py lane --lane $(CHECKS)/lane_low_last/ingress_lane.sv --out $(CHECKS)/lane_low_last
+	grep -q "failed assertion lane_framing" $(CHECKS)/lane_low_last/lane/sby.log
+	! python3 scripts/prove_framing.py host --lane $(CHECKS)/lane_low_last/ingress_lane.sv --out $(CHECKS)/lane_low_last
+	grep -q "failed assertion host_framing" $(CHECKS)/lane_low_last/host/sby.log
+	@echo "LINK FRAMING FAILS PASS: the lane that ends a store on a low half is refused"
 
 # METADATA REREAD
 # The timer's waiting cycle at the scheduler and timer with the metadata
@@ -364,7 +392,8 @@ CHECK_TARGETS := scan-shift-slice scan-shift-top scan-shift-slice-routed scan-sh
                  retx-dropped-carry retx-dropped-carry-fails \
                  store-latency-fails timer-before-first-fails one-slice-rate-fails timer-latency-fails \
                  prove-mutants prove-mutants-fails reread-unit reread-properties reread-mutant reread-fails \
-                 bridge-ack bridge-ack-fails
+                 bridge-ack bridge-ack-fails \
+                 link-framing link-framing-fails
 
 checks: FORCE
 	@failed=""; \

@@ -74,6 +74,58 @@ LINK_MONITOR = """
   assign excluded = link_violated || link_violation;
 """
 
+# The link rules of tb/link_rule.sv, which the framing proofs show on the
+# ingress lanes, as the assumption on the slice's link.  Every cycle from the
+# first break of the rule on is excluded.
+RULE_MONITOR = """
+  logic half_broken;
+  logic packet_broken;
+  logic rule_broken;
+  logic rule_broken_before;
+
+  link_rule u_rule (
+    .clk           (in_clk),
+    .rst_n         (in_rst_n),
+    .in_valid      (in_in_valid),
+    .in_ready      (gold_in_ready),
+    .in_first      (in_in_first),
+    .in_last       (in_in_last),
+    .in_op         (in_in_op),
+    .half_broken   (half_broken),
+    .packet_broken (packet_broken)
+  );
+
+{order}
+  assign rule_broken = half_broken || ({packet} && packet_broken){ordered};
+
+  always_ff @(posedge in_clk) begin
+    rule_broken_before <= rule_broken_before || rule_broken;
+  end
+
+  assign excluded = rule_broken_before || rule_broken;
+"""
+
+# Admissions never come in two cycles running, and a store completes only
+# after its admission, with at most three outstanding.  The framing proof
+# "ingress" shows both at slice_ingress under the link rules.
+INGRESS_ORDER = """  logic       admit_before;
+  logic [2:0] outstanding;
+  logic       order_broken;
+
+  always_ff @(posedge in_clk) begin
+    admit_before <= in_rst_n && gold_admit_valid;
+    if (!in_rst_n) begin
+      outstanding <= 3'd0;
+    end
+    else begin
+      outstanding <= outstanding + 3'(gold_admit_valid) - 3'(gold_complete_valid);
+    end
+  end
+
+  assign order_broken = in_rst_n && ((gold_admit_valid && admit_before) || (gold_complete_valid && outstanding == 3'd0)
+                                     || outstanding > 3'd3);
+"""
+
 # The mutant's reported bits take the updates of normal operation while the
 # reset is asserted.
 REPORTED_IN_RESET = r"""\1        for (int slice = 0; slice < 4; slice++) begin
@@ -495,6 +547,82 @@ ACCESS_RULES = """
   assign excluded = rule_was_broken || rule_broken;
 """
 
+# The slice's ingress and the destination pipeline as rde_slice joins them.
+# The payload write is granted as the slice's bank grants it, whenever no
+# packet read takes the bank.
+INGRESS_PAIR = """module ingress_pair (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [255:0] in_data,
+  input  logic         in_first,
+  input  logic         in_last,
+  input  logic [1:0]   in_op,
+  input  logic [6:0]   in_dest,
+  input  logic [4:0]   in_ctx,
+  input  logic         free_any,
+  input  logic [5:0]   free_slot,
+  input  logic [31:0]  epoch,
+  input  logic         read_go,
+  input  logic         ak_valid,
+  input  logic [6:0]   ak_dest,
+  input  logic [15:0]  ak_cum,
+  input  logic [31:0]  ak_sack,
+  input  logic [5:0]   fr_thresh,
+  output logic         alloc_valid,
+  output logic [4:0]   alloc_ctx,
+  output logic         alloc_epoch,
+  output logic         admit_valid,
+  output logic [6:0]   admit_dest,
+  output logic [5:0]   admit_slot,
+  output logic         complete_valid,
+  output logic [1:0]   complete_beats,
+  output logic [6:0]   query_dest,
+  output logic         query_room,
+  output logic         command_valid,
+  output logic [4:0]   command_ctx,
+  output logic         write_request,
+  output logic         write_grant,
+  output logic [7:0]   write_address,
+  output logic [511:0] write_data,
+  output logic         buffer_full,
+  output logic         seq_valid,
+  output logic [5:0]   seq_slot,
+  output logic [6:0]   seq_dest,
+  output logic [15:0]  seq_number,
+  output logic [1:0]   seq_beats,
+  output logic [63:0]  release_mask,
+  output logic [63:0]  acked_mask,
+  output logic         fast_valid,
+  output logic [5:0]   fast_slot,
+  output logic [6:0]   fast_dest,
+  output logic [15:0]  fast_seq,
+  output logic         count_retired,
+  output logic         count_dropped,
+  output logic         count_stale,
+  output logic         count_beyond
+);
+  assign write_grant = write_request && !read_go;
+
+  slice_ingress u_ingress (.*);
+
+  dest_pipe #(.W (16)) u_dest_pipe (.*);
+endmodule
+"""
+
+# In functional operation scan_en is low, and the payload write is granted as
+# the slice's bank grants it, only to a waiting row and whenever no packet read
+# takes the bank.
+INGRESS_TIES = {"in_scan_en": "1'b0", "in_write_grant": "gold_write_request && !read_go"}
+
+# Slice 98: admit_valid inverted where it clears list_done.
+SLICE_98_EDIT = ("rtl/slice/dest_pipe.sv",
+                 r"(      if \(admit_valid\) begin\n        list_valid\[list_tail\] <= 1'b1;\n)"
+                 r"        list_done\[list_tail\] <= 1'b0;\n(        list_tail <= list_tail \+ 3'd1;\n      end\n)",
+                 r"\1\2      if (!admit_valid) begin\n        list_done[list_tail] <= 1'b0;\n      end\n")
+
 # Each case: the level at which both sides are compared, its files, the edit
 # that makes the mutant, the macros kept as models, and an input constraint.
 CASES = {
@@ -520,13 +648,75 @@ CASES = {
     "slice-98": {
         "top": "rde_slice",
         "files": SLICE_FILES,
-        "edits": [("rtl/slice/dest_pipe.sv",
-                   r"(      if \(admit_valid\) begin\n        list_valid\[list_tail\] <= 1'b1;\n)"
-                   r"        list_done\[list_tail\] <= 1'b0;\n(        list_tail <= list_tail \+ 3'd1;\n      end\n)",
-                   r"\1\2      if (!admit_valid) begin\n        list_done[list_tail] <= 1'b0;\n      end\n")],
+        "edits": [SLICE_98_EDIT],
         "models": [],
         "monitor": LINK_MONITOR,
         "summary": "admit_valid inverted where it clears list_done, under the slice link's framing",
+    },
+    "pair-98": {
+        "top": "ingress_pair",
+        "ties": {"in_scan_en": "1'b0"},
+        "files": ["rtl/common/mem_1r1w_128x64.sv", "rtl/slice/dest_pipe.sv", "rtl/slice/slice_ingress.sv"],
+        "extra": INGRESS_PAIR,
+        "edits": [SLICE_98_EDIT],
+        "models": [],
+        "rule": "half",
+        "summary": "slice 98 at slice_ingress with dest_pipe, under the link's half rule",
+    },
+    "pair-98-ordered": {
+        "top": "ingress_pair",
+        "ties": {"in_scan_en": "1'b0"},
+        "files": ["rtl/common/mem_1r1w_128x64.sv", "rtl/slice/dest_pipe.sv", "rtl/slice/slice_ingress.sv"],
+        "extra": INGRESS_PAIR,
+        "edits": [SLICE_98_EDIT],
+        "models": [],
+        "rule": "packet",
+        "ordered": True,
+        "seen": ["gold_admit_valid", "gold_complete_valid"],
+        "summary": "slice 98 at slice_ingress with dest_pipe, under both link rules and the ingress order",
+    },
+    "slice-103-93": {
+        "depth": 6,
+        "top": "slice_ingress",
+        "ties": INGRESS_TIES,
+        "free": {"read_go": 1},
+        "seen": ["gold_write_request"],
+        "files": ["rtl/slice/slice_ingress.sv"],
+        "edits": [("rtl/slice/slice_ingress.sv",
+                   r"(      if \(head_first\) begin\n        take_low = admit;\n)",
+                   r"\1        take_high = in_store && want_high;\n")],
+        "models": [],
+        "rule": "half",
+        "summary": "slice draw 103, 93: head_first stuck at 0 where it selects take_high, under the half rule",
+    },
+    "slice-103-99": {
+        "depth": 6,
+        "top": "slice_ingress",
+        "ties": INGRESS_TIES,
+        "free": {"read_go": 1},
+        "seen": ["gold_write_request"],
+        "files": ["rtl/slice/slice_ingress.sv"],
+        "edits": [("rtl/slice/slice_ingress.sv",
+                   r"      else if \(in_store && head_last\) begin\n        in_store <= 1'b0;\n      end\n",
+                   "      else begin\n        want_high <= 1'b0;\n        if (in_store && head_last) begin\n"
+                   "          in_store <= 1'b0;\n        end\n      end\n")],
+        "models": [],
+        "rule": "half",
+        "summary": "slice draw 103, 99: want_high cleared by every other consumed transfer, under the half rule",
+    },
+    "top-103-102": {
+        "depth": 6,
+        "top": "slice_ingress",
+        "ties": INGRESS_TIES,
+        "free": {"read_go": 1},
+        "seen": ["gold_write_request"],
+        "files": ["rtl/slice/slice_ingress.sv"],
+        "edits": [("rtl/slice/slice_ingress.sv",
+                   r"      else if \(in_store && want_high\) begin\n        take_high = 1'b1;\n",
+                   "      else if (1'b1) begin\n        take_high = 1'b1;\n")],
+        "models": [],
+        "rule": "packet",
+        "summary": "top draw 103, 102: every stray or fifth half taken as a high half, under the packet rule",
     },
     "top-99": {
         "top": "ctx_complete",
@@ -678,19 +868,28 @@ def identifier(name):
 
 
 def wrapper(case, ports):
+    ties = case.get("ties", {})
     inputs = [name for name, port in ports.items() if port["direction"] == "input"]
+    free = [name for name in inputs if name not in ties]
     lines = ["module proof ("]
-    lines += ["  input  logic [{}:0] {},".format(len(ports[name]["bits"]) - 1, identifier(name)) for name in inputs]
+    lines += ["  input  logic [{}:0] {},".format(len(ports[name]["bits"]) - 1, identifier(name)) for name in free]
+    lines += ["  input  logic [{}:0] {},".format(width - 1, name) for name, width in case.get("free", {}).items()]
     lines += ["  output logic bad", ");", "", "  logic trigger;", "  logic excluded;"]
+    watched = case.get("monitor_ports", ["gold_in_ready"])
     lines += ["  logic [{}:0] {};".format(len(ports[name]["bits"]) - 1 if name in ports else 0, name)
-              for name in case.get("monitor_ports", ["gold_in_ready"])] + [""]
-    connections = ["    .{0}({0}),".format(identifier(name)) for name in inputs]
-    if case.get("monitor"):
-        for name in case.get("monitor_ports", ["gold_in_ready"]):
-            connections.append("    .{0} ({0}),".format(name))
+              for name in watched + case.get("seen", [])] + [""]
+    connections = ["    .{0}({1}),".format(identifier(name), ties.get(name, identifier(name))) for name in inputs]
+    connections += ["    .{0}({0}),".format(name) for name in case.get("seen", [])]
+    if case.get("monitor") or case.get("rule"):
+        connections += ["    .{0} ({0}),".format(name) for name in watched]
     lines += ["  miter u_miter ("] + connections + ["    .trigger (trigger)", "  );", ""]
     if case.get("monitor"):
         lines.append(case["monitor"])
+    elif case.get("rule"):
+        ordered = case.get("ordered", False)
+        lines.append(RULE_MONITOR.format(packet="1'b1" if case["rule"] == "packet" else "1'b0",
+                                         order=INGRESS_ORDER if ordered else "",
+                                         ordered=" || order_broken" if ordered else ""))
     else:
         lines.append("  assign excluded = 1'b0;")
     lines += ["  assign bad = trigger && !excluded;", "", "endmodule", ""]
@@ -702,9 +901,10 @@ def main():
     parser.add_argument("case", nargs="?")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "prove"))
     parser.add_argument("--timeout", type=int, default=1200)
-    parser.add_argument("--depth", type=int, default=20)
+    parser.add_argument("--depth", type=int)
     parser.add_argument("--list", action="store_true")
     parser.add_argument("--model-only", action="store_true")
+    parser.add_argument("--no-rule", action="store_true", help="drop the case's link rule")
     args = parser.parse_args()
     if args.list or args.case is None:
         for name, case in CASES.items():
@@ -713,6 +913,9 @@ def main():
     if args.case not in CASES:
         sys.exit("prove_mutant: no case {}".format(args.case))
     case = CASES[args.case]
+    depth = args.depth or case.get("depth", 20)
+    if args.no_rule:
+        case = {key: value for key, value in case.items() if key not in ("rule", "ordered")}
     folder = os.path.join(os.path.abspath(args.out), args.case)
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
@@ -748,6 +951,7 @@ def main():
     model = [
         "read_json {}".format(os.path.join(folder, "miter.json")),
         "read_verilog -sv {}".format(os.path.join(folder, "proof.sv")),
+        "read_verilog -sv {}".format(os.path.join(ROOT, "tb", "link_rule.sv")) if case.get("rule") else "",
         "hierarchy -top proof",
         "proc",
         "flatten",
@@ -779,7 +983,7 @@ def main():
     # only an invariant counts as a proof.
     reduce = "read_aiger {}; strash; &get; &scorr; &put; print_stats".format(aiger)
     log = os.path.join(folder, "bmc.log")
-    run(["yosys-abc", "-c", "{}; bmc3 -F {} -T {}".format(reduce, args.depth, args.timeout)],
+    run(["yosys-abc", "-c", "{}; bmc3 -F {} -T {}".format(reduce, depth, args.timeout)],
         folder, args.timeout + 120, log)
     with open(log) as source:
         text = source.read()
