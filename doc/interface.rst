@@ -263,7 +263,10 @@ stores).
 
 A store that is cut short, by a beat with ``host_first`` = 1 before its
 ``host_last`` or by ``CTRL.enable`` falling, is sent with the beats already
-taken, the last of them marked ``mac_last``.
+taken, the last of them marked ``mac_last``. The host may pause inside a store
+for any number of cycles. Until its next beat comes, the store holds back only
+the link of its own slice, and stores taken before it for other slices leave
+as if it had ended.
 
 A store is given the next sequence number of its destination. Its payload and
 descriptor go out on the egress once, and again on every retransmission, until

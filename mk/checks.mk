@@ -12,7 +12,8 @@ CELL_MODELS := $(CHECKS)/cells.v
 .PHONY: checks scan-shift-slice scan-shift-top scan-shift-slice-routed scan-shift-top-routed xreset-top xreset-top-netlist xreset-slice \
         scan-shift-fails scan-shift-top-fails xreset-slice-fails xreset-top-fails \
         counter-carry counter-carry-fails counter-carry-retx counter-carry-retx-fails retx-dropped-carry retx-dropped-carry-fails \
-        store-latency-fails timer-before-first-fails one-slice-rate-fails timer-latency-fails prove-mutants prove-mutants-fails
+        store-latency-fails timer-before-first-fails one-slice-rate-fails timer-latency-fails open-store-fails one-edge-reset-fails \
+        prove-mutants prove-mutants-fails
 
 # CELL MODELS
 # A run-time copy of the kit's models with every threshold flavour.
@@ -271,10 +272,52 @@ timer-latency-fails:
 	    $(CHECKS)/rtl_timer_bit3/ack_latency.log
 	@echo "TIMER LATENCY FAILS PASS: the timer that resends one cycle early is caught"
 
+# OPEN STORE
+# The ack_latency run times a store beside an open store to the next slice and
+# cuts the open store after a pause.  A lane that never holds back the high
+# half of an open store must lose the cut store's end, and a lane that takes
+# tail_open from every decoded beat must hold the timed store back.
+open-store-fails:
+	mkdir -p $(CHECKS)/rtl_tail_never_open $(CHECKS)/rtl_tail_follows_head
+	python3 tests/cases/tail_never_open.py < rtl/top/ingress_lane.sv > $(CHECKS)/rtl_tail_never_open/ingress_lane.sv
+	@! $(call simulate_check,$(BENCH_TOP),$(MODEL_FILES) $(filter-out rtl/top/ingress_lane.sv,$(TOP_RTL)) \
+	    $(CHECKS)/rtl_tail_never_open/ingress_lane.sv $(BENCH_FILES),+test=ack_latency +seed=2 +period_ns=0.941, \
+	    $(CHECKS)/rtl_tail_never_open/ack_latency.log,BENCH)
+	grep -q 'store cut after a pause, slice 1: dest [0-9]* sent up to seq' $(CHECKS)/rtl_tail_never_open/ack_latency.log
+	python3 tests/cases/tail_follows_head.py < rtl/top/ingress_lane.sv > $(CHECKS)/rtl_tail_follows_head/ingress_lane.sv
+	@! $(call simulate_check,$(BENCH_TOP),$(MODEL_FILES) $(filter-out rtl/top/ingress_lane.sv,$(TOP_RTL)) \
+	    $(CHECKS)/rtl_tail_follows_head/ingress_lane.sv $(BENCH_FILES),+test=ack_latency +seed=2 +period_ns=0.941, \
+	    $(CHECKS)/rtl_tail_follows_head/ack_latency.log,BENCH)
+	grep -q 'store beside an open store to slice 1, slice 0: not at the MAC port' \
+	    $(CHECKS)/rtl_tail_follows_head/ack_latency.log
+	@echo "OPEN STORE FAILS PASS: both lanes that mishandle an open store are caught"
+
+# RESET OF ONE EDGE
+# The reset_core run resets a stalled engine for one edge in test mode.  A
+# skid register that keeps its update through the reset, in the slice's egress
+# or in its ingress, must leave a trace after it.
+one-edge-reset-fails:
+	mkdir -p $(CHECKS)/rtl_unreset_egress_skid $(CHECKS)/rtl_unreset_ingress_skid
+	python3 tests/cases/unreset_skid.py < rtl/slice/tx_sched.sv > $(CHECKS)/rtl_unreset_egress_skid/tx_sched.sv
+	@! $(call simulate_check,$(BENCH_TOP),$(MODEL_FILES) $(filter-out rtl/slice/tx_sched.sv,$(TOP_RTL)) \
+	    $(CHECKS)/rtl_unreset_egress_skid/tx_sched.sv $(BENCH_FILES),+test=reset_core +seed=10 +period_ns=0.941, \
+	    $(CHECKS)/rtl_unreset_egress_skid/reset_core.log,BENCH)
+	grep -q 'one-cycle core reset in a stalled engine: MAC_PACKETS (0x0024) reads' $(CHECKS)/rtl_unreset_egress_skid/reset_core.log
+	python3 tests/cases/unreset_skid.py < rtl/slice/slice_ingress.sv > $(CHECKS)/rtl_unreset_ingress_skid/slice_ingress.sv
+	@! $(call simulate_check,$(BENCH_TOP),$(MODEL_FILES) $(filter-out rtl/slice/slice_ingress.sv,$(TOP_RTL)) \
+	    $(CHECKS)/rtl_unreset_ingress_skid/slice_ingress.sv $(BENCH_FILES),+test=reset_core +seed=10 +period_ns=0.941, \
+	    $(CHECKS)/rtl_unreset_ingress_skid/reset_core.log,BENCH)
+	grep -q 'one-cycle core reset in a stalled engine: slice 0 SLOTS_FREE (0x0124) reads' \
+	    $(CHECKS)/rtl_unreset_ingress_skid/reset_core.log
+	@echo "ONE EDGE RESET FAILS PASS: both skid registers without their reset are caught"
+
 # MUTANT PROOFS
 # Mutants that no port shows are proved equal to the RTL, and a mutant that
-# the bench catches must fail the same proof.
-PROVED_MUTANTS := top-99 completion-96 bridge-92 access-10 slice-103-93 slice-103-99 top-103-102
+# the bench catches must fail the same proof.  An ingress that drops the later
+# halves of every store must fail under the link's framing, which shows that
+# the framing leaves legal traffic in.
+PROVED_MUTANTS := top-99 completion-96 bridge-92 access-10 slice-103-93 slice-103-99 top-103-102 \
+                  slice-104-17 top-104-107
 
 prove-mutants:
 	@failed=""; \
@@ -288,7 +331,9 @@ prove-mutants-fails:
 	grep -q "was asserted in frame" $(CHECKS)/prove/slice-17/bmc.log
 	! python3 scripts/prove_mutant.py slice-103-93 --no-rule --out $(CHECKS)/prove_free
 	grep -q "was asserted in frame" $(CHECKS)/prove_free/slice-103-93/bmc.log
-	@echo "PROVE MUTANTS FAILS PASS: the caught mutant slice-17 fails the proof, and 103-93 without the link rules"
+	! python3 scripts/prove_mutant.py ingress-drop --out $(CHECKS)/prove
+	grep -q "was asserted in frame" $(CHECKS)/prove/ingress-drop/bmc.log
+	@echo "PROVE MUTANTS FAILS PASS: the caught mutant slice-17, 103-93 without the link rules and a store-dropping ingress under them fail the proof"
 
 # LINK FRAMING
 # The slice link's half and packet rules (tb/link_rule.sv) are proved on one
@@ -390,7 +435,7 @@ CHECK_TARGETS := scan-shift-slice scan-shift-top scan-shift-slice-routed scan-sh
                  scan-shift-fails scan-shift-top-fails xreset-slice-fails xreset-top-fails \
                  open-tracks open-tracks-fails counter-carry counter-carry-fails counter-carry-retx counter-carry-retx-fails \
                  retx-dropped-carry retx-dropped-carry-fails \
-                 store-latency-fails timer-before-first-fails one-slice-rate-fails timer-latency-fails \
+                 store-latency-fails timer-before-first-fails one-slice-rate-fails timer-latency-fails open-store-fails one-edge-reset-fails \
                  prove-mutants prove-mutants-fails reread-unit reread-properties reread-mutant reread-fails \
                  bridge-ack bridge-ack-fails \
                  link-framing link-framing-fails

@@ -126,6 +126,50 @@ INGRESS_ORDER = """  logic       admit_before;
                                      || outstanding > 3'd3);
 """
 
+# Every transfer on the slice link belongs to a packet.  A first transfer opens
+# one, a transfer with the last flag ends it, and nothing passes between
+# packets.  A store takes two transfers or more, a command exactly one.
+PACKET_MONITOR = """
+  logic link_transfer;
+  logic link_open;
+  logic link_violation;
+  logic link_violated;
+
+  assign link_transfer = in_in_valid && gold_in_ready;
+  assign link_violation = in_rst_n && link_transfer
+                          && (in_in_first == link_open || (in_in_first && (in_in_op == 2'b00) == in_in_last));
+
+  always_ff @(posedge in_clk) begin
+    if (!in_rst_n) begin
+      link_open <= 1'b0;
+    end
+    else if (link_transfer) begin
+      link_open <= !in_in_last;
+    end
+  end
+
+  always_ff @(posedge in_clk) begin
+    link_violated <= link_violated || link_violation;
+  end
+
+  assign excluded = link_violated || link_violation;
+"""
+
+# In functional mode scan_en is 0, so the clock gates follow their enables.
+SCAN_LOW = """
+  logic scan_used;
+
+  always_ff @(posedge in_clk) begin
+    scan_used <= scan_used || in_scan_en;
+  end
+"""
+
+
+def functional(monitor):
+    return monitor.replace("assign excluded = link_violated || link_violation;",
+                           "assign excluded = link_violated || link_violation || scan_used || in_scan_en;") + SCAN_LOW
+
+
 # The mutant's reported bits take the updates of normal operation while the
 # reset is asserted.
 REPORTED_IN_RESET = r"""\1        for (int slice = 0; slice < 4; slice++) begin
@@ -623,8 +667,51 @@ SLICE_98_EDIT = ("rtl/slice/dest_pipe.sv",
                  r"        list_done\[list_tail\] <= 1'b0;\n(        list_tail <= list_tail \+ 3'd1;\n      end\n)",
                  r"\1\2      if (!admit_valid) begin\n        list_done[list_tail] <= 1'b0;\n      end\n")
 
+# One replay-ring macro, with its inputs from registers on the rising edge as in
+# dest_pipe.  dest_pipe never reads a ring row in the cycle that writes it
+# (ring_clash), so such a write is left out here.
+RING_UNIT = """module ring_unit (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
+);
+  logic        ring_read;
+  logic [6:0]  ring_read_address;
+  logic        ring_write;
+  logic [6:0]  ring_write_address;
+  logic [63:0] ring_write_data;
+  logic [63:0] ring_write_mask;
+
+  always_ff @(posedge clk) begin
+    ring_read <= read_enable;
+    ring_read_address <= read_address;
+    ring_write <= write_enable && !(read_enable && read_address == write_address);
+    ring_write_address <= write_address;
+    ring_write_data <= write_data;
+    ring_write_mask <= write_mask;
+  end
+
+  mem_1r1w_128x64 u_ring_mem (
+    .clk           (clk),
+    .read_enable   (ring_read),
+    .read_address  (ring_read_address),
+    .read_data     (read_data),
+    .write_enable  (ring_write),
+    .write_address (ring_write_address),
+    .write_data    (ring_write_data),
+    .write_mask    (ring_write_mask)
+  );
+endmodule
+"""
+
 # Each case: the level at which both sides are compared, its files, the edit
 # that makes the mutant, the macros kept as models, and an input constraint.
+# A case may set its own search depth and time limit.
 CASES = {
     "slice-21": {
         "top": "rde_slice",
@@ -766,6 +853,53 @@ CASES = {
         "monitor_ports": ["gold_ahb_hreadyout", "gold_lookup_blocked"],
         "summary": "access_write of the bridge's core half loaded in every clk cycle (top 105-10)",
     },
+    "slice-104-17": {
+        "top": "slice_ingress",
+        "files": ["rtl/slice/slice_ingress.sv"],
+        "edits": [("rtl/slice/slice_ingress.sv",
+                   r"(      if \(admit\) begin\n        in_store <= )!head_last;",
+                   r"\g<1>1'b1;")],
+        "models": [],
+        "monitor": functional(LINK_MONITOR),
+        "depth": 6,
+        "timeout": 1000,
+        "summary": "u_ingress.in_store set after every admission, under the slice link's framing",
+    },
+    "top-104-107": {
+        "top": "slice_ingress",
+        "files": ["rtl/slice/slice_ingress.sv"],
+        "edits": [("rtl/slice/slice_ingress.sv",
+                   r"(      else if \(in_store && head_last\) begin\n        in_store <= 1'b0;\n      end\n)",
+                   r"\g<1>      in_store <= !head_last;\n")],
+        "models": [],
+        "monitor": functional(PACKET_MONITOR),
+        "depth": 6,
+        "timeout": 1000,
+        "summary": "take_low stuck at 1 where it sets u_ingress.in_store, under the link's packet framing",
+    },
+    "slice-105-8": {
+        "top": "ring_unit",
+        "files": ["rtl/common/mem_1r1w_128x64.sv"],
+        "extra": RING_UNIT,
+        "edits": [("rtl/common/mem_1r1w_128x64.sv", r"\.wclk      \(clk\),", ".wclk      (!clk),")],
+        "models": ["rtl/models/fakeregfile_128x64.sv"],
+        "both_edges": True,
+        "depth": 6,
+        "timeout": 900,
+        "summary": "write clock of a replay-ring macro inverted, on one ring macro",
+    },
+    "ingress-drop": {
+        "top": "slice_ingress",
+        "files": ["rtl/slice/slice_ingress.sv"],
+        "edits": [("rtl/slice/slice_ingress.sv",
+                   r"(      if \(admit\) begin\n        in_store <= )!head_last;",
+                   r"\g<1>1'b0;")],
+        "models": [],
+        "monitor": functional(PACKET_MONITOR),
+        "depth": 8,
+        "timeout": 600,
+        "summary": "u_ingress.in_store cleared at admission, so framed stores lose their later halves (must fail)",
+    },
     "slice-17": {
         "top": "rde_slice",
         "files": SLICE_FILES,
@@ -900,7 +1034,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", nargs="?")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "prove"))
-    parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--timeout", type=int)
     parser.add_argument("--depth", type=int)
     parser.add_argument("--list", action="store_true")
     parser.add_argument("--model-only", action="store_true")
@@ -913,7 +1047,9 @@ def main():
     if args.case not in CASES:
         sys.exit("prove_mutant: no case {}".format(args.case))
     case = CASES[args.case]
-    depth = args.depth or case.get("depth", 20)
+    args.timeout = args.timeout or case.get("timeout", 1200)
+    args.depth = args.depth or case.get("depth", 20)
+    depth = args.depth
     if args.no_rule:
         case = {key: value for key, value in case.items() if key not in ("rule", "ordered")}
     folder = os.path.join(os.path.abspath(args.out), args.case)
@@ -946,7 +1082,8 @@ def main():
 
     # MODEL FOR THE CHECKER
     # Registers start at zero, and rst_n is a free input like every other, so
-    # resets in any cycle are covered.
+    # resets in any cycle are covered.  A case with registers on both clock
+    # edges makes the clock an input sampled at every step.
     aiger = os.path.join(folder, "proof.aig")
     model = [
         "read_json {}".format(os.path.join(folder, "miter.json")),
@@ -958,7 +1095,7 @@ def main():
         "opt -fast",
         "memory_map",
         "opt -fast",
-        "clk2fflogic" if case.get("clocks") else "async2sync",
+        "clk2fflogic" if case.get("clocks") or case.get("both_edges") else "async2sync",
         "setundef -undriven -anyseq",
         "setundef -init -zero",
         "techmap",

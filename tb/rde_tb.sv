@@ -1410,6 +1410,42 @@ module rde_tb;
     drain(1000, "timer latency");
   endtask
 
+  // OPEN STORE
+  // A one-beat store is followed by the first beat of a store to the next slice, and the host
+  // pauses inside that store. Only the paused store's own link may wait, so the one-beat store
+  // leaves as fast as a lone one. A first beat then cuts the paused store, which must still leave.
+  localparam int OPEN_STORE_PAUSE = 80;
+
+  task automatic store_beside_open_store(input int dests[$]);
+    foreach (dests[i]) begin
+      int open_dest = dests[(i + 1) % dests.size()];
+      int seq = model.nxt[dests[i]];
+      int open_end = model.nxt[open_dest] + 2;
+      store_rec rec;
+      longint latency = -1;
+      wait_cycles(40);
+      stream.send_store(dests[i], 5, 1);
+      stream.send_store(open_dest, 5, 1, 1);
+      wait_cycles(OPEN_STORE_PAUSE);
+      rec = model.recs[seq_key(dests[i], seq)];
+      if (rec != null && rec.first_tx_cycle >= 0)
+        latency = rec.first_tx_cycle - rec.accept_cycle;
+      if (latency < 0)
+        fail($sformatf("store beside an open store to slice %0d, slice %0d: not at the MAC port after %0d cycles",
+                       open_dest % 4, dests[i] % 4, OPEN_STORE_PAUSE));
+      else
+        $display("store latency beside an open store to slice %0d, slice %0d: %0d cycles", open_dest % 4,
+                 dests[i] % 4, latency);
+      // The turn of the egress half's owner may add a cycle
+      if (latency > STORE_LATENCY + 1)
+        fail($sformatf("store latency beside an open store to slice %0d, slice %0d: %0d cycles, expected at most %0d",
+                       open_dest % 4, dests[i] % 4, latency, STORE_LATENCY + 1));
+      stream.send_store(open_dest, 5, 1);
+      wait_sent(open_dest, open_end, 200, $sformatf("store cut after a pause, slice %0d", open_dest % 4));
+    end
+    drain(1000, "open store");
+  endtask
+
   task automatic test_ack_latency();
     int full[4] = '{0, 4, 8, 12};
     int waiting[4] = '{16, 20, 24, 28};
@@ -1424,6 +1460,7 @@ module rde_tb;
     set_ctrl(run_gen, 1);
     store_latency(lone);
     timer_latency(lone);
+    store_beside_open_store(lone);
     fabric_auto_ack = 0;
     fabric_delay_min = 10;
     fabric_delay_max = 10;
@@ -3522,7 +3559,7 @@ module rde_tb;
     reg_check(REG_ID, ID_VALUE, '1, "test mode: ID after a one-edge fabric reset");
   endtask
 
-  task automatic test_mode_resets(input int dest);
+  task automatic test_mode_resets(input int dest, input int stalled_dest);
     ahb_response_t response;
     wait_fabric_empty(1000);
     @(negedge clk);
@@ -3566,6 +3603,22 @@ module rde_tb;
     offer_in_reset = 0;
     wait_cycles(30);
     check_after_core_reset("test mode: one-cycle core reset", '{dest});
+
+    // A reset of one cycle in a stalled engine. The egress is held, and the store after a full
+    // window waits at the head of slice 0, so the slice's egress output and skid registers and its
+    // ingress registers are all full at the edge.
+    restart_engine();
+    set_ctrl(run_gen, 1);
+    mac_ready_permille = 0;
+    for (int i = 0; i < WINDOW + 2; i++)
+      stream.send_store(stalled_dest, 7, 1);
+    wait_host_idle(500, "test mode: stalled engine");
+    wait_cycles(30);
+    #0.13;
+    core_reset_now(1);
+    mac_ready_permille = 1000;
+    wait_cycles(30);
+    check_after_core_reset("test mode: one-cycle core reset in a stalled engine", '{dest, stalled_dest});
 
     // back to functional mode under both resets
     @(negedge clk);
@@ -3784,7 +3837,7 @@ module rde_tb;
     end
     $display("core reset across a peer write: %0d positions, %0d ended OKAY, %0d ended ERROR", duration + 1,
              outcome_ok, outcome_error);
-    test_mode_resets(dests[2]);
+    test_mode_resets(dests[2], dests[0]);
 
     restart_engine();
     set_ctrl(run_gen, 1);

@@ -553,12 +553,13 @@ package rde_tb_pkg;
       next_id = 1;
     endfunction
 
-    function void send_store(int dest, int ctx, int beats);
+    // A cut store has no last beat, and the next first beat ends it.
+    function void send_store(int dest, int ctx, int beats, bit cut = 0);
       int unsigned id = next_id++;
       host_beat_t beat;
       for (int b = 0; b < beats; b++) begin
         beat.first = (b == 0);
-        beat.last = (b == beats - 1);
+        beat.last = !cut && (b == beats - 1);
         beat.op = OP_STORE;
         beat.dest = 9'(dest);
         beat.ctx = 5'(ctx);
