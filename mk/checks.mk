@@ -340,7 +340,8 @@ prove-mutants-fails:
 # ingress lane and on the host ingress with its four lanes, and under them the
 # order of admissions and completions at slice_ingress.  The mutant proofs
 # above assume these rules.  A lane that sends a store's last flag with a low
-# half must fail the first two.
+# half must fail the first two, and an ingress that admits without room in the
+# store list the third.
 .PHONY: link-framing link-framing-fails
 
 FRAMING_PROOFS := lane host ingress
@@ -359,7 +360,11 @@ link-framing-fails:
 	grep -q "failed assertion lane_framing" $(CHECKS)/lane_low_last/lane/sby.log
 	! python3 scripts/prove_framing.py host --lane $(CHECKS)/lane_low_last/ingress_lane.sv --out $(CHECKS)/lane_low_last
 	grep -q "failed assertion host_framing" $(CHECKS)/lane_low_last/host/sby.log
-	@echo "LINK FRAMING FAILS PASS: the lane that ends a store on a low half is refused"
+	mkdir -p $(CHECKS)/ingress_no_room
+	python3 tests/cases/admit_without_room.py < rtl/slice/slice_ingress.sv > $(CHECKS)/ingress_no_room/slice_ingress.sv
+	! python3 scripts/prove_framing.py ingress --ingress $(CHECKS)/ingress_no_room/slice_ingress.sv --out $(CHECKS)/ingress_no_room
+	grep -q "failed assertion ingress_order" $(CHECKS)/ingress_no_room/ingress/sby.log
+	@echo "LINK FRAMING FAILS PASS: the lane that ends a store on a low half, and the ingress that admits without room, are refused"
 
 # METADATA REREAD
 # The timer's waiting cycle at the scheduler and timer with the metadata
@@ -429,6 +434,31 @@ bridge-ack-fails:
 	grep -q "was asserted in frame" $(BRIDGE_ACK)/mutant-14-slow-clock/bmc.log
 	@echo "BRIDGE ACK FAILS PASS: the kept request, and mutant 14 with a slow clk, are caught"
 
+# SLICE MUTANT 98
+# The mutant clears list_done at the tail in every cycle without an admission.
+# Its list_done is carried beside the RTL's in dest_pipe (tb/list_done_shadow.sv),
+# under the ingress order that link-framing proves, and store_ready, the only
+# reader of list_done, must be the same from both in every cycle.  Without the
+# spacing of admissions, or with a completion allowed at the tail, the
+# invariants must fail on a trace from reset.  A copy of dest_pipe that reads
+# list_done elsewhere too must be refused before the proof.
+.PHONY: prove-slice-98 prove-slice-98-fails
+
+prove-slice-98:
+	python3 scripts/prove_slice_98.py --out $(CHECKS)/prove
+
+prove-slice-98-fails:
+	! python3 scripts/prove_slice_98.py --broken spacing --depth 30 --out $(CHECKS)/prove
+	grep -q "returned FAIL for basecase" $(CHECKS)/prove/slice-98-spacing/sby.log
+	! python3 scripts/prove_slice_98.py --broken tail-completion --out $(CHECKS)/prove
+	grep -q "returned FAIL for basecase" $(CHECKS)/prove/slice-98-tail-completion/sby.log
+	mkdir -p $(CHECKS)/done_read_twice
+	python3 tests/cases/done_read_twice.py < rtl/slice/dest_pipe.sv > $(CHECKS)/done_read_twice/dest_pipe.sv
+	! python3 scripts/prove_slice_98.py --source $(CHECKS)/done_read_twice/dest_pipe.sv --out $(CHECKS)/done_read_twice \
+	    2> $(CHECKS)/done_read_twice/prove.log
+	grep -q "list_done is read outside store_ready" $(CHECKS)/done_read_twice/prove.log
+	@echo "PROVE SLICE 98 FAILS PASS: spacing and tail completion both needed, a second reader of list_done refused"
+
 # ALL
 # Every check runs, and the target fails if any did.
 CHECK_TARGETS := scan-shift-slice scan-shift-top scan-shift-slice-routed scan-shift-top-routed xreset-top xreset-top-netlist xreset-slice \
@@ -438,7 +468,7 @@ CHECK_TARGETS := scan-shift-slice scan-shift-top scan-shift-slice-routed scan-sh
                  store-latency-fails timer-before-first-fails one-slice-rate-fails timer-latency-fails open-store-fails one-edge-reset-fails \
                  prove-mutants prove-mutants-fails reread-unit reread-properties reread-mutant reread-fails \
                  bridge-ack bridge-ack-fails \
-                 link-framing link-framing-fails
+                 link-framing link-framing-fails prove-slice-98 prove-slice-98-fails
 
 checks: FORCE
 	@failed=""; \

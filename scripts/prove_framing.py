@@ -23,7 +23,7 @@ CASES = {
     "ingress": {
         "top": "ingress_order",
         "rtl": ["rtl/slice/slice_ingress.sv"],
-        "summary": "admissions spaced and completions only for outstanding stores at slice_ingress, under both link rules",
+        "summary": "admissions spaced and only with room, completions only for outstanding stores at slice_ingress, under both link rules",
     },
 }
 
@@ -32,6 +32,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=sorted(CASES))
     parser.add_argument("--lane", help="a copy of ingress_lane.sv to prove instead of the RTL's")
+    parser.add_argument("--ingress", help="a copy of slice_ingress.sv to prove instead of the RTL's")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "framing"))
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -45,7 +46,11 @@ def main():
     # Clock gates become their enables, as in the mutant proofs.
     names = []
     for name in case["rtl"]:
-        path = os.path.abspath(args.lane) if args.lane and name.endswith("ingress_lane.sv") else os.path.join(ROOT, name)
+        path = os.path.join(ROOT, name)
+        if args.lane and name.endswith("ingress_lane.sv"):
+            path = os.path.abspath(args.lane)
+        if args.ingress and name.endswith("slice_ingress.sv"):
+            path = os.path.abspath(args.ingress)
         with open(path) as source:
             text = ungate(source.read())
         with open(os.path.join(folder, os.path.basename(name)), "w") as target:

@@ -104,8 +104,9 @@ module ingress_order (
   end
 
   // ADMISSIONS AND COMPLETIONS
-  // No two admissions in cycles running, and a completion only for an
-  // admitted store that has not completed.
+  // No two admissions in cycles running, an admission only with room in the
+  // store list, and a completion only for an admitted store that has not
+  // completed.
   logic       admit_before;
   logic [2:0] outstanding;
 
@@ -122,6 +123,7 @@ module ingress_order (
   always_comb begin
     if (rst_n) begin
       assert (!(admit_valid && admit_before));
+      assert (!admit_valid || query_room);
       assert (!complete_valid || outstanding != 3'd0);
       assert (outstanding <= 3'd3);
     end
