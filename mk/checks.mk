@@ -311,6 +311,44 @@ one-edge-reset-fails:
 	    $(CHECKS)/rtl_unreset_ingress_skid/reset_core.log
 	@echo "ONE EDGE RESET FAILS PASS: both skid registers without their reset are caught"
 
+# BENCH CASES ON FAULTY COPIES
+# Each copy carries one fault of the slice's data path, and the bench run given
+# with it must fail with the given line.
+# $(call bench_fault,CASE,RTL FILE,RUN,LINE)
+define bench_fault
+	mkdir -p $(CHECKS)/rtl_$(1)
+	python3 tests/cases/$(1).py < $(2) > $(CHECKS)/rtl_$(1)/$(notdir $(2))
+	@! $(call simulate_check,$(BENCH_TOP),$(MODEL_FILES) $(filter-out $(2),$(TOP_RTL)) \
+	    $(CHECKS)/rtl_$(1)/$(notdir $(2)) $(BENCH_FILES),$(3) +period_ns=0.941,$(CHECKS)/rtl_$(1)/bench.log,BENCH)
+	grep -q '$(4)' $(CHECKS)/rtl_$(1)/bench.log
+endef
+
+BENCH_FAULTS := marked-bit3-fails room-any-dest-fails list-entry5-fails dropped-word-window-fails queued-bit50-fails
+
+.PHONY: bench-faults-fails $(BENCH_FAULTS)
+
+bench-faults-fails: $(BENCH_FAULTS)
+
+marked-bit3-fails:
+	$(call bench_fault,marked_bit3,rtl/slice/dest_pipe.sv,+test=full_window +seed=4,sent 1 times with 8 later positions marked)
+	@echo "MARKED BIT3 FAILS PASS: eight marks counted as none are caught"
+
+room-any-dest-fails:
+	$(call bench_fault,room_any_dest,rtl/slice/dest_pipe.sv,+test=ack_latency +seed=2,cycles with W - 1 in flight)
+	@echo "ROOM ANY DEST FAILS PASS: the store held back by another destination's store is caught"
+
+list-entry5-fails:
+	$(call bench_fault,list_entry5_neighbour,rtl/slice/dest_pipe.sv,+test=exhaust +seed=7,more than 16 in flight)
+	@echo "LIST ENTRY5 FAILS PASS: the store admitted into a full window is caught"
+
+dropped-word-window-fails:
+	$(call bench_fault,dropped_word_window,rtl/slice/dest_pipe.sv,+test=ack_rules +seed=5,cycles apart: commands not completed)
+	@echo "DROPPED WORD WINDOW FAILS PASS: the word lost behind a dropped word is caught"
+
+queued-bit50-fails:
+	$(call bench_fault,queued_bit50,rtl/slice/slot_pool.sv,+test=exhaust +seed=7,first transmission of dest [0-9]* seq [0-9]* behind seq)
+	@echo "QUEUED BIT50 FAILS PASS: the store that takes a queued slot is caught"
+
 # MUTANT PROOFS
 # Mutants that no port shows are proved equal to the RTL, and a mutant that
 # the bench catches must fail the same proof.  An ingress that drops the later
@@ -466,7 +504,7 @@ CHECK_TARGETS := scan-shift-slice scan-shift-top scan-shift-slice-routed scan-sh
                  open-tracks open-tracks-fails counter-carry counter-carry-fails counter-carry-retx counter-carry-retx-fails \
                  retx-dropped-carry retx-dropped-carry-fails \
                  store-latency-fails timer-before-first-fails one-slice-rate-fails timer-latency-fails open-store-fails one-edge-reset-fails \
-                 prove-mutants prove-mutants-fails reread-unit reread-properties reread-mutant reread-fails \
+                 bench-faults-fails prove-mutants prove-mutants-fails reread-unit reread-properties reread-mutant reread-fails \
                  bridge-ack bridge-ack-fails \
                  link-framing link-framing-fails prove-slice-98 prove-slice-98-fails
 

@@ -900,6 +900,15 @@ CASES = {
         "timeout": 600,
         "summary": "u_ingress.in_store cleared at admission, so framed stores lose their later halves (must fail)",
     },
+    "slice-105-13": {
+        "top": "rde_slice",
+        "files": SLICE_FILES,
+        "edits": [("rtl/slice/tx_sched.sv",
+                   r"&& !\(meta_write && meta_write_slot == timer_read_slot\)",
+                   "&& !(1'b0)")],
+        "models": ["rtl/models/fakeregfile_64x64.sv"],
+        "summary": "timer read granted in a cycle that writes the same metadata row",
+    },
     "slice-17": {
         "top": "rde_slice",
         "files": SLICE_FILES,

@@ -1446,6 +1446,65 @@ module rde_tb;
     drain(1000, "open store");
   endtask
 
+  // STORE BEHIND ANOTHER DESTINATION
+  // Two one-beat stores of one slice, the second to dest, are timed from MAC port to MAC port.
+  // A store to lead goes first, so that the slice owns its egress half in every trial.
+  task automatic pair_gap(input int lead, input int dest, output longint gap);
+    longint lead_cycle = -1;
+    longint dest_cycle = -1;
+    int lead_end = model.nxt[lead] + 2;
+    int dest_end = model.nxt[dest] + 1;
+    stream.send_store(lead, 5, 1);
+    wait_sent(lead, lead_end - 1, 200, "store behind another destination");
+    wait_cycles(40);
+    egress_logging = 1;
+    egress_log.delete();
+    stream.send_store(lead, 5, 1);
+    stream.send_store(dest, 5, 1);
+    wait_sent(lead, lead_end, 200, "store behind another destination");
+    wait_sent(dest, dest_end, 200, "store behind another destination");
+    foreach (egress_log[j]) begin
+      if (egress_log[j].dest == lead && !egress_log[j].retx)
+        lead_cycle = egress_log[j].cycle;
+      if (egress_log[j].dest == dest && !egress_log[j].retx)
+        dest_cycle = egress_log[j].cycle;
+    end
+    egress_logging = 0;
+    gap = dest_cycle - lead_cycle;
+  endtask
+
+  // Only a full window holds a store back, so a destination with W - 1 packets in flight takes
+  // its store as fast as an idle one, even right behind a store to another destination. Each
+  // trial admits three stores in the slice, so eight trials put the leading store on every
+  // phase of the slice's admissions.
+  task automatic window_latency();
+    for (int s = 0; s < SLICES; s++) begin
+      int lead = spread_dest(s, 61);
+      int dest = spread_dest(s, 62);
+      longint idle_gap;
+      longint busy_gap;
+      string gaps = "";
+      write_peers('{lead, dest});
+      pair_gap(lead, dest, idle_gap);
+      wait_cycles(100);
+      fabric_mute[dest] = 1;
+      fill_dests('{dest}, WINDOW - 1, 5, "store behind another destination");
+      for (int trial = 0; trial < 8; trial++) begin
+        pair_gap(lead, dest, busy_gap);
+        gaps = {gaps, $sformatf(" %0d", busy_gap)};
+        if (busy_gap != idle_gap)
+          fail($sformatf("store behind another destination, slice %0d, trial %0d: %0d cycles with W - 1 in flight, %0d %s",
+                         s, trial, busy_gap, idle_gap, "with none"));
+        push_ack(cum_word(dest, model.una[dest] + 1), 4);
+      end
+      $display("store behind another destination, slice %0d: %0d cycles, with W - 1 in flight:%s", s, idle_gap, gaps);
+      fabric_mute[dest] = 0;
+      ack_all_sent(dest);
+      wait_acks_taken(100);
+    end
+    drain(1000, "store behind another destination");
+  endtask
+
   task automatic test_ack_latency();
     int full[4] = '{0, 4, 8, 12};
     int waiting[4] = '{16, 20, 24, 28};
@@ -1461,6 +1520,7 @@ module rde_tb;
     store_latency(lone);
     timer_latency(lone);
     store_beside_open_store(lone);
+    window_latency();
     fabric_auto_ack = 0;
     fabric_delay_min = 10;
     fabric_delay_max = 10;
@@ -1687,6 +1747,55 @@ module rde_tb;
     drain(3000, "fast retransmission");
     audit("fast retransmission");
     full_window_word_pairs();
+    fast_thresholds();
+    drain(2000, "fast thresholds");
+    audit("fast thresholds");
+  endtask
+
+  // FAST RETRANSMISSION THRESHOLDS
+  // One word marks FR_THRESH - 1 positions after an unacknowledged una, and the next marks
+  // FR_THRESH of them at once, which must resend una exactly once.
+  task automatic fast_thresholds();
+    int dests[$];
+    int thresholds[$] = '{1, 4, 7, 8, 9, 12, 15};
+    for (int s = 0; s < SLICES; s++)
+      dests.push_back(spread_dest(s, 112));
+    write_peers_staged(dests);
+    foreach (dests[s])
+      fabric_mute[dests[s]] = 1;
+    foreach (thresholds[t]) begin
+      int threshold = thresholds[t];
+      int base[SLICES];
+      set_timers(0, threshold);
+      foreach (dests[s])
+        base[s] = model.nxt[dests[s]];
+      fill_dests(dests, threshold + 1, 13, "fast thresholds");
+      foreach (dests[s])
+        ack_fifo.push_back(cum_word(dests[s], base[s], (32'h1 << (threshold - 1)) - 1));
+      wait_acks_taken(100);
+      wait_cycles(40);
+      foreach (dests[s])
+        if (count_transmissions(dests[s], base[s]) != 1)
+          fail($sformatf("fast thresholds: dest %0d seq %0d sent %0d times with %0d later positions marked, FR_THRESH %0d",
+                         dests[s], base[s], count_transmissions(dests[s], base[s]), threshold - 1, threshold));
+      foreach (dests[s])
+        ack_fifo.push_back(cum_word(dests[s], base[s], (32'h1 << threshold) - 1));
+      wait_acks_taken(100);
+      wait_cycles(60);
+      foreach (dests[s])
+        if (count_transmissions(dests[s], base[s]) != 2)
+          fail($sformatf("fast thresholds: dest %0d seq %0d sent %0d times with %0d later positions marked, expected 2",
+                         dests[s], base[s], count_transmissions(dests[s], base[s]), threshold));
+      foreach (dests[s])
+        ack_fifo.push_back(cum_word(dests[s], model.nxt[dests[s]]));
+      wait_acks_taken(100);
+      wait_cycles(20);
+    end
+    foreach (dests[s]) begin
+      fabric_mute[dests[s]] = 0;
+      remote.cum[dests[s]] = model.nxt[dests[s]];
+      remote.got[dests[s]] = 0;
+    end
   endtask
 
   // FAST RETRANSMISSION AT EVERY RING POSITION
@@ -1986,6 +2095,7 @@ module rde_tb;
     malformed_input();
     beyond_at_nxt();
     refill_after_oldest();
+    dropped_word_pairs();
     audit("acknowledgment rules");
   endtask
 
@@ -2265,8 +2375,10 @@ module rde_tb;
     $display("exhaustion: %0d packets went out after their acknowledgment, before their first transmission",
              model.late_first);
     queued_release_all_slots();
+    queued_slot_reuse();
     queued_fast_retransmissions();
     released_during_retransmission();
+    window_list_phases();
     audit("exhaustion");
   endtask
 
@@ -2948,6 +3060,40 @@ module rde_tb;
     end
   endtask
 
+  // A word beyond nxt, which is dropped, is followed 1 to 3 cycles later by a word that
+  // acknowledges the whole window, on windows of 1 to 15 packets. The dropped word changes
+  // nothing, so every slot comes back and a quiet of the stores' context completes.
+  task automatic dropped_word_pairs();
+    int dests[$];
+    for (int s = 0; s < SLICES; s++)
+      dests.push_back(spread_dest(s, 113));
+    write_peers_staged(dests);
+    foreach (dests[s])
+      fabric_mute[dests[s]] = 1;
+    for (int round = 0; round < 2 * (WINDOW - 1); round++) begin
+      int count = 1 + round % (WINDOW - 1);
+      int gap = round % 3;
+      int ctx = 16 + round % 8;
+      fill_dests(dests, count, ctx, "dropped word pairs");
+      foreach (dests[s]) begin
+        int end_seq = model.nxt[dests[s]];
+        ack_fifo.push_back(cum_word(dests[s], end_seq + 1 + (round / 2) % (WINDOW - count)));
+        repeat (gap)
+          ack_fifo.push_back(ack_word(2'b00, model.gen, 9'(dests[s]), 16'(end_seq), 2'b00, 0));
+        ack_fifo.push_back(cum_word(dests[s], end_seq));
+      end
+      wait_acks_taken(100);
+      stream.send_command(OP_QUIET, ctx);
+      wait_host_idle(200, "dropped word pairs");
+      wait_commands(200, $sformatf("dropped word pairs, %0d in flight, words %0d cycles apart", count, gap + 1));
+    end
+    foreach (dests[s]) begin
+      fabric_mute[dests[s]] = 0;
+      remote.cum[dests[s]] = model.nxt[dests[s]];
+      remote.got[dests[s]] = 0;
+    end
+  endtask
+
   // Every payload slot of every slice holds a packet that the fabric loses, and the timer must
   // resend each one: first with all 64 unacknowledged, then with every third slot selectively
   // acknowledged, which the timer must leave alone.
@@ -3041,6 +3187,88 @@ module rde_tb;
     drain(3000, "queued release");
     for (int s = 0; s < SLICES; s++)
       reg_check(slice_reg(s, SLICE_SLOTS_FREE), SLOTS, 32'h7F, "queued release: SLOTS_FREE once every packet was read");
+  endtask
+
+  // The W-th store of a destination is followed at once by its W + 1-th, which must wait for an
+  // acknowledgment, while stores of two other destinations of the slice sit between the earlier
+  // ones. Zero to seven extra stores ahead of each round move the W-th store over every phase of
+  // the slice's admissions.
+  task automatic window_list_phases();
+    for (int s = 0; s < SLICES; s++) begin
+      int dest = spread_dest(s, 63);
+      int others[2];
+      others[0] = spread_dest(s, 64);
+      others[1] = spread_dest(s, 65);
+      write_peers_staged('{dest, others[0], others[1]});
+      fabric_mute[dest] = 1;
+      foreach (others[k])
+        fabric_mute[others[k]] = 1;
+      for (int phase = 0; phase < 8; phase++) begin
+        int base = model.nxt[dest];
+        for (int i = 0; i < phase; i++)
+          stream.send_store(others[0], 14, 1);
+        for (int i = 0; i < WINDOW; i++) begin
+          stream.send_store(dest, 14, 1);
+          if (i < WINDOW - 1)
+            stream.send_store(others[i % 2], 14, 1);
+        end
+        stream.send_store(dest, 14, 1);
+        wait_sent(dest, base + WINDOW, 1000, "window phases");
+        foreach (others[k])
+          wait_sent(others[k], model.nxt[others[k]], 1000, "window phases");
+        wait_cycles(40);
+        if (model.sent_next[dest] != ((base + WINDOW) & 16'hFFFF))
+          fail($sformatf("window phases, slice %0d, %0d ahead: dest %0d sent up to seq %0d with una %0d", s, phase, dest,
+                         model.sent_next[dest], model.una[dest]));
+        ack_all_sent(dest);
+        foreach (others[k])
+          ack_all_sent(others[k]);
+        wait_sent(dest, base + WINDOW + 1, 1000, "window phases");
+        ack_all_sent(dest);
+        wait_acks_taken(100);
+      end
+      fabric_mute[dest] = 0;
+      foreach (others[k])
+        fabric_mute[others[k]] = 0;
+    end
+    drain(2000, "window phases");
+  endtask
+
+  // One slice at a time fills its 64 slots behind mac_ready and has every packet acknowledged
+  // while most still wait for their reads. Stores that follow may take only the slots of packets
+  // already read, never a slot whose packet is still queued.
+  task automatic queued_slot_reuse();
+    bit [31:0] free_count;
+    for (int s = 0; s < SLICES; s++) begin
+      int dests[4];
+      for (int k = 0; k < 4; k++) begin
+        dests[k] = spread_dest(s, 92 + k);
+        fabric_mute[dests[k]] = 1;
+      end
+      mac_ready_permille = 0;
+      for (int i = 0; i < SLOTS; i++)
+        stream.send_store(dests[i % 4], 8, 1);
+      wait_host_idle(2000, "queued slot reuse");
+      wait_cycles(100);
+      foreach (dests[k])
+        ack_fifo.push_back(cum_word(dests[k], model.nxt[dests[k]]));
+      wait_acks_taken(100);
+      wait_cycles(20);
+      // Packets already in the top's egress registers have had their reads, so their slots are
+      // free again. Those slots are taken first, and one store more must wait.
+      reg_read(slice_reg(s, SLICE_SLOTS_FREE), free_count);
+      for (int i = 0; i <= int'(free_count[6:0]); i++)
+        stream.send_store(dests[0], 8, 1);
+      wait_cycles(60);
+      mac_ready_permille = 1000;
+      foreach (dests[k]) begin
+        fabric_mute[dests[k]] = 0;
+        remote.cum[dests[k]] = model.nxt[dests[k]];
+        remote.got[dests[k]] = 0;
+      end
+      drain(3000, "queued slot reuse");
+      reg_check(slice_reg(s, SLICE_SLOTS_FREE), SLOTS, 32'h7F, "queued slot reuse: SLOTS_FREE once every packet was read");
+    end
   endtask
 
   // With mac_ready low and the transmit pipeline full, one to four fast retransmissions of a
