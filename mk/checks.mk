@@ -350,28 +350,36 @@ queued-bit50-fails:
 	@echo "QUEUED BIT50 FAILS PASS: the store that takes a queued slot is caught"
 
 # MUTANT PROOFS
-# Mutants that no port shows are proved equal to the RTL, and a mutant that
-# the bench catches must fail the same proof.  An ingress that drops the later
-# halves of every store must fail under the link's framing, which shows that
-# the framing leaves legal traffic in.
+# Mutants that no port shows are proved equal to the RTL, each case in a run of
+# its own and PROOF_JOBS of them at a time.  The queue's bound
+# (pipe-queue-bound) is proved here too, because queue-97 assumes it.  A mutant
+# that the bench catches, 103-93 without the link rules, an ingress that drops
+# the later halves of every store under the link's framing (which shows that
+# the framing leaves legal traffic in) and a broken case of each proof unit
+# must fail.
+PROOF_JOBS ?= 6
 PROVED_MUTANTS := top-99 completion-96 bridge-92 access-10 slice-103-93 slice-103-99 top-103-102 \
-                  slice-104-17 top-104-107
+                  slice-104-17 top-104-107 pipe-18 pipe-27 pipe-queue-bound queue-97 ingress-13 bridge-98 bridge-108 bridge-8
+REFUTED_CASES := ingress-drop pipe-entry-5 pipe-spare-read pipe-queue-three queue-unbounded ingress-any-entry \
+                 bridge-slow-core bridge-read-lost
 
 prove-mutants:
-	@failed=""; \
-	for mutant in $(PROVED_MUTANTS); do \
-	    python3 scripts/prove_mutant.py $$mutant --out $(CHECKS)/prove || failed="$$failed $$mutant"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "PROVE MUTANTS FAIL:$$failed"; exit 1; fi
+	$(MAKE) --no-print-directory -k -j $(PROOF_JOBS) -O $(addprefix prove-mutant-,$(PROVED_MUTANTS))
+
+prove-mutant-%:
+	python3 scripts/prove_mutant.py $* --out $(CHECKS)/prove
 
 prove-mutants-fails:
 	! python3 scripts/prove_mutant.py slice-17 --depth 12 --timeout 900 --out $(CHECKS)/prove
 	grep -q "was asserted in frame" $(CHECKS)/prove/slice-17/bmc.log
 	! python3 scripts/prove_mutant.py slice-103-93 --no-rule --out $(CHECKS)/prove_free
 	grep -q "was asserted in frame" $(CHECKS)/prove_free/slice-103-93/bmc.log
-	! python3 scripts/prove_mutant.py ingress-drop --out $(CHECKS)/prove
-	grep -q "was asserted in frame" $(CHECKS)/prove/ingress-drop/bmc.log
-	@echo "PROVE MUTANTS FAILS PASS: the caught mutant slice-17, 103-93 without the link rules and a store-dropping ingress under them fail the proof"
+	$(MAKE) --no-print-directory -k -j $(PROOF_JOBS) -O $(addprefix refute-mutant-,$(REFUTED_CASES))
+	@echo "PROVE MUTANTS FAILS PASS: slice-17, 103-93 without the link rules, and each unit's broken case have a counterexample"
+
+refute-mutant-%:
+	! python3 scripts/prove_mutant.py $* --out $(CHECKS)/prove
+	cat $(CHECKS)/prove/$*/bmc.log $(CHECKS)/prove/$*/pdr.log 2>/dev/null | grep -q "was asserted in frame"
 
 # LINK FRAMING
 # The slice link's half and packet rules (tb/link_rule.sv) are proved on one

@@ -39,6 +39,9 @@ module fakeregfile_128x64 (input rclk, input wclk, input ren_in, input [6:0] rad
                            input wen_in, input [6:0] waddr_in, input [63:0] wdata_in, input [63:0] wmask_in);
 endmodule
 (* blackbox *)
+module free_word (output [63:0] word);
+endmodule
+(* blackbox *)
 module fakeregfile_64x64 (input rclk, input wclk, input ren_in, input [5:0] raddr_in, output [63:0] rdata_out,
                           input wen_in, input [5:0] waddr_in, input [63:0] wdata_in, input [63:0] wmask_in);
 endmodule
@@ -709,6 +712,247 @@ RING_UNIT = """module ring_unit (
 endmodule
 """
 
+# The acknowledgment pipeline on its own.  The scheduler takes fast_slot only
+# with fast_valid, so the slot is compared only then.
+PIPE_UNIT = """module pipe_unit (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        ak_valid,
+  input  logic [6:0]  ak_dest,
+  input  logic [15:0] ak_cum,
+  input  logic [31:0] ak_sack,
+  input  logic        admit_valid,
+  input  logic [6:0]  admit_dest,
+  input  logic [5:0]  admit_slot,
+  input  logic        complete_valid,
+  input  logic [1:0]  complete_beats,
+  input  logic [6:0]  query_dest,
+  output logic        query_room,
+  input  logic [5:0]  fr_thresh,
+  output logic        seq_valid,
+  output logic [5:0]  seq_slot,
+  output logic [6:0]  seq_dest,
+  output logic [15:0] seq_number,
+  output logic [1:0]  seq_beats,
+  output logic [63:0] release_mask,
+  output logic [63:0] acked_mask,
+  output logic        fast_valid,
+  output logic [5:0]  fast_slot,
+  output logic [6:0]  fast_dest,
+  output logic [15:0] fast_seq,
+  output logic        count_retired,
+  output logic        count_dropped,
+  output logic        count_stale,
+  output logic        count_beyond
+);
+  logic [5:0] pipe_fast_slot;
+
+  dest_pipe #(.W (16)) u_dest_pipe (.*, .fast_slot (pipe_fast_slot));
+
+  assign fast_slot = fast_valid ? pipe_fast_slot : '0;
+endmodule
+"""
+
+# The slice's ingress on its own.  The payload banks take write_data only on
+# a granted write, which needs write_request, so the row is compared only then.
+INGRESS_UNIT = """module ingress_unit (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [255:0] in_data,
+  input  logic         in_first,
+  input  logic         in_last,
+  input  logic [1:0]   in_op,
+  input  logic [6:0]   in_dest,
+  input  logic [4:0]   in_ctx,
+  input  logic         free_any,
+  input  logic [5:0]   free_slot,
+  output logic [6:0]   query_dest,
+  input  logic         query_room,
+  input  logic [31:0]  epoch,
+  output logic         alloc_valid,
+  output logic [4:0]   alloc_ctx,
+  output logic         alloc_epoch,
+  output logic         admit_valid,
+  output logic [6:0]   admit_dest,
+  output logic [5:0]   admit_slot,
+  output logic         complete_valid,
+  output logic [1:0]   complete_beats,
+  output logic         command_valid,
+  output logic [4:0]   command_ctx,
+  output logic         write_request,
+  output logic [7:0]   write_address,
+  output logic [511:0] write_data,
+  input  logic         write_grant,
+  output logic         buffer_full
+);
+  logic [511:0] ingress_write_data;
+
+  slice_ingress u_ingress (.*, .write_data (ingress_write_data));
+
+  assign write_data = write_request ? ingress_write_data : '0;
+endmodule
+"""
+
+# Functional mode holds scan_en low (the interface's top ports), and the slice
+# grants a payload write only to a waiting row.  A trace that breaks either is
+# set aside.
+INGRESS_RULES = """
+  logic rule_broken;
+  logic rule_was_broken;
+
+  assign rule_broken = in_scan_en || (in_write_grant && !gold_write_request);
+
+  always_ff @(posedge in_clk) begin
+    rule_was_broken <= rule_was_broken || rule_broken;
+  end
+
+  assign excluded = rule_was_broken || rule_broken;
+"""
+
+# A slice's write buffer row, with its high-half register clocked on the
+# falling edge.  The register takes the same data and enable half a cycle
+# early, so the rest of the slice sees the row as written in the same cycle.
+HIGH_EARLY = r"""\1
+    if (e == 0) begin : g_early
+      assign entry_high[e] = ((take_high && buffer_tail == 1'(e)) || scan_en) ? head_data : high;
+    end
+    else begin : g_normal
+      assign entry_high[e] = high;
+    end
+"""
+
+# A ring macro read in every cycle.  Its read register then holds the row read
+# by an acknowledgment only in the cycle after that read, and any word in other
+# cycles.  Both sides get a spare word from a box, which is free in every cycle
+# and stands for whatever the extra reads return, unknown data included.  Only
+# the mutant uses it.  The read enable pin keeps its value, because reads do not
+# change the macro's rows.
+RING_READ_SPARE = r"""\1    logic [63:0] macro_data;
+    logic [63:0] spare_word;
+    logic        read_taken;
+
+    (* keep *) free_word u_spare (.word (spare_word));
+
+    always_ff @(posedge clk) begin
+      read_taken <= pick_ack;
+    end
+
+    assign ring_read_data[64*k +: 64] = macro_data;
+
+"""
+
+# The same path with ahb_hrdata compared only where AHB-Lite defines it, in
+# the last cycle of a read's data phase with an OKAY response.  The master is
+# in reset whenever the slave is, so a reset ends the data phase without a
+# response.
+REGISTER_READ_UNIT = REGISTER_PATH_UNIT.replace(
+    "module register_path_unit (", "module register_read_unit (").replace(
+    ".ahb_hrdata (ahb_hrdata)", ".ahb_hrdata (slave_hrdata)").replace(
+    "  logic [31:0] core_wdata;\n", "  logic [31:0] core_wdata;\n  logic [31:0] slave_hrdata;\n").replace(
+    "  assign access_wdata = access_write ? core_wdata : '0;\n", """  assign access_wdata = access_write ? core_wdata : '0;
+
+  logic        data_phase;
+  logic        data_read;
+
+  always_ff @(posedge hclk) begin
+    if (ahb_hready || !fabric_reset_n) begin
+      data_phase <= ahb_hsel && ahb_hready && ahb_htrans[1];
+      data_read <= !ahb_hwrite;
+    end
+  end
+
+  assign ahb_hrdata = (data_phase && data_read && ahb_hreadyout && !ahb_hresp) ? slave_hrdata : '0;
+""")
+
+# Reply data of any register write, from a slice or not, replaced by a free word
+# in the mutant.  The spare box is on both sides.
+REPLY_SPARE = r"""\1
+  logic [63:0] spare_word;
+
+  (* keep *) free_word u_spare (.word (spare_word));
+"""
+
+# The pipeline again, with fast_slot compared whenever the release stage holds
+# an operation (a store, a retirement or a drop), which covers every cycle with
+# fast_valid.
+PIPE_RELEASE_UNIT = PIPE_UNIT.replace("module pipe_unit (", "module pipe_release_unit (").replace(
+    "assign fast_slot = fast_valid ? pipe_fast_slot : '0;",
+    "assign fast_slot = (seq_valid || count_retired || count_dropped) ? pipe_fast_slot : '0;")
+
+# The acknowledgment vector of the merge stage cut and driven by a free word
+# that both sides share, so the proof covers every vector, the real ones among
+# them.  This holds only for a mutant that changes no register, whose two sides
+# always have the same vector.
+VECTOR_CUT = r"""\1
+  logic [63:0] spare_word;
+
+  (* keep *) free_word u_spare (.word (spare_word));
+"""
+
+# The queue never holds four words (case pipe-queue-bound), so a step where it
+# does is set aside.
+QUEUE_BOUND = """
+  assign excluded = gold_queue_level == 3'd4;
+"""
+
+# The acknowledgment queue of the pipeline, with the pipeline's pick of an
+# acknowledgment cut and driven by a free bit that both sides share.  The rest
+# of the pipeline is the same logic on both sides and sees the queue only
+# through its head and fill level, so equal heads and levels under every
+# sequence of picks make the whole pipeline equal.  The head is compared in
+# every cycle (an empty queue shows the port register, the same on both sides).
+QUEUE_UNIT = """module queue_unit (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        ak_valid,
+  input  logic [6:0]  ak_dest,
+  input  logic [15:0] ak_cum,
+  input  logic [31:0] ak_sack,
+  input  logic        admit_valid,
+  input  logic [6:0]  admit_dest,
+  input  logic [5:0]  admit_slot,
+  input  logic        complete_valid,
+  input  logic [1:0]  complete_beats,
+  input  logic [6:0]  query_dest,
+  input  logic [5:0]  fr_thresh,
+  output logic [2:0]  queue_level,
+  output logic        queue_head_valid,
+  output logic [54:0] queue_head_word
+);
+  dest_pipe #(.W (16)) u_dest_pipe (
+    .clk (clk), .rst_n (rst_n), .scan_en (scan_en), .ak_valid (ak_valid), .ak_dest (ak_dest),
+    .ak_cum (ak_cum), .ak_sack (ak_sack), .admit_valid (admit_valid), .admit_dest (admit_dest),
+    .admit_slot (admit_slot), .complete_valid (complete_valid), .complete_beats (complete_beats),
+    .query_dest (query_dest), .query_room (), .fr_thresh (fr_thresh), .seq_valid (), .seq_slot (),
+    .seq_dest (), .seq_number (), .seq_beats (), .release_mask (), .acked_mask (), .fast_valid (),
+    .fast_slot (), .fast_dest (), .fast_seq (), .count_retired (), .count_dropped (), .count_stale (),
+    .count_beyond (), .queue_level (queue_level), .queue_head_valid (queue_head_valid),
+    .queue_head_word (queue_head_word)
+  );
+endmodule
+"""
+
+QUEUE_PORTS = r"""\1,
+  output logic [2:0]  queue_level,
+  output logic        queue_head_valid,
+  output logic [54:0] queue_head_word
+);
+"""
+
+QUEUE_CUT = r"""\1  assign queue_level = queue_count;
+  assign queue_head_valid = head_valid;
+  assign queue_head_word = {head_dest, head_cum, head_sack};
+
+  logic [63:0] spare_word;
+
+  (* keep *) free_word u_spare (.word (spare_word));
+"""
+
 # Each case: the level at which both sides are compared, its files, the edit
 # that makes the mutant, the macros kept as models, and an input constraint.
 # A case may set its own search depth and time limit.
@@ -909,6 +1153,248 @@ CASES = {
         "models": ["rtl/models/fakeregfile_64x64.sv"],
         "summary": "timer read granted in a cycle that writes the same metadata row",
     },
+    "pipe-18": {
+        "top": "pipe_release_unit",
+        "files": ["rtl/common/mem_1r1w_128x64.sv", "rtl/slice/dest_pipe.sv"],
+        "extra": PIPE_RELEASE_UNIT,
+        "shared_edits": [("rtl/slice/dest_pipe.sv", r"(  logic \[8\*W-1:0\] m_ring;\n)", VECTOR_CUT),
+                         ("rtl/slice/dest_pipe.sv", r"m_ack_vector <= d_ack_vector;", "m_ack_vector <= spare_word[W-1:0];")],
+        "edits": [("rtl/slice/dest_pipe.sv",
+                   r"fast_slot = fast_slot \| l_ring\[8\*j \+: 6\];",
+                   "fast_slot = (j == 5 ? fast_slot & 6'b011111 : fast_slot) | l_ring[8*j +: 6];")],
+        "models": [],
+        "depth": 4,
+        "timeout": 1800,
+        "summary": "bit 5 of fast_slot gathered from ring entries 0 to 4 stuck at 0 (slice 102-18)",
+    },
+    "pipe-27": {
+        "top": "pipe_release_unit",
+        "files": ["rtl/common/mem_1r1w_128x64.sv", "rtl/slice/dest_pipe.sv"],
+        "extra": PIPE_RELEASE_UNIT,
+        "shared_edits": [("rtl/slice/dest_pipe.sv", r"(  logic \[8\*W-1:0\] m_ring;\n)", VECTOR_CUT),
+                         ("rtl/slice/dest_pipe.sv", r"m_ack_vector <= d_ack_vector;", "m_ack_vector <= spare_word[W-1:0];")],
+        "edits": [("rtl/slice/dest_pipe.sv",
+                   r"fast_slot = fast_slot \| l_ring\[8\*j \+: 6\];",
+                   "fast_slot = (j == 7 ? fast_slot & 6'b111110 : fast_slot) | l_ring[8*j +: 6];")],
+        "models": [],
+        "depth": 4,
+        "timeout": 1800,
+        "summary": "bit 0 of fast_slot gathered from ring entries 0 to 6 stuck at 0 (top 102-27)",
+    },
+    "pipe-queue-bound": {
+        "top": "pipe_release_unit",
+        "files": ["rtl/common/mem_1r1w_128x64.sv", "rtl/slice/dest_pipe.sv"],
+        "extra": PIPE_RELEASE_UNIT,
+        "shared_edits": [("rtl/slice/dest_pipe.sv", r"(  logic \[8\*W-1:0\] m_ring;\n)", VECTOR_CUT),
+                         ("rtl/slice/dest_pipe.sv", r"m_ack_vector <= d_ack_vector;", "m_ack_vector <= spare_word[W-1:0];")],
+        "edits": [("rtl/slice/dest_pipe.sv",
+                   r"assign query_room = (space\[query_dest\] > list_matches && list_count < 4'\(LIST_CAP\));",
+                   "assign query_room = (\\1) ^ (queue_count == 3'd4);")],
+        "models": [],
+        "depth": 4,
+        "timeout": 1800,
+        "summary": "query_room inverted when the acknowledgment queue holds four words (the queue never does)",
+    },
+    "queue-97": {
+        "top": "queue_unit",
+        "files": ["rtl/common/mem_1r1w_128x64.sv", "rtl/slice/dest_pipe.sv"],
+        "extra": QUEUE_UNIT,
+        "shared_edits": [("rtl/slice/dest_pipe.sv", r"(  output logic        count_beyond)\n\);\n", QUEUE_PORTS),
+                         ("rtl/slice/dest_pipe.sv", r"(  assign queue_empty = queue_count == 3'd0;\n)", QUEUE_CUT),
+                         ("rtl/slice/dest_pipe.sv", r"assign queue_pop = pick_ack && !queue_empty;",
+                          "assign queue_pop = spare_word[0] && !queue_empty;"),
+                         ("rtl/slice/dest_pipe.sv", r"assign queue_push = port_valid && !\(pick_ack && queue_empty\);",
+                          "assign queue_push = port_valid && !(spare_word[0] && queue_empty);")],
+        "edits": [("rtl/slice/dest_pipe.sv",
+                   r"\.en      \(queue_push && queue_write == 2'\(e\)\),",
+                   ".en      ((e == 2 || queue_push) && queue_write == 2'(e)),")],
+        "models": [],
+        "monitor": QUEUE_BOUND,
+        "monitor_ports": ["gold_queue_level"],
+        "depth": 8,
+        "timeout": 1200,
+        "summary": "queue entry 2 written whenever queue_write is 2, at the queue's outputs under the bound (top 102-97)",
+    },
+    "pipe-23": {
+        "top": "pipe_unit",
+        "files": ["rtl/common/mem_1r1w_128x64.sv", "rtl/slice/dest_pipe.sv"],
+        "extra": PIPE_UNIT,
+        "shared_edits": [("rtl/slice/dest_pipe.sv", r"(begin : g_ring\n)", RING_READ_SPARE),
+                         ("rtl/slice/dest_pipe.sv",
+                          r"\.read_data     \(ring_read_data\[64\*k \+: 64\]\),",
+                          ".read_data     (macro_data),")],
+        "edits": [("rtl/slice/dest_pipe.sv",
+                   r"assign ring_read_data\[64\*k \+: 64\] = macro_data;",
+                   "assign ring_read_data[64*k +: 64] = (k != 1 || read_taken) ? macro_data : spare_word;")],
+        "models": [],
+        "depth": 4,
+        "timeout": 1800,
+        "summary": "ring macro 1 read in every cycle (top 103-23)",
+    },
+    "bridge-98": {
+        "top": "register_path_unit",
+        "files": ["rtl/common/sync_2ff.sv", "rtl/top/ahb_slave.sv", "rtl/top/ahb_bridge_fabric.sv",
+                  "rtl/top/ahb_bridge_core.sv"],
+        "extra": REGISTER_PATH_UNIT,
+        "edits": [("rtl/top/ahb_bridge_fabric.sv",
+                   r"if \(\(state == IDLE\) && request && core_running\) begin",
+                   "if (1'b1 && core_running) begin")],
+        "models": [],
+        "clocks": True,
+        "monitor": CLOCK_RULES,
+        "monitor_ports": ["gold_ahb_hreadyout"],
+        "depth": 30,
+        "timeout": 900,
+        "summary": "holding registers of the AHB-Lite bridge loaded in every hclk cycle (top 102-98)",
+    },
+    "bridge-108": {
+        "top": "register_read_unit",
+        "files": ["rtl/common/sync_2ff.sv", "rtl/top/ahb_slave.sv", "rtl/top/ahb_bridge_fabric.sv",
+                  "rtl/top/ahb_bridge_core.sv"],
+        "extra": REGISTER_READ_UNIT,
+        "edits": [("rtl/top/ahb_slave.sv",
+                   r"if \(\(state == WAIT\) && done && !done_error\) begin",
+                   "if (!((state == WAIT) && done && !done_error)) begin")],
+        "models": [],
+        "clocks": True,
+        "monitor": CLOCK_RULES,
+        "monitor_ports": ["gold_ahb_hreadyout"],
+        "depth": 30,
+        "timeout": 900,
+        "summary": "ahb_hrdata loaded in every cycle except the one that ends an access, at read data phases (top 103-108)",
+    },
+    "bridge-8": {
+        "top": "register_read_unit",
+        "files": ["rtl/common/sync_2ff.sv", "rtl/top/ahb_slave.sv", "rtl/top/ahb_bridge_fabric.sv",
+                  "rtl/top/ahb_bridge_core.sv"],
+        "extra": REGISTER_READ_UNIT,
+        "shared_edits": [("rtl/top/ahb_bridge_core.sv", r"(  logic   abandoned;\n)", REPLY_SPARE)],
+        "edits": [("rtl/top/ahb_bridge_core.sv",
+                   r"response_rdata <= reply_rdata;",
+                   "response_rdata <= access_write ? spare_word[31:0] : reply_rdata;")],
+        "models": [],
+        "clocks": True,
+        "monitor": CLOCK_RULES,
+        "monitor_ports": ["gold_ahb_hreadyout"],
+        "depth": 30,
+        "timeout": 900,
+        "summary": "any reply data of a register write, at read data phases (covers top 103-8)",
+    },
+    "ingress-13": {
+        "top": "ingress_unit",
+        "files": ["rtl/slice/slice_ingress.sv"],
+        "extra": INGRESS_UNIT,
+        "edits": [("rtl/slice/slice_ingress.sv",
+                   r"(    assign entry_low\[e\] = low;)\n    assign entry_high\[e\] = high;\n",
+                   HIGH_EARLY)],
+        "models": [],
+        "monitor": INGRESS_RULES,
+        "monitor_ports": ["gold_write_request"],
+        "depth": 12,
+        "timeout": 600,
+        "summary": "entry 0's high half written on the falling edge, in functional mode (top 102-13)",
+    },
+    "pipe-entry-5": {
+        "top": "pipe_release_unit",
+        "files": ["rtl/common/mem_1r1w_128x64.sv", "rtl/slice/dest_pipe.sv"],
+        "extra": PIPE_RELEASE_UNIT,
+        "shared_edits": [("rtl/slice/dest_pipe.sv", r"(  logic \[8\*W-1:0\] m_ring;\n)", VECTOR_CUT),
+                         ("rtl/slice/dest_pipe.sv", r"m_ack_vector <= d_ack_vector;", "m_ack_vector <= spare_word[W-1:0];")],
+        "edits": [("rtl/slice/dest_pipe.sv",
+                   r"fast_slot = fast_slot \| l_ring\[8\*j \+: 6\];",
+                   "fast_slot = fast_slot | (j == 5 ? l_ring[8*j +: 6] & 6'b011111 : l_ring[8*j +: 6]);")],
+        "models": [],
+        "depth": 12,
+        "summary": "bit 5 of ring entry 5 stuck at 0 where fast_slot gathers it (must fail)",
+    },
+    "pipe-queue-three": {
+        "top": "pipe_release_unit",
+        "files": ["rtl/common/mem_1r1w_128x64.sv", "rtl/slice/dest_pipe.sv"],
+        "extra": PIPE_RELEASE_UNIT,
+        "shared_edits": [("rtl/slice/dest_pipe.sv", r"(  logic \[8\*W-1:0\] m_ring;\n)", VECTOR_CUT),
+                         ("rtl/slice/dest_pipe.sv", r"m_ack_vector <= d_ack_vector;", "m_ack_vector <= spare_word[W-1:0];")],
+        "edits": [("rtl/slice/dest_pipe.sv",
+                   r"assign query_room = (space\[query_dest\] > list_matches && list_count < 4'\(LIST_CAP\));",
+                   "assign query_room = (\\1) ^ (queue_count == 3'd3);")],
+        "models": [],
+        "depth": 12,
+        "summary": "query_room inverted when the acknowledgment queue holds three words (must fail)",
+    },
+    "queue-unbounded": {
+        "top": "queue_unit",
+        "files": ["rtl/common/mem_1r1w_128x64.sv", "rtl/slice/dest_pipe.sv"],
+        "extra": QUEUE_UNIT,
+        "shared_edits": [("rtl/slice/dest_pipe.sv", r"(  output logic        count_beyond)\n\);\n", QUEUE_PORTS),
+                         ("rtl/slice/dest_pipe.sv", r"(  assign queue_empty = queue_count == 3'd0;\n)", QUEUE_CUT),
+                         ("rtl/slice/dest_pipe.sv", r"assign queue_pop = pick_ack && !queue_empty;",
+                          "assign queue_pop = spare_word[0] && !queue_empty;"),
+                         ("rtl/slice/dest_pipe.sv", r"assign queue_push = port_valid && !\(pick_ack && queue_empty\);",
+                          "assign queue_push = port_valid && !(spare_word[0] && queue_empty);")],
+        "edits": [("rtl/slice/dest_pipe.sv",
+                   r"\.en      \(queue_push && queue_write == 2'\(e\)\),",
+                   ".en      ((e == 2 || queue_push) && queue_write == 2'(e)),")],
+        "models": [],
+        "depth": 8,
+        "summary": "the same without the bound, so picks may fill the queue (must fail)",
+    },
+    "pipe-spare-read": {
+        "top": "pipe_unit",
+        "files": ["rtl/common/mem_1r1w_128x64.sv", "rtl/slice/dest_pipe.sv"],
+        "extra": PIPE_UNIT,
+        "shared_edits": [("rtl/slice/dest_pipe.sv", r"(begin : g_ring\n)", RING_READ_SPARE),
+                         ("rtl/slice/dest_pipe.sv",
+                          r"\.read_data     \(ring_read_data\[64\*k \+: 64\]\),",
+                          ".read_data     (macro_data),")],
+        "edits": [("rtl/slice/dest_pipe.sv",
+                   r"assign ring_read_data\[64\*k \+: 64\] = macro_data;",
+                   "assign ring_read_data[64*k +: 64] = (k != 1 || !read_taken) ? macro_data : spare_word;")],
+        "models": [],
+        "depth": 8,
+        "summary": "ring macro 1 read data free in the cycle after an acknowledgment's read (must fail)",
+    },
+    "ingress-any-entry": {
+        "top": "ingress_unit",
+        "files": ["rtl/slice/slice_ingress.sv"],
+        "extra": INGRESS_UNIT,
+        "edits": [("rtl/slice/slice_ingress.sv",
+                   r"(    assign entry_low\[e\] = low;)\n    assign entry_high\[e\] = high;\n",
+                   HIGH_EARLY.replace("(take_high && buffer_tail == 1'(e))", "take_high"))],
+        "models": [],
+        "monitor": INGRESS_RULES,
+        "monitor_ports": ["gold_write_request"],
+        "depth": 12,
+        "summary": "entry 0's high half shown early on a high half for either entry (must fail)",
+    },
+    "bridge-slow-core": {
+        "top": "register_path_unit",
+        "files": ["rtl/common/sync_2ff.sv", "rtl/top/ahb_slave.sv", "rtl/top/ahb_bridge_fabric.sv",
+                  "rtl/top/ahb_bridge_core.sv"],
+        "extra": REGISTER_PATH_UNIT,
+        "edits": [("rtl/top/ahb_bridge_fabric.sv",
+                   r"if \(\(state == IDLE\) && request && core_running\) begin",
+                   "if (1'b1 && core_running) begin")],
+        "models": [],
+        "clocks": True,
+        "monitor": CLOCK_RULES.replace("clk_count < 3'd2 || ", ""),
+        "monitor_ports": ["gold_ahb_hreadyout"],
+        "depth": 30,
+        "summary": "holding registers loaded in every hclk cycle, with clk allowed slower than hclk (must fail)",
+    },
+    "bridge-read-lost": {
+        "top": "register_read_unit",
+        "files": ["rtl/common/sync_2ff.sv", "rtl/top/ahb_slave.sv", "rtl/top/ahb_bridge_fabric.sv",
+                  "rtl/top/ahb_bridge_core.sv"],
+        "extra": REGISTER_READ_UNIT,
+        "edits": [("rtl/top/ahb_slave.sv",
+                   r"if \(\(state == WAIT\) && done && !done_error\) begin",
+                   "if (1'b0) begin")],
+        "models": [],
+        "clocks": True,
+        "monitor": CLOCK_RULES,
+        "monitor_ports": ["gold_ahb_hreadyout"],
+        "depth": 40,
+        "summary": "ahb_hrdata never loaded, at read data phases (must fail)",
+    },
     "slice-17": {
         "top": "rde_slice",
         "files": SLICE_FILES,
@@ -999,7 +1485,7 @@ def yosys_side(case, side, paths, folder):
         "flatten",
         "opt_expr -mux_undef -mux_bool",
         "opt -fast -mux_undef",
-        "expose -evert t:fakeram_* t:fakeregfile_*",
+        "expose -evert t:fakeram_* t:fakeregfile_* t:free_word",
         "setundef -undriven -anyseq",
         "rename {} {}".format(top, side),
         "design -stash {}".format(side),
