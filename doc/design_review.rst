@@ -8,8 +8,10 @@ faults that they could show with a failing case. The plan was then fixed, and
 the specification carries every fix. DR-16 and DR-17 come from a second review
 of the fixed plan, made the same way, DR-18 and DR-19 from the review of
 changes made while the slice was built, DR-20 to DR-22 from the top's
-first whole sign-off run, and DR-23 from the mutants that no test caught
-after RTL freeze.
+first whole sign-off run, DR-23 from the mutants that no test caught
+after RTL freeze, and DR-24 to DR-27 from the survivors of further mutant
+draws after release 1.1, where the interface was silent on a behaviour that
+users rely on.
 
 Bench runs are named by their ``+test`` argument.
 
@@ -225,3 +227,40 @@ Bench runs are named by their ``+test`` argument.
        and for debug, at the cost of 128 flop resets.
      - sequential equivalence proof of the mutant at the ``ctx_complete``
        ports (``make prove-mutants``, runs/mutants-survivors.rst)
+   * - DR-24
+     - The interface gave no rate for stores whose destinations all belong
+       to one slice. A write buffer that frees its first entry one row late
+       takes one-beat stores to one slice from 500 to 395 beats per 1,000
+       cycles, and no test saw it.
+     - minor
+     - The interface states one slice's own rate: one beat every two cycles
+       for one-beat stores, and at least two beats every five cycles for
+       stores of any one size. The specification gives the reason.
+     - ``one_slice_rate`` in ``+test=rate400``, ``make one-slice-rate-fails``
+   * - DR-25
+     - The interface gave no latency for timed retransmission. A timer that
+       resends a packet at exactly ``TIMEOUT`` x 16 cycles old, one cycle
+       early, went unseen.
+     - minor
+     - The interface gives the first resend on an idle engine as
+       16 x ``TIMEOUT`` + 23 to 16 x ``TIMEOUT`` + 87 cycles after the host
+       port took the store.
+     - ``timer_latency`` in ``+test=ack_latency``, ``make timer-latency-fails``
+   * - DR-26
+     - The interface did not say what a pause inside a store holds back. A
+       lane that holds stores for other slices behind a paused store, or
+       loses the end of a store cut after a pause, went unseen.
+     - minor
+     - The interface states that a paused store holds back only the link of
+       its own slice.
+     - ``store_beside_open_store`` in ``+test=ack_latency``, ``make
+       open-store-fails``
+   * - DR-27
+     - ``host_done_ctx`` between completions was not specified, so a
+       completion unit that loads it in every cycle changes the port without
+       a rule being broken.
+     - none
+     - The interface states that both completion fields are defined only
+       with ``host_done_valid`` = 1.
+     - proof of the mutant at the ``ctx_complete`` ports (``make
+       prove-mutants``, case ``completion-96``)

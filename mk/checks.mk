@@ -505,6 +505,33 @@ prove-slice-98-fails:
 	grep -q "list_done is read outside store_ready" $(CHECKS)/done_read_twice/prove.log
 	@echo "PROVE SLICE 98 FAILS PASS: spacing and tail completion both needed, a second reader of list_done refused"
 
+# FRESH SLOT
+# A new packet is never sequenced into a live, transmitted slot, proved on the
+# whole slice with its memories' read data free and its releases held to the
+# slot pool's rule.  Under that rule, mutant 13 of the slice's seed 105 draw
+# (the timer's read granted while its row is written) is equal to the RTL at
+# the scheduler and timer in every cycle.  The proof on the slice is still
+# undecided, so seq-slot fails and both targets stay out of the checks below.
+SEQ_SLOT := $(CHECKS)/seq-slot
+
+.PHONY: seq-slot seq-slot-fails
+
+seq-slot:
+	@failed=""; \
+	for proof in slice unit; do \
+	    python3 scripts/prove_seq_slot.py $$proof --out $(SEQ_SLOT) || failed="$$failed $$proof"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SEQ SLOT FAIL:$$failed"; exit 1; fi
+
+# A slot pool that counts a slot as sent from its allocation must break the rule,
+# and without the rule the mutant must differ from the RTL.
+seq-slot-fails:
+	! python3 scripts/prove_seq_slot.py slice --broken sent-at-allocation --out $(SEQ_SLOT)
+	grep -q "failed assertion .*u_fresh_slot_check.fresh_slot" $(SEQ_SLOT)/slice-sent-at-allocation/sby.log
+	! python3 scripts/prove_seq_slot.py unit --broken unassumed --out $(SEQ_SLOT)
+	grep -q "failed assertion miter.*create_miter_equiv" $(SEQ_SLOT)/unit-unassumed/sby.log
+	@echo "SEQ SLOT FAILS PASS: the pool that sets sent bits at allocation breaks the rule, and the mutant differs without it"
+
 # ALL
 # Every check runs, and the target fails if any did.
 CHECK_TARGETS := scan-shift-slice scan-shift-top scan-shift-slice-routed scan-shift-top-routed xreset-top xreset-top-netlist xreset-slice \
