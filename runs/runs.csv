@@ -52,3 +52,7 @@ top-22,rde_top,whole sign-off with --record: SIGNOFF FAIL (drc: 3 V0.M1.AUX.3; l
 top-23,rde_top,whole sign-off with --record: SIGNOFF PASS (hold cells 1.3%); flat setup +11.6 ps and hold +3.1 ps at FF,+20.5,0.0,+5.9,0,0 DRC markers in the drawn windows,8077.6,39160
 release-1.1,rde_slice,make signoff from a clean checkout of 30d168e: SIGNOFF PASS under --release,+34.9,0.0,+5.1,0,0 DRC markers in 9 draws,4285.6,26996
 release-1.1,rde_top,make signoff from a clean checkout of 30d168e: SIGNOFF PASS under --release; flat timing and checks pass; make handoff status 0,+20.5,0.0,+5.9,0,0 DRC markers in 9 draws,8077.6,39160
+record-1.2,rde_slice,whole sign-off with --record on the layout of slice-16 and the bench of release 1.2: SIGNOFF PASS,+34.9,0.0,+5.1,0,0,4285.6,26996
+record-1.2,rde_top,whole sign-off with --record on the layout of top-23 and the bench of release 1.2: SIGNOFF PASS,+20.5,0.0,+5.9,0,0 DRC markers in the drawn windows,8077.6,39160
+release-1.2,rde_slice,make signoff from a clean checkout of 3566463: SIGNOFF PASS under --release,+34.9,0.0,+5.1,0,0 DRC markers in the drawn windows,4285.6,26996
+release-1.2,rde_top,make signoff from a clean checkout of 3566463: SIGNOFF PASS under --release; flat timing and checks pass,+20.5,0.0,+5.9,0,0 DRC markers in the drawn windows,8077.6,39160
