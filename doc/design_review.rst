@@ -9,9 +9,13 @@ the specification carries every fix. DR-16 and DR-17 come from a second review
 of the fixed plan, made the same way, DR-18 and DR-19 from the review of
 changes made while the slice was built, DR-20 to DR-22 from the top's
 first whole sign-off run, DR-23 from the mutants that no test caught
-after RTL freeze, and DR-24 to DR-27 from the survivors of further mutant
+after RTL freeze, DR-24 to DR-27 from the survivors of further mutant
 draws after release 1.1, where the interface was silent on a behaviour that
-users rely on.
+users rely on, and DR-28 from a fault of release 1.2 found by reading. Its
+fix was made as an ECO on the released top, and DR-29 to DR-32 come from the
+review of that fix by a reviewer given only the interface and the changed
+bridge, who worked the handshake through both resets in both modes at every
+phase.
 
 Bench runs are named by their ``+test`` argument.
 
@@ -264,3 +268,71 @@ Bench runs are named by their ``+test`` argument.
        with ``host_done_valid`` = 1.
      - proof of the mutant at the ``ctx_complete`` ports (``make
        prove-mutants``, case ``completion-96``)
+   * - DR-28
+     - In test mode a core reset reaches the logic directly, so it can be a
+       single ``clk`` edge. Such a pulse between two ``hclk`` edges during a
+       register access resets the core half of the bridge, which restarts in
+       WAIT_LOW and waits for the request to drop, while the fabric half's
+       synchronizer of the core reset never sees it and the fabric half
+       waits in REQUEST for an acknowledge. ``ahb_hreadyout`` stays low for
+       good (read placement 13 of ``reset_core``, 9.04 ns after the address
+       phase).
+     - serious
+     - The core half drives ``core_ready``, low from the core reset until it
+       has seen the request low, and the fabric half synchronizes it in
+       place of the reset. An access cut by a core reset of any length then
+       ends with ERROR, and the bridge is idle for the next one.
+     - ``+test=reset_core`` (one-edge core and fabric resets swept over a
+       read and a write), ``make eco-bench-frozen-fails``, ``make
+       bridge-response`` and ``bridge-response-fails`` (every access ends
+       within 15 ``hclk`` cycles with one done; the frozen RTL fails)
+   * - DR-29
+     - After a core reset shorter than 11 ``clk`` cycles, a request that the
+       fabric half sent on its older view of the core reaches the core half
+       after it has seen the request low. The core half serves it, while the
+       fabric half sees ``core_ready`` low for one cycle and ends the access
+       with ERROR. A write then takes effect with an ERROR response.
+     - minor
+     - None in the RTL. It needs a core reset under the minimum length (test
+       mode, or a shorter functional pulse), and the access still takes
+       effect at most once. A wait of 13 ``clk`` cycles after every core
+       reset would close it, but would make every access in the first
+       14 ``clk`` cycles after a reset end with ERROR, which the interface's
+       reset windows do not allow. The interface states that a cut access
+       can end with ERROR and still have taken effect.
+     - ``+test=reset_core`` accepts either value after a cut write, and
+       checks that no bits are mixed
+   * - DR-30
+     - ``core_ready`` comes from a register behind the reset synchronizer,
+       so it rises one ``clk`` cycle after the old synchronized reset did.
+       An access whose address phase falls 2 ``clk`` plus 2 ``hclk`` cycles
+       after ``rst_n`` rises can still end with ERROR.
+     - minor
+     - The interface's reset table gives 2 ``clk`` plus 2 ``hclk`` cycles
+       after ``rst_n`` falls and 3 ``clk`` plus 2 ``hclk`` cycles after it
+       rises.
+     - by reading only; ``+test=reset_core`` accepts ERROR or OKAY for an
+       access in the first cycle after the reset ends, and no test measures
+       the window's end
+   * - DR-31
+     - The acknowledge and ``core_ready`` fall at the same ``clk`` edge and
+       cross on separate synchronizers. With skew between them, one ``hclk``
+       edge can see the acknowledge high and ``core_ready`` low, and an
+       access that the core half completed ends with ERROR.
+     - minor
+     - None in the RTL. The response would be taken correctly, but every
+       ``ahb_hrdata`` register's cone would change with it, far beyond the
+       fault. The interface rule of DR-29 covers it.
+     - none; it needs skew between two synchronizers, which the bench and
+       the proofs do not model
+   * - DR-32
+     - The slave cannot tell the start of a fabric reset from its release.
+       An address phase that it samples at the first two edges of a reset
+       leaves ``ahb_hreadyout`` low after the second edge, against the
+       reset table, and a write so taken ends with OKAY but never reaches
+       the bridge.
+     - minor
+     - None in the RTL: an AHB-Lite master drives IDLE on ``ahb_htrans``
+       while the reset is asserted. The interface now states that rule.
+     - ``make bridge-response`` (address phases in the reset window are
+       free there, and every access still ends within 15 cycles)

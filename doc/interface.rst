@@ -382,8 +382,9 @@ Registers
 
 The AHB-Lite slave serves 32-bit aligned accesses only (``ahb_hsize`` =
 3'b010 and ``ahb_haddr[1:0]`` = 0). Any other access, an access to an unmapped
-address, and any access while the core is in reset end with an ERROR response
-and have no effect. A write to a read-only register is ignored with an OKAY
+address, and any access that starts while the core is in reset end with an
+ERROR response and have no effect. An access that a core reset cuts is
+described under Resets. A write to a read-only register is ignored with an OKAY
 response. Counters are 32 bits, wrap, and clear on core reset. Every register
 in this table is on ``clk`` and resets with the core reset.
 
@@ -606,18 +607,27 @@ minimum lengths below apply to functional mode.
        ``ack_ready``, ``mac_valid`` and ``host_done_valid`` are 0 after the
        second ``clk`` edge at which ``rst_n`` is low. After release, host
        beats are dropped up to the next first beat. AHB-Lite accesses to
-       registers end with ERROR while the core is in reset, from at most
-       1 ``clk`` plus 2 ``hclk`` cycles after ``rst_n`` falls until up to
-       2 ``clk`` plus 2 ``hclk`` cycles after it rises, while the reset
-       crosses the synchronizers. The peer table and register files keep
-       their contents.
+       registers end with ERROR while the core half of the register bridge
+       is not ready: from at most 2 ``clk`` plus 2 ``hclk`` cycles after
+       ``rst_n`` falls until up to 3 ``clk`` plus 2 ``hclk`` cycles after it
+       rises or, if the reset cut an access, until that access has ended.
+       An access that the reset cuts ends with ERROR, or with OKAY and its
+       response if the bridge had already taken the acknowledge. It takes
+       effect at most once and never with mixed bits, but it can have taken
+       effect when it ends with ERROR. This holds for a core reset of any
+       length, in either mode, and every such access ends within the
+       24 ``hclk`` cycles of AHB-Lite timing. The peer table and register
+       files keep their contents.
    * - ``hresetn``
      - 4 ``hclk`` cycles
      - The AHB-Lite slave and its half of the bridge return to idle, with
        ``ahb_hreadyout`` high after the second ``hclk`` edge at which
        ``hresetn`` is low. The core is unaffected. An access cut by the
        reset takes effect at most once and never with mixed bits. The first
-       access after release is served normally.
+       access after release is served normally. The master drives IDLE on
+       ``ahb_htrans`` while ``hresetn`` is low, as AHB-Lite requires: the
+       slave cannot tell the first edges of a reset from its release, and
+       takes an address phase at either.
 
 A core reset restarts sequence numbers, so receivers must learn of it:
 software writes a new ``CTRL.gen`` before it sets ``CTRL.enable`` (``CTRL.gen``
