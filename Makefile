@@ -47,17 +47,21 @@ include mk/slice.mk
 -include mk/top.mk
 -include model/model.mk
 -include mk/checks.mk
+-include mk/eco.mk
 
 # CI
 # What every landing runs: the sign-off checks on the sources of each level
 # (the bench, its coverage and its mutants), the slice's flow through global
 # placement with the floorplan check and the proof of its netlist, and the
 # early sign-off of each level, the top on its synthesized netlist over the
-# placed slice's views.  Every step runs, and the target fails if any did.
+# placed slice's views, and the ECO's patched bench on the patched RTL.
+# Every step runs, and the target fails if any did.
 CI_VIEWS := SLICE_VIEW_SOURCE=$(SLICE_PNR)/10_repair.odb
 CI_STEPS := \
     "signoff run signoff/rde_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/slice-function" \
     "signoff run signoff/rde_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/top-function" \
+    "$(MAKE) eco-src" \
+    "signoff run signoff/rde_top_eco.toml -j $(THREADS) --only lock,design,bench --out build/ci/eco-function" \
     "$(MAKE) place-slice" \
     "$(MAKE) check-floorplan" \
     "$(MAKE) check-floorplan-fails" \
@@ -78,37 +82,39 @@ early-top-synth: $(TOP)/synth/synth.v $(SLICE_VIEW_DIR)/rde_slice.lef $(SLICE_VI
 	signoff run signoff/rde_top.toml --early $(TOP)/synth/synth.v --out build/signoff-early/rde_top-synth
 
 # SIGN-OFF
-# Every level from its RTL to GDS, the slice first, then the command on each
-# level in turn under the release bars, and the project's own checks.  The
+# Every level from its RTL to GDS, the slice first, then the ECO on the top's
+# routed database, then the command under the release bars on what ships (the
+# slice and the top after the ECO), and the project's own checks on it.  The
 # release bars compare the figures with runs/signoff.csv, which a whole run
 # with --record writes.  One whole sign-off run at a time, since each takes
 # most of the machine's memory.
 signoff: FORCE
 	$(MAKE) route-slice gds-slice slice-views
 	$(MAKE) route-top gds-top
+	$(MAKE) eco-route eco-gds
 	signoff run signoff/rde_slice.toml -j 8 --release --out build/signoff/rde_slice
-	signoff run signoff/rde_top.toml -j 8 --release --out build/signoff/rde_top
-	$(MAKE) flat-timing flat-timing-fails checks
+	signoff run signoff/rde_top_eco.toml -j 8 --release --out build/signoff/rde_top-eco
+	$(MAKE) eco-flat-timing flat-timing-fails eco-checks
 
 # HAND-OFF VIEWS
 # The slice's abstract, GDS, Liberty by corner, netlist and SPEF, the top's
-# GDS, abstract, Liberty, netlist and SPEF, the stand-alone constraints of
-# both levels by mode and corner with their read-back, and the H-tree stage
-# with the files it sources.
+# GDS, abstract, Liberty, netlist and SPEF after the ECO, the stand-alone
+# constraints of both levels by mode and corner with their read-back, and the
+# H-tree stage with the files it sources.
 HANDOFF := build/handoff
 HTREE_FILES := flow/top/htree.tcl flow/top/open_corners.tcl flow/top/clock_figures.tcl \
     flow/common/corners.tcl flow/common/save.tcl tools/layout_settings.tcl
 handoff: FORCE
-	$(MAKE) slice-views gds-top top-views flat-timing
+	$(MAKE) slice-views eco-gds eco-views eco-flat-timing
 	mkdir -p $(HANDOFF)/rde_slice $(HANDOFF)/rde_top
 	cp $(SLICE_VIEW_DIR)/rde_slice.lef $(SLICE_VIEW_DIR)/rde_slice.gds $(SLICE_VIEW_DIR)/rde_slice.v \
 	    $(SLICE_VIEW_DIR)/rde_slice_slow.lib $(SLICE_VIEW_DIR)/rde_slice_typical.lib $(SLICE_VIEW_DIR)/rde_slice_fast.lib \
 	    $(SLICE_PNR)/final.spef $(HANDOFF)/rde_slice/
-	cp $(TOP)/final.gds $(HANDOFF)/rde_top/rde_top.gds
-	cp $(TOP_VIEW_DIR)/rde_top.lef $(TOP_VIEW_DIR)/rde_top_slow.lib $(TOP_VIEW_DIR)/rde_top_typical.lib \
-	    $(TOP_VIEW_DIR)/rde_top_fast.lib $(HANDOFF)/rde_top/
-	cp $(TOP_PNR)/final.v $(HANDOFF)/rde_top/rde_top.v
-	cp $(TOP_PNR)/final.spef $(HANDOFF)/rde_top/rde_top.spef
+	cp $(HANDOFF_TOP_GDS) $(HANDOFF)/rde_top/rde_top.gds
+	cp $(HANDOFF_TOP_VIEWS)/rde_top.lef $(HANDOFF_TOP_VIEWS)/rde_top_slow.lib $(HANDOFF_TOP_VIEWS)/rde_top_typical.lib \
+	    $(HANDOFF_TOP_VIEWS)/rde_top_fast.lib $(HANDOFF)/rde_top/
+	cp $(HANDOFF_TOP_PNR)/final.v $(HANDOFF)/rde_top/rde_top.v
+	cp $(HANDOFF_TOP_PNR)/final.spef $(HANDOFF)/rde_top/rde_top.spef
 	for file in $(HTREE_FILES); do mkdir -p $(HANDOFF)/rde_top/htree/$$(dirname $$file); cp $$file $(HANDOFF)/rde_top/htree/$$file; done
 	$(MAKE) -j 4 handoff-sdc
 	$(MAKE) -j 4 handoff-readback handoff-sram-arcs

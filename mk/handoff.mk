@@ -4,6 +4,10 @@
 # which sign-off times with: the router's own timer picks another reference
 # register and reads the slice's setup at SS 2 ps better.
 HANDOFF_DIR := build/handoff
+# The top is handed over as the ECO left it.
+HANDOFF_TOP_PNR := build/eco/pnr
+HANDOFF_TOP_VIEWS := build/eco/views
+HANDOFF_TOP_GDS := build/eco/final.gds
 HANDOFF_THREADS := 2
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
@@ -26,7 +30,7 @@ endef
 HANDOFF_SDCS :=
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_sdc,rde_slice,$(mode),$(corner),$(SLICE_PNR)/final.odb,$(SLICE_PNR)/final.spef)) \
-    $(eval $(call handoff_sdc,rde_top,$(mode),$(corner),$(TOP_PNR)/final.odb,$(TOP_PNR)/final.spef,$(SLICE_LEF),$(SLICE_VIEW_DIR)/rde_slice_$(call handoff_view,$(corner)).lib)) \
+    $(eval $(call handoff_sdc,rde_top,$(mode),$(corner),$(HANDOFF_TOP_PNR)/final.odb,$(HANDOFF_TOP_PNR)/final.spef,$(SLICE_LEF),$(SLICE_VIEW_DIR)/rde_slice_$(call handoff_view,$(corner)).lib)) \
     $(eval HANDOFF_SDCS += $(foreach level,rde_slice rde_top,$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(call handoff_lower,$(corner)).sdc))))
 
 handoff-sdc: $(HANDOFF_SDCS)

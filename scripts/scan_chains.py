@@ -433,4 +433,5 @@ def main():
                       + ", ".join(str((len(chain.flops) + chain.inversions) % 2) for chain in chains) + "};\n")
 
 
-main()
+if __name__ == "__main__":
+    main()
