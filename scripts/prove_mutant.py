@@ -1442,6 +1442,29 @@ def ungate(text):
     return text
 
 
+def bridge_wiring(text):
+    """A unit with the register bridge, wired as the RTL in use wires it.
+
+    After the ECO of release 1.3 the fabric half reads the core half's
+    core_ready in place of the core reset itself."""
+    if "ahb_bridge_fabric u_ahb_bridge_fabric" not in text:
+        return text
+    with open(os.path.join(ROOT, "rtl/top/ahb_bridge_fabric.sv")) as source:
+        if "core_ready" not in source.read():
+            return text
+    edits = [
+        ("  logic        bridge_acknowledge;\n", "  logic        bridge_acknowledge;\n  logic        core_ready;\n"),
+        (".core_reset_n (core_reset_n),", ".core_ready (core_ready),"),
+        (".bridge_acknowledge (bridge_acknowledge),\n    .response_error",
+         ".bridge_acknowledge (bridge_acknowledge), .core_ready (core_ready),\n    .response_error"),
+    ]
+    for old, new in edits:
+        if text.count(old) != 1:
+            sys.exit("prove_mutant: the bridge's wiring edit {!r} matched {} times".format(old, text.count(old)))
+        text = text.replace(old, new)
+    return text
+
+
 def prepare(case, side, folder):
     os.makedirs(folder, exist_ok=True)
     paths = []
@@ -1463,7 +1486,7 @@ def prepare(case, side, folder):
     if case.get("extra"):
         path = os.path.join(folder, "unit.sv")
         with open(path, "w") as target:
-            target.write(case["extra"])
+            target.write(bridge_wiring(case["extra"]))
         paths.append(path)
     boxes = MACRO_BOXES
     for model in case["models"]:
