@@ -226,3 +226,13 @@ eco-touched: $(ECO)/touched.txt
 $(ECO)/touched.txt: $(TOP_PNR)/final.odb $(ECO_PNR)/final.odb eco/touched.py
 	python3 eco/touched.py --released $(TOP_PNR)/final.v --eco $(ECO_PNR)/final.v > $@ || { cat $@; exit 1; }
 	cat $@
+
+# PICTURE
+$(ECO_PNR)/routed.png: $(ECO_PNR)/final.odb flow/top/image.tcl
+	IMAGE_DEF=$(ECO_PNR)/final.def IMAGE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl > $(ECO_PNR)/image_routed.log 2>&1 \
+	    || { tail -20 $(ECO_PNR)/image_routed.log; exit 1; }
+	convert $@ -resize 40% -colors 32 $@
+
+runs/rde_top_eco_routed.png: $(ECO_PNR)/routed.png
+	cp $< $@

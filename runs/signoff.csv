@@ -28,3 +28,18 @@ rde_top,setup_slack_ns,0.020499
 rde_top,synth_cells,29421
 rde_top,timed_endpoints,64678
 rde_top,wire_length_um,840736
+rde_top-eco,bench_ack_latency_cycles,10
+rde_top-eco,bench_ingress_beats_per_kcycle,1000
+rde_top-eco,cell_area_um2,8078.4
+rde_top-eco,core_area_um2,12232.7
+rde_top-eco,die_area_um2,99627.8
+rde_top-eco,excepted_endpoints,1476
+rde_top-eco,exceptions,20
+rde_top-eco,hold_slack_ns,0.005591
+rde_top-eco,max_delays_ns,5.323
+rde_top-eco,period_ns,0.941
+rde_top-eco,power_mw,299.437
+rde_top-eco,setup_slack_ns,0.020122
+rde_top-eco,synth_cells,29650
+rde_top-eco,timed_endpoints,64682
+rde_top-eco,wire_length_um,840917
