@@ -7,7 +7,10 @@ one per 400G port. The block runs on ``clk`` at 1.0625 GHz (941 ps), with its
 AHB-Lite slave on ``hclk`` at 400 MHz. The die of the routed block is
 291.924 x 341.280 um and the slice 125.766 x 163.616 um (runs top-23 and
 slice-16). Both outlines are frozen at RTL freeze. The ports, registers and
-reset behaviour are specified in the Ruvuma-RDE interface.
+reset behaviour are specified in the Ruvuma-RDE interface. From release 1.3
+the block is handed over as a functional ECO left release 1.2's top: one
+scan flop and five gates in the register bridge, with the same outline,
+pins, placement, clock tree and power layers.
 
 Hand-off views
 --------------
@@ -69,7 +72,7 @@ run chose.
 Level      Clock   SS (ps)       TT (ps)       FF (ps)
 =========  ======  ============  ============  ============
 rde_slice  clk     173.6/211.4   127.6/153.0   102.0/121.8
-rde_top    clk     375.4/438.5   289.7/334.4   241.8/278.6
+rde_top    clk     375.1/438.9   288.6/335.5   241.9/278.5
 rde_top    hclk    224.2/255.5   166.7/189.5   134.8/153.0
 =========  ======  ============  ============  ============
 
@@ -184,6 +187,10 @@ Port           Edge      Notes
   input is low, and the reset discards the transfers of those two edges.
 - The neighbours on ``clk`` (host interface, MAC and receive pipeline) must
   share ``rst_n``.
+- The AHB-Lite master must drive IDLE on ``ahb_htrans`` while ``hresetn`` is
+  low. A register access that a core reset cuts ends within 24 ``hclk``
+  cycles, but can end with ERROR after the write took effect, so software
+  reads back what it wrote across a core reset.
 - After each core reset, software writes a new ``CTRL.gen`` before it sets
   ``CTRL.enable``, and the receivers restart on the new generation. ``CTRL``
   resets to 0, so software keeps the last generation itself.

@@ -74,6 +74,14 @@ reset. After either reset the fabric half waits to see the acknowledge low
 before it raises its first request, so a transfer cut by a reset takes effect
 at most once and never with mixed bits.
 
+The fabric half learns of a core reset from the core half's ``core_ready``
+flag, which the core reset clears and which rises only once the core half has
+seen the request low. The flag stays low while an access is outstanding, so a
+core reset of any length, a single ``clk`` edge in test mode included, ends
+that access with ERROR. Until release 1.2 the fabric half sampled the core
+reset itself, and a pulse between two ``hclk`` edges could leave the access
+waiting for good; release 1.3 changes this by an ECO.
+
 Core reset length
 ~~~~~~~~~~~~~~~~~
 
