@@ -56,3 +56,10 @@ record-1.2,rde_slice,whole sign-off with --record on the layout of slice-16 and 
 record-1.2,rde_top,whole sign-off with --record on the layout of top-23 and the bench of release 1.2: SIGNOFF PASS,+20.5,0.0,+5.9,0,0 DRC markers in the drawn windows,8077.6,39160
 release-1.2,rde_slice,make signoff from a clean checkout of 3566463: SIGNOFF PASS under --release,+34.9,0.0,+5.1,0,0 DRC markers in the drawn windows,4285.6,26996
 release-1.2,rde_top,make signoff from a clean checkout of 3566463: SIGNOFF PASS under --release; flat timing and checks pass,+20.5,0.0,+5.9,0,0 DRC markers in the drawn windows,8077.6,39160
+eco-01,rde_top-eco,ECO routed on release 1.2's top; cells at the middle of their placed neighbours once (timing report of the stage),-252.1,-3705.2,+3.6,0,0,8078.4,39166
+eco-02,rde_top-eco,ECO routed; star placement and nearest reset copy; every touched net's wire destroyed (194 nets rerouted; SE slew 820 ps at SS),+15.0,0.0,+3.7,0,0,8078.4,39166
+eco-03,rde_top-eco,ECO routed; only nets that lost a pin lose their wires (138 nets rerouted; SE slew unchanged),+15.0,0.0,+3.8,0,0,8078.4,39166
+eco-04,rde_top-eco,ECO routed; SE on the chain neighbour's scan_en branch (32 nets rerouted; the ECO of release 1.3),+15.0,0.0,+3.8,0,0,8078.4,39166
+record-1.3a,rde_top-eco,whole sign-off with --record on eco-04: SIGNOFF FAIL on levels (the slice GDS had been streamed again and no slice run had judged it),+20.1,0.0,+5.6,0,0 DRC markers in the drawn windows,8078.4,39166
+record-1.3,rde_top-eco,whole sign-off with --record on eco-04 after the slice's whole run: SIGNOFF PASS,+20.1,0.0,+5.6,0,0 DRC markers in the drawn windows,8078.4,39166
+release-1.3,rde_top-eco,make signoff from a clean checkout of 0c02d65: slice and top after the ECO SIGNOFF PASS under --release; flat timing and ECO checks pass,+20.1,0.0,+5.6,0,0 DRC markers in the drawn windows,8078.4,39166
