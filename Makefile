@@ -1,5 +1,15 @@
 include tools/tools.mk
 
+# SPEED GRADE
+# The 1.0625 GHz grade is the default.  Another grade builds in a tree of its
+# own (mk/grade.mk), where GRADE picks its constraints and settings.
+GRADE ?=
+CONSTRAINTS := constraints
+BENCH_PERIOD_NS := 0.941
+ifneq ($(GRADE),)
+include mk/grade_$(GRADE).mk
+endif
+
 .DELETE_ON_ERROR:
 .PHONY: all ci lint bench bench-run synth-slice place-slice check-floorplan check-floorplan-fails \
         equiv-slice early-slice FORCE
@@ -48,6 +58,7 @@ include mk/slice.mk
 -include model/model.mk
 -include mk/checks.mk
 -include mk/eco.mk
+-include mk/grade.mk
 
 # CI
 # What every landing runs: the sign-off checks on the sources of each level
@@ -105,7 +116,7 @@ HANDOFF := build/handoff
 HTREE_FILES := flow/top/htree.tcl flow/top/open_corners.tcl flow/top/clock_figures.tcl \
     flow/common/corners.tcl flow/common/save.tcl tools/layout_settings.tcl
 handoff: FORCE
-	$(MAKE) slice-views eco-gds eco-views eco-flat-timing
+	$(MAKE) $(HANDOFF_BUILDS)
 	mkdir -p $(HANDOFF)/rde_slice $(HANDOFF)/rde_top
 	cp $(SLICE_VIEW_DIR)/rde_slice.lef $(SLICE_VIEW_DIR)/rde_slice.gds $(SLICE_VIEW_DIR)/rde_slice.v \
 	    $(SLICE_VIEW_DIR)/rde_slice_slow.lib $(SLICE_VIEW_DIR)/rde_slice_typical.lib $(SLICE_VIEW_DIR)/rde_slice_fast.lib \

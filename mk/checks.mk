@@ -231,7 +231,7 @@ store-latency-fails:
 	mkdir -p $(CHECKS)/rtl_store_turn
 	python3 tests/cases/store_waits_turn.py < rtl/slice/dest_pipe.sv > $(CHECKS)/rtl_store_turn/dest_pipe.sv
 	@! $(call simulate_check,$(BENCH_TOP),$(MODEL_FILES) $(filter-out rtl/slice/dest_pipe.sv,$(TOP_RTL)) \
-	    $(CHECKS)/rtl_store_turn/dest_pipe.sv $(BENCH_FILES),+test=ack_latency +seed=2 +period_ns=0.941, \
+	    $(CHECKS)/rtl_store_turn/dest_pipe.sv $(BENCH_FILES),+test=ack_latency +seed=2 +period_ns=$(BENCH_PERIOD_NS), \
 	    $(CHECKS)/rtl_store_turn/ack_latency.log,BENCH)
 	grep -q 'store latency, slice 0: 20 cycles from host port to MAC port, expected 19' \
 	    $(CHECKS)/rtl_store_turn/ack_latency.log
@@ -243,7 +243,7 @@ store-latency-fails:
 # ahead of the first transmission, a write buffer whose entry 0 is freed late
 # must fail the rate400 run's one-slice rate, and a timer that resends a slot
 # exactly TIMEOUT x 16 cycles old must fail the ack_latency run by one cycle.
-BROKEN_BENCH = $(call simulate_check,$(BENCH_TOP),$(MODEL_FILES) $(filter-out $(1),$(TOP_RTL)) $(2) $(BENCH_FILES),$(3) +period_ns=0.941,$(4),BENCH)
+BROKEN_BENCH = $(call simulate_check,$(BENCH_TOP),$(MODEL_FILES) $(filter-out $(1),$(TOP_RTL)) $(2) $(BENCH_FILES),$(3) +period_ns=$(BENCH_PERIOD_NS),$(4),BENCH)
 
 timer-before-first-fails:
 	mkdir -p $(CHECKS)/rtl_sent_early
@@ -281,12 +281,12 @@ open-store-fails:
 	mkdir -p $(CHECKS)/rtl_tail_never_open $(CHECKS)/rtl_tail_follows_head
 	python3 tests/cases/tail_never_open.py < rtl/top/ingress_lane.sv > $(CHECKS)/rtl_tail_never_open/ingress_lane.sv
 	@! $(call simulate_check,$(BENCH_TOP),$(MODEL_FILES) $(filter-out rtl/top/ingress_lane.sv,$(TOP_RTL)) \
-	    $(CHECKS)/rtl_tail_never_open/ingress_lane.sv $(BENCH_FILES),+test=ack_latency +seed=2 +period_ns=0.941, \
+	    $(CHECKS)/rtl_tail_never_open/ingress_lane.sv $(BENCH_FILES),+test=ack_latency +seed=2 +period_ns=$(BENCH_PERIOD_NS), \
 	    $(CHECKS)/rtl_tail_never_open/ack_latency.log,BENCH)
 	grep -q 'store cut after a pause, slice 1: dest [0-9]* sent up to seq' $(CHECKS)/rtl_tail_never_open/ack_latency.log
 	python3 tests/cases/tail_follows_head.py < rtl/top/ingress_lane.sv > $(CHECKS)/rtl_tail_follows_head/ingress_lane.sv
 	@! $(call simulate_check,$(BENCH_TOP),$(MODEL_FILES) $(filter-out rtl/top/ingress_lane.sv,$(TOP_RTL)) \
-	    $(CHECKS)/rtl_tail_follows_head/ingress_lane.sv $(BENCH_FILES),+test=ack_latency +seed=2 +period_ns=0.941, \
+	    $(CHECKS)/rtl_tail_follows_head/ingress_lane.sv $(BENCH_FILES),+test=ack_latency +seed=2 +period_ns=$(BENCH_PERIOD_NS), \
 	    $(CHECKS)/rtl_tail_follows_head/ack_latency.log,BENCH)
 	grep -q 'store beside an open store to slice 1, slice 0: not at the MAC port' \
 	    $(CHECKS)/rtl_tail_follows_head/ack_latency.log
@@ -300,12 +300,12 @@ one-edge-reset-fails:
 	mkdir -p $(CHECKS)/rtl_unreset_egress_skid $(CHECKS)/rtl_unreset_ingress_skid
 	python3 tests/cases/unreset_skid.py < rtl/slice/tx_sched.sv > $(CHECKS)/rtl_unreset_egress_skid/tx_sched.sv
 	@! $(call simulate_check,$(BENCH_TOP),$(MODEL_FILES) $(filter-out rtl/slice/tx_sched.sv,$(TOP_RTL)) \
-	    $(CHECKS)/rtl_unreset_egress_skid/tx_sched.sv $(BENCH_FILES),+test=reset_core +seed=10 +period_ns=0.941, \
+	    $(CHECKS)/rtl_unreset_egress_skid/tx_sched.sv $(BENCH_FILES),+test=reset_core +seed=10 +period_ns=$(BENCH_PERIOD_NS), \
 	    $(CHECKS)/rtl_unreset_egress_skid/reset_core.log,BENCH)
 	grep -q 'one-cycle core reset in a stalled engine: MAC_PACKETS (0x0024) reads' $(CHECKS)/rtl_unreset_egress_skid/reset_core.log
 	python3 tests/cases/unreset_skid.py < rtl/slice/slice_ingress.sv > $(CHECKS)/rtl_unreset_ingress_skid/slice_ingress.sv
 	@! $(call simulate_check,$(BENCH_TOP),$(MODEL_FILES) $(filter-out rtl/slice/slice_ingress.sv,$(TOP_RTL)) \
-	    $(CHECKS)/rtl_unreset_ingress_skid/slice_ingress.sv $(BENCH_FILES),+test=reset_core +seed=10 +period_ns=0.941, \
+	    $(CHECKS)/rtl_unreset_ingress_skid/slice_ingress.sv $(BENCH_FILES),+test=reset_core +seed=10 +period_ns=$(BENCH_PERIOD_NS), \
 	    $(CHECKS)/rtl_unreset_ingress_skid/reset_core.log,BENCH)
 	grep -q 'one-cycle core reset in a stalled engine: slice 0 SLOTS_FREE (0x0124) reads' \
 	    $(CHECKS)/rtl_unreset_ingress_skid/reset_core.log
@@ -319,7 +319,7 @@ define bench_fault
 	mkdir -p $(CHECKS)/rtl_$(1)
 	python3 tests/cases/$(1).py < $(2) > $(CHECKS)/rtl_$(1)/$(notdir $(2))
 	@! $(call simulate_check,$(BENCH_TOP),$(MODEL_FILES) $(filter-out $(2),$(TOP_RTL)) \
-	    $(CHECKS)/rtl_$(1)/$(notdir $(2)) $(BENCH_FILES),$(3) +period_ns=0.941,$(CHECKS)/rtl_$(1)/bench.log,BENCH)
+	    $(CHECKS)/rtl_$(1)/$(notdir $(2)) $(BENCH_FILES),$(3) +period_ns=$(BENCH_PERIOD_NS),$(CHECKS)/rtl_$(1)/bench.log,BENCH)
 	grep -q '$(4)' $(CHECKS)/rtl_$(1)/bench.log
 endef
 

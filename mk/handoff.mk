@@ -5,9 +5,10 @@
 # register and reads the slice's setup at SS 2 ps better.
 HANDOFF_DIR := build/handoff
 # The top is handed over as the ECO left it.
-HANDOFF_TOP_PNR := build/eco/pnr
-HANDOFF_TOP_VIEWS := build/eco/views
-HANDOFF_TOP_GDS := build/eco/final.gds
+HANDOFF_BUILDS ?= slice-views eco-gds eco-views eco-flat-timing
+HANDOFF_TOP_PNR ?= build/eco/pnr
+HANDOFF_TOP_VIEWS ?= build/eco/views
+HANDOFF_TOP_GDS ?= build/eco/final.gds
 HANDOFF_THREADS := 2
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
@@ -16,10 +17,10 @@ handoff_view = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 
 # $(call handoff_sdc,LEVEL,MODE,CORNER,DATABASE,SPEF[,BLOCK LEF,BLOCK LIBERTY])
 define handoff_sdc
-$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc: $(4) $(5) $(6) $(7) constraints/$(1)_$(2).sdc \
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc: $(4) $(5) $(6) $(7) $(CONSTRAINTS)/$(1)_$(2).sdc \
     scripts/handoff_sdc.tcl flow/common/libs.tcl
 	mkdir -p $$(@D) build/$(1)/handoff
-	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CORNER=$(3) HANDOFF_SOURCE=constraints/$(1)_$(2).sdc HANDOFF_SDC=$$@ \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CORNER=$(3) HANDOFF_SOURCE=$(CONSTRAINTS)/$(1)_$(2).sdc HANDOFF_SDC=$$@ \
 	HANDOFF_DEF=$(4:.odb=.def) HANDOFF_SPEF=$(5) HANDOFF_BLOCK_LEF=$(6) HANDOFF_BLOCK_LIB=$(7) \
 	openroad -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl > build/$(1)/handoff/$(2)_$(3).log 2>&1 \
 	    || { tail -30 build/$(1)/handoff/$(2)_$(3).log; exit 1; }

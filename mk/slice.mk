@@ -1,7 +1,7 @@
 # SLICE
 SLICE := build/rde_slice
 SLICE_RTL := $(shell $(FIELD) designs/rde_slice.json files)
-SLICE_SDC := constraints/rde_slice_func.sdc
+SLICE_SDC := $(CONSTRAINTS)/rde_slice_func.sdc
 SLICE_PNR := $(SLICE)/pnr
 FLOW_COMMON := flow/common/libs.tcl flow/common/open.tcl flow/common/save.tcl flow/common/scan_order.tcl
 

@@ -1,6 +1,6 @@
 # TOP
 TOP := build/rde_top
-TOP_SDC := constraints/rde_top_func.sdc
+TOP_SDC := $(CONSTRAINTS)/rde_top_func.sdc
 TOP_PNR := $(TOP)/pnr
 TOP_FLOW := flow/top/views.tcl flow/top/open.tcl flow/top/open_corners.tcl flow/top/clock_figures.tcl flow/common/corners.tcl \
     tools/layout_settings.tcl $(FLOW_COMMON)

@@ -180,6 +180,12 @@ check slice_insertion_$corner $slice_latest 595.0 max
 check skew_$corner [expr {$latest - $earliest}] 100.0 max
 close $results
 
+# FAILING ENDPOINTS BY CLASS
+source [file dirname [info script]]/slack_classes.tcl
+foreach side {setup hold} {
+    report_slack_classes flat $side "" $out/classes_${side}_$corner.txt
+}
+
 if {$failed} {
     error "flat timing: $failed checks failed (see $out/flat_timing_$corner.txt)"
 }

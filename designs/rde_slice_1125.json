@@ -1,0 +1,93 @@
+{
+  "top": "rde_slice",
+  "files": [
+    "build/eco/src/rtl/common/clock_gate.sv",
+    "build/eco/src/rtl/common/mem_1r1w_128x64.sv",
+    "build/eco/src/rtl/common/mem_1r1w_64x64.sv",
+    "build/eco/src/rtl/common/mem_sp_256x128.sv",
+    "build/eco/src/rtl/slice/ctx_track.sv",
+    "build/eco/src/rtl/slice/dest_pipe.sv",
+    "build/eco/src/rtl/slice/retx_timer.sv",
+    "build/eco/src/rtl/slice/slice_ingress.sv",
+    "build/eco/src/rtl/slice/slice_regs.sv",
+    "build/eco/src/rtl/slice/slot_pool.sv",
+    "build/eco/src/rtl/slice/tx_sched.sv",
+    "build/eco/src/rtl/slice/rde_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rde_tb",
+    "files": [
+      "build/eco/src/rtl/common/sync_2ff.sv",
+      "build/eco/src/rtl/common/reset_sync.sv",
+      "build/eco/src/rtl/common/mem_sp_256x64.sv",
+      "build/eco/src/rtl/top/ack_parse.sv",
+      "build/eco/src/rtl/top/ahb_bridge_core.sv",
+      "build/eco/src/rtl/top/ahb_bridge_fabric.sv",
+      "build/eco/src/rtl/top/ahb_slave.sv",
+      "build/eco/src/rtl/top/ctx_complete.sv",
+      "build/eco/src/rtl/top/egress_half.sv",
+      "build/eco/src/rtl/top/egress_merge.sv",
+      "build/eco/src/rtl/top/host_ingress.sv",
+      "build/eco/src/rtl/top/ingress_lane.sv",
+      "build/eco/src/rtl/top/peer_table.sv",
+      "build/eco/src/rtl/top/top_regs.sv",
+      "build/eco/src/rtl/top/rde_top.sv",
+      "build/eco/src/rtl/models/fakeram_256x64.sv",
+      "build/eco/src/tb/rde_tb_pkg.sv",
+      "build/eco/src/tb/rde_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=ack_latency +seed=2",
+      "+test=loss +seed=3",
+      "+test=full_window +seed=4",
+      "+test=ack_rules +seed=5",
+      "+test=rate400 +seed=6",
+      "+test=exhaust +seed=7",
+      "+test=fence +seed=8",
+      "+test=ahb +seed=9",
+      "+test=reset_core +seed=10",
+      "+test=reset_fabric +seed=11",
+      "+test=reset_core +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 6
+  },
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "mk/grade_1125.mk",
+    "sdc": [
+      "constraints/1125/rde_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
