@@ -5,6 +5,19 @@
 CONSTRAINTS := constraints/1125
 BENCH_PERIOD_NS := 0.888
 
+# SLICE PLACEMENT AND GLOBAL ROUTE
+# With the stock settings the grade's slice overflowed the global route by
+# one track on 16 gcell edges south of the banks (runs/grade-02).  The bands
+# where the channels' wires turn spread at half density, and the global
+# route weighs congestion alone.
+export FLOW_CHANNEL_BAND_DENSITY := 50
+export FLOW_GROUTE_CRITICAL_NETS := 0
+
+# TOP PORTS
+# host_valid reached the enable of the ingress clock gates 26 ps late
+# through an RVT port buffer (runs/grade-02).
+export FLOW_INPUT_PORT_BUFFER := BUFx4f_ASAP7_75t_SL
+
 # HAND-OFF
 # The grade's top needs no ECO: its synthesis takes the patched RTL.
 HANDOFF_BUILDS := slice-views gds-top top-views flat-timing

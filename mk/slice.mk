@@ -19,7 +19,7 @@ $(SLICE)/synth/synth.v: $(SLICE)/synth/key
 # $(call slice_stage,NAME,SCRIPT,INPUT)
 define slice_stage
 $(SLICE_PNR)/$(1).key: $(3) FORCE
-	$$(call keyed,$(2) $(3) $(FLOW_COMMON) $(SLICE_SDC),$$(THREADS))
+	$$(call keyed,$(2) $(3) $(FLOW_COMMON) $(SLICE_SDC),$$(strip $$(THREADS) $$(FLOW_CHANNEL_BAND_DENSITY)))
 
 $(SLICE_PNR)/$(1).odb: $(SLICE_PNR)/$(1).key
 	$$(call layout_stage,$(2),$(3),$(SLICE_PNR)/$(1),$(SLICE_SDC),$(SLICE_PNR)/$(1).log)
@@ -44,7 +44,7 @@ route-slice: $(SLICE_PNR)/final.odb
 # $(call slice_late_stage,NAME,SCRIPT,INPUT)
 define slice_late_stage
 $(SLICE_PNR)/$(1).key: $(3) FORCE
-	$$(call keyed,$(2) $(3) $(SLICE_CORNERS) $(SLICE_SDC),$$(THREADS))
+	$$(call keyed,$(2) $(3) $(SLICE_CORNERS) $(SLICE_SDC),$$(strip $$(THREADS) $$(FLOW_GROUTE_CRITICAL_NETS)))
 
 $(SLICE_PNR)/$(1).odb: $(SLICE_PNR)/$(1).key
 	$$(call layout_stage,$(2),$(3),$(SLICE_PNR)/$(1),$(SLICE_SDC),$(SLICE_PNR)/$(1).log)

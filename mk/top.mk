@@ -34,7 +34,7 @@ $(TOP)/synth/synth.v: $(TOP)/synth/key $(SLICE_LIB)
 # $(call top_stage,NAME,SCRIPT,INPUT[,PARASITICS])
 define top_stage
 $(TOP_PNR)/$(1).key: $(3) $(4) FORCE
-	$$(call keyed,$(2) $(3) $(4) $(TOP_FLOW) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_FAST),$$(THREADS))
+	$$(call keyed,$(2) $(3) $(4) $(TOP_FLOW) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_FAST),$$(strip $$(THREADS) $$(FLOW_INPUT_PORT_BUFFER)))
 
 $(TOP_PNR)/$(1).odb: $(TOP_PNR)/$(1).key
 	FLOW_SPEF=$(4) $$(call layout_stage,$(2),$(3),$(TOP_PNR)/$(1),$(TOP_SDC),$(TOP_PNR)/$(1).log)

@@ -35,9 +35,68 @@ name = "shift"
 sdc = ["constraints/1125/rde_slice_shift.sdc"]
 
 # Every slice port meets a register in the top, which keeps 40% of the period
-# for its own logic, the skew of both trees and their derates.
+# for its own logic, the skew of both trees and their derates.  eg_ready
+# gates the payload read unregistered, and the top gives it 100 ps of its
+# share, so it alone has 433 ps at the input.
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.433]
+output_ns = [0.0, 0.533]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.533]
+output_ns = [0.0, 0.533]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ak_*"
+modes = ["func"]
+input_ns = [0.0, 0.533]
+output_ns = [0.0, 0.533]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rb_*"
+modes = ["func"]
+input_ns = [0.0, 0.533]
+output_ns = [0.0, 0.533]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.533]
+output_ns = [0.0, 0.533]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# The chains' ends meet the top's scan ports across the arm.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.660]
+output_ns = [0.0, 0.533]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.0, 0.533]
+output_ns = [0.0, 0.620]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "test_mode"
 modes = ["func"]
 input_ns = [0.0, 0.533]
 output_ns = [0.0, 0.533]

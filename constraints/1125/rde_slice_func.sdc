@@ -33,3 +33,16 @@ set_input_delay {*}$outside -max 533 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 533 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# eg_ready is the one input that no slice register takes: it gates the
+# payload read straight to the banks, whose clock runs ahead of the flops.
+# The top drives it from a register beside the slice, so it takes 100 ps of
+# the top's share.
+set_input_delay {*}$outside -max 433 [get_ports eg_ready]
+
+# The top's scan ports, at the south end of the arm, are timed in this mode
+# at half the period, and the top's wires take another 140 ps to reach a
+# slice, so the chains' ends at the slice take the rest: 660 ps in, where
+# a chain's first flop may lie far from its pin, and 620 ps out.
+set_input_delay {*}$outside -max 660 [get_ports scan_in*]
+set_output_delay {*}$outside -max 620 [get_ports scan_out*]

@@ -17,9 +17,17 @@ proc no_overflow {report} {
         error "global route overflows on $edges gcell edges (see $report)"
     }
 }
+# A grade may route without the weight of timing (FLOW_GROUTE_CRITICAL_NETS
+# at 0): weighted by slack, the nets that are critical keep their direct
+# routes, and at a short period there are enough of them to hold an overfull
+# gcell edge.
 set_global_routing_layer_adjustment M2-M6 0.25
 file delete -force $reports/congestion.rpt $reports/congestion_repair.rpt
-global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose
+set critical {}
+if {[info exists ::env(FLOW_GROUTE_CRITICAL_NETS)]} {
+    set critical [list -critical_nets_percentage $::env(FLOW_GROUTE_CRITICAL_NETS)]
+}
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose {*}$critical
 no_overflow $reports/congestion.rpt
 
 # TIMING ON GLOBAL ROUTES

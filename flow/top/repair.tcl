@@ -74,6 +74,7 @@ repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
 # moved the scan inputs' buffers 177 um from their pins.  scan_en and
 # test_mode drive their trees through the buffers added above.
 set stronger 0
+set faster 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} continue
@@ -90,10 +91,18 @@ foreach bterm [$block getBTerms] {
         $buffer swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
         incr stronger
     }
+    # A grade may give every input its own cell (FLOW_INPUT_PORT_BUFFER).
+    # An input's buffer stands in the arm, at the end of about 130 um of wire
+    # from a side pin, and its threshold sets how long the slow edge there
+    # takes to pass.
+    if {[$bterm getIoType] eq "INPUT" && [info exists ::env(FLOW_INPUT_PORT_BUFFER)]} {
+        $buffer swapMaster [[ord::get_db] findMaster $::env(FLOW_INPUT_PORT_BUFFER)]
+        incr faster
+    }
     $net setDoNotTouch 1
     $buffer setDoNotTouch 1
 }
-puts "PORTS $stronger output buffers made BUFx4"
+puts "PORTS $stronger output buffers made BUFx4, $faster input buffers made [expr {$faster ? $::env(FLOW_INPUT_PORT_BUFFER) : "none"}]"
 
 # SETUP REPAIR
 # In functional mode again.  The long nets across the slices (mac_ready, the
