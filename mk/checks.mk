@@ -543,11 +543,13 @@ CHECK_TARGETS := scan-shift-slice scan-shift-top scan-shift-slice-routed scan-sh
                  bridge-ack bridge-ack-fails \
                  link-framing link-framing-fails prove-slice-98 prove-slice-98-fails
 
+# CHECKS_HELD names built files that no check may make again, as make's -o
+# does; -o alone does not reach the make of each check.
 checks: FORCE
 	@failed=""; \
 	for target in $(CHECK_TARGETS); do \
 	    echo "== $$target"; \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	    $(MAKE) --no-print-directory $(foreach file,$(CHECKS_HELD),-o $(file)) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAILED:$$failed"; exit 1; fi; \
 	echo "CHECKS PASSED"

@@ -101,7 +101,9 @@ $(ECO_FLAT)/flat_timing_%.txt: $(ECO_PNR)/final.odb $(ECO_PNR)/final.spef $(FLAT
 
 # THE PROJECT'S CHECKS ON THE ECO
 # make checks runs as it stands in a tree of links whose rtl/ and tb/ are the
-# patched copies, and whose top databases are the ECO's.  The ECO has one
+# patched copies, and whose top databases are the ECO's.  The linked
+# databases are held: a check that made one again would write the top's own
+# flow through the link over the ECO's database.  The ECO has one
 # database, so the checks of the placed top netlist read it too.  The slice's
 # results are the frozen flow's, and no stage of either flow runs again there.
 ECO_TREE := $(ECO)/tree
@@ -127,7 +129,7 @@ eco-checks: eco-tree
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	echo "== checks on the ECO"; \
-	$(MAKE) --no-print-directory -C $(ECO_TREE) $(foreach file,$(ECO_HELD),-o $(file)) checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory -C $(ECO_TREE) CHECKS_HELD="$(ECO_HELD)" checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "ECO CHECKS FAILED:$$failed"; exit 1; fi; \
 	echo "ECO CHECKS PASSED"
 
