@@ -65,7 +65,10 @@ include mk/slice.mk
 # (the bench, its coverage and its mutants), the slice's flow through global
 # placement with the floorplan check and the proof of its netlist, and the
 # early sign-off of each level, the top on its synthesized netlist over the
-# placed slice's views, and the ECO's patched bench on the patched RTL.
+# placed slice's views, and the ECO's patched bench on the patched RTL.  The
+# 1.125 GHz grade's configurations are read and compared with the lock, and
+# its slice runs through placement to its floorplan check and early
+# sign-off.
 # Every step runs, and the target fails if any did.
 CI_VIEWS := SLICE_VIEW_SOURCE=$(SLICE_PNR)/10_repair.odb
 CI_STEPS := \
@@ -73,12 +76,15 @@ CI_STEPS := \
     "signoff run signoff/rde_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/top-function" \
     "$(MAKE) eco-src" \
     "signoff run signoff/rde_top_eco.toml -j $(THREADS) --only lock,design,bench --out build/ci/eco-function" \
+    "signoff run signoff/rde_slice_1125.toml -j $(THREADS) --only lock,design --out build/ci/slice-1125-design" \
+    "signoff run signoff/rde_top_1125.toml -j $(THREADS) --only lock,design --out build/ci/top-1125-design" \
     "$(MAKE) place-slice" \
     "$(MAKE) check-floorplan" \
     "$(MAKE) check-floorplan-fails" \
     "$(MAKE) equiv-slice" \
     "$(MAKE) early-slice" \
-    "$(MAKE) early-top-synth $(CI_VIEWS)"
+    "$(MAKE) early-top-synth $(CI_VIEWS)" \
+    "$(MAKE) early-slice-1125"
 
 ci: FORCE
 	@failed=""; \

@@ -15,7 +15,11 @@ users rely on, and DR-28 from a fault of release 1.2 found by reading. Its
 fix was made as an ECO on the released top, and DR-29 to DR-32 come from the
 review of that fix by a reviewer given only the interface and the changed
 bridge, who worked the handshake through both resets in both modes at every
-phase.
+phase. DR-33 to DR-38 come from the review of the 1.125 GHz grade's plan by a
+reviewer given only the requirements, the specification and the grade's
+section, who recomputed its budgets across the boundary at SS and FF and
+worked the worst path classes of the grade's first estimate through it. It
+found no serious fault.
 
 Bench runs are named by their ``+test`` argument.
 
@@ -336,3 +340,56 @@ Bench runs are named by their ``+test`` argument.
        while the reset is asserted. The interface now states that rule.
      - ``make bridge-response`` (address phases in the reset window are
        free there, and every access still ends within 15 cycles)
+   * - DR-33
+     - The grade's section did not give the delay of the new SLVT input
+       port buffer, on which both top-port fixes rest. With that buffer at
+       50 to 86 ps, ``host_valid`` closes but ``scan_in[1]`` into the
+       north-west slice can still miss by up to 36 ps.
+     - minor
+     - The section now gives the buffer's delay (about 72 ps, 40 ps less
+       than the RVT ``BUFx2``) and derives the 660 ps and 620 ps scan
+       budgets from the measured 142 ps path.
+     - grade-02 (build 5) and grade-03: top and flat setup at SS, with
+       every scan port met
+   * - DR-34
+     - The section said hold stays where it was, while all 696 input port
+       buffers become faster SLVT cells. At FF that takes about 15 ps from
+       input paths whose minimum delay is 0 ps, against +3.1 ps of flat
+       hold.
+     - minor
+     - The section now states the loss, and the top's hold repair runs
+       after the swap. The inputs' least hold at FF is +8.0 ps (AHB-Lite)
+       and +12.3 ps (acknowledgments).
+     - grade-03 flat timing at FF; ``rde_top-1125`` hold at FF
+   * - DR-35
+     - Five flat top-port endpoints failed in the first estimate and only
+       three were named.
+     - minor
+     - The other two are scan paths through the north-east and south-east
+       slices, under 1 ps short, which the scan budgets cover. The section
+       names them.
+     - grade-03 flat timing at SS
+   * - DR-36
+     - The reset chain depends on the period. At 888 ps 7.5 ns is 8.45
+       ``clk`` cycles, so the core reset's longest chain is 13 edges, not
+       12, and one more synchronizer stage would bring it to the 16-cycle
+       minimum.
+     - minor
+     - The 16 cycles stand; the section restates the chain at 888 ps.
+     - ``+test=reset_core`` and ``+test=reset_fabric`` at 888 ps in
+       ``rde_slice-1125`` and ``rde_top-1125`` (bench and gate simulation),
+       and ``make checks-1125``
+   * - DR-37
+     - The IR room quoted for the top came from the 1.0625 GHz grade, and
+       the grade draws about 6% more dynamic power.
+     - minor
+     - The section states the scaled figure; the sign-off's static IR check
+       runs on the grade at each level.
+     - ``rde_slice-1125`` and ``rde_top-1125``, check ir
+   * - DR-38
+     - The section named the ingress link, which runs from the top into the
+       slices, as slice to top, and tied its flat slack to the new budget
+       split, on which a flat path's slack does not depend.
+     - minor
+     - Wording corrected.
+     - by reading only

@@ -762,6 +762,170 @@ our own check the test structure. A shift simulation flushes a pattern through
 every chain, and a short four-state simulation shows no control output unknown
 after reset.
 
+The 1.125 GHz grade
+-------------------
+
+The block also has a faster speed grade, with ``clk`` at 888 ps (1.125 GHz)
+and the same 28 ps setup and 8 ps hold uncertainty. The function, memories,
+outlines, floorplan, pins, power grid and clock structure are those of the
+1.0625 GHz grade, and the RTL is the same with the bridge fix of release 1.3
+built in. The top's ports on ``clk`` keep their share of the period, rounded
+up to the ps, and the AHB-Lite ports and scan shift keep their own clocks:
+
+=========================  =========  ==========
+Ports                      941 ps     888 ps
+=========================  =========  ==========
+host store stream          470        444
+acknowledgments            423        400
+egress to the MAC          376        355
+other ports on ``clk``     470 (50%)  444 (50%)
+AHB-Lite on ``hclk``       1,375      1,375
+=========================  =========  ==========
+
+First estimate
+~~~~~~~~~~~~~~
+
+Before building the grade we timed the routed layouts of release 1.3 (the
+slice, the top after the ECO, and both flat) under the grade's constraints
+(runs/grade-01). Only the top's scan ports in functional mode and one
+register-file read in the slice fail, and the slice's loop keeps some slack:
+
+==========================================  ==========  ==========  =========
+Class (setup at SS)                         Worst (ps)  Total (ps)  Failing
+==========================================  ==========  ==========  =========
+slice: acknowledgment merge and slot loop   +7.0        0           0
+slice: memory paths                         -1.3        -1.3        1
+slice: ports (565 ps budget read at 533)    +13.6       0           0
+slice: other logic                          +17.9       0           0
+top: own logic                              +32.2       0           0
+top: peer table                             +32.9       0           0
+top: ports                                  -14.9       -19.7       3
+flat: slice to top                          +75.6       0           0
+flat: top ports                             -14.3       -22.5       5
+==========================================  ==========  ==========  =========
+
+The failing top ports are ``scan_out[5]``, the end of a chain in the
+north-west slice that runs down the arm to the south pins, ``scan_in[1]``
+into the same slice, and ``host_valid`` into the enable of the ingress skid
+buffer's clock gate. Flat, two more scan paths through the slices at the
+other north-east and south-east corners miss by less than 1 ps. Hold does not depend on the period and stays where it
+was: +5.9 ps at SS and +3.1 ps at FF flat, the latter on an egress link bit
+into the north merge. The layouts were built for 941 ps, so their repair
+stopped at about +20 ps against that period. A build at 888 ps therefore
+needs more of the same repair, not a new structure.
+
+Budgets at the slice
+~~~~~~~~~~~~~~~~~~~~
+
+Most slice ports keep 60% of the period as their input and output delays,
+now 533 ps against the mean clock arrival. The skew and derate margin
+between the two trees is kept at 160 ps, so the top's share of the work
+shrinks by 32 ps and the slice's by 21 ps:
+
+===========================================  ======  ======
+Share of the period                          941 ps  888 ps
+===========================================  ======  ======
+setup uncertainty                            28      28
+skew and derate between the trees            160     160
+top work (register, wire, 2:1 merge)         405     373
+slice work (pin to port register)            348     327
+===========================================  ======  ======
+
+The sum holds across the boundary with the clock as built. The H-tree puts
+the mean arrival at the top's registers at 438 ps at SS and 279 ps at FF, and
+at the slices' registers at about 436 ps and 265 ps (the tap plus the slice's
+own mean latency of 195 ps at SS and 113 ps at FF). The two means therefore
+lie 2 ps apart at SS and 14 ps apart at FF, far inside the 100 ps of skew
+allowed for. The derate on about 440 ps of insertion on each side is
+2 x 22 ps at SS, so the measured skew of 84 ps at SS leaves the 160 ps margin
+some room. On the released layouts the tightest group of paths across the boundary,
+the ingress link from the top into the slices, keeps +75.6 ps of setup flat
+at 888 ps. A flat path's slack does not depend on how the budget is split;
+it lost the whole 53 ps of the shorter period.
+
+Three groups of slice ports get budgets of their own at this grade, because
+the first builds showed that the even split does not fit them
+(runs/grade-02):
+
+=============  =========  ==========  ==========================================
+Port           Direction  Delay (ps)  Reason
+=============  =========  ==========  ==========================================
+``eg_ready``   in         433         No slice register takes it: it gates the
+                                      payload read straight to the banks,
+                                      whose clock leads the flops by 40 to
+                                      70 ps and which need 50 ps of setup.
+                                      The top drives it from a register
+                                      beside the slice and used about 70 ps of
+                                      its 533 ps on the released layout.
+``scan_in``    in         660         The top's scan inputs are timed in the
+                                      functional mode at 444 ps, and reach a
+                                      slice after about 140 ps more of wire
+                                      from the south end of the arm.
+``scan_out``   out        620         The same wire back to the south pins.
+=============  =========  ==========  ==========================================
+
+With ``eg_ready`` at 433 ps the slice has 888 - 433 - 28 - 50 - 70 = 307 ps
+for the path from the pin to a bank's address, which took 177 to 220 ps in
+the builds. At 533 ps that room was 207 ps, and the first build missed by
+13 ps.
+
+In the build before these budgets the top's path from a south scan pin to a
+slice's ``scan_in`` pin took 142 ps (derated), 52 ps of it in the RVT port
+buffer at the end of the pin's slow edge. With the SLVT port buffer below,
+about 40 ps less, the top's side comes to 444 + 102 = 546 ps after its mean
+arrival. A chain's first flop may lie anywhere in the slice, so 660 ps leaves
+the slice 888 - 660 - 28 = 200 ps from the pin, and the 114 ps between the
+two covers the 2 ps between the two trees' means and the tap's derate. The
+same sum out of the slice, to a south ``scan_out`` pin, leaves 888 - 620 -
+28 = 240 ps to the slice and 620 - 546 = 74 ps of margin.
+
+Cells, sizing and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Synthesis runs at 888 ps with the same cell choice. It picks each gate's
+  threshold from all three flavours by path, with SLVT's leakage priced in,
+  so the merge loop and the memory read paths come out mostly LVT and the
+  layout's repair adds SLVT only where a path still fails. Flops stay RVT.
+- The 1.0625 GHz grade uses SLVT for 7.7% of the slice's cells and 9.3% of
+  the top's. We expect the grade to stay under 15% at each level, against the
+  limit of 28%, the input buffers below included.
+- Floorplan, macro places, pin order, grid and the H-tree are unchanged. No
+  useful skew is planned at the port registers, since the trees' means lie
+  within 14 ps of each other.
+- The top's input ports each keep a buffer of their own, which the repairs
+  leave alone. At this grade it is an SLVT ``BUFx4f``: it stands in the arm
+  at the end of about 130 um of wire from a side pin, where an RVT
+  ``BUFx2`` took 112 ps to pass a 153 ps edge and ``host_valid`` missed the
+  ingress clock gates' enable by 26 ps; the SLVT ``BUFx4f`` takes about
+  72 ps there. These 696 cells add about 1.8% of the top's cells to its
+  SLVT share. Every input's minimum delay is 0 ps, so the faster buffer
+  takes hold margin from the input paths at FF (about 15 ps). The top's hold
+  repair runs after the swap and covers them; the AHB-Lite and scan inputs
+  get the same cell only so that every port keeps one rule.
+- The slice's logic south of the banks spreads at half density in two bands
+  where the channels' wires turn (under the back-to-back banks, and north
+  of the state file's channel) while the cells spread, and the global route
+  weighs congestion alone. Without both, the grade's slice overflowed the
+  global route by one track on 16 gcell edges.
+- Hold is repaired as before, at SS and FF on the extracted routes, and we
+  expect hold cells to stay near 1.3% of cell area.
+
+The narrowest margin that implementation alone must keep is the slice's
+loop, at +7 ps on a layout built for 941 ps. The grade's run records follow
+it at placement and after routing.
+
+The reset lengths stay as specified. At 888 ps the three ``hclk`` periods
+of the fabric half's synchronizer are 8.45 ``clk`` cycles, so the request is
+low by edge 10 and the core half sees it by edge 13, inside the 16 cycles.
+The fabric reset's chain takes 3.6 ns and stays inside 4 ``hclk`` cycles.
+The core and fabric reset runs of the bench run at 888 ps at this grade.
+
+The power grid and the bump pitch are unchanged. The grade's dynamic power
+rises with the clock by about 6%, and the top's drop figure above (1.48%,
+for the slices alone) would rise with it to about 1.57%, which leaves
+about a fifth of the top's 2% for its own cells. The sign-off's static IR
+check at each level measures the grade itself.
+
 Verification
 ------------
 

@@ -5,6 +5,11 @@
 CONSTRAINTS := constraints/1125
 BENCH_PERIOD_NS := 0.888
 
+# SLICE OUTLINE
+# The core frozen at RTL freeze, which the grade's own synthesis would have
+# made 0.054 um wider (runs/grade-03).
+export FLOW_SLICE_CORE := 123.606 160.650
+
 # SLICE PLACEMENT AND GLOBAL ROUTE
 # With the stock settings the grade's slice overflowed the global route by
 # one track on 16 gcell edges south of the banks (runs/grade-02).  The bands
@@ -12,6 +17,11 @@ BENCH_PERIOD_NS := 0.888
 # route weighs congestion alone.
 export FLOW_CHANNEL_BAND_DENSITY := 50
 export FLOW_GROUTE_CRITICAL_NETS := 0
+
+# SLICE ECO
+# Detailed routing left the slice's hold 1.1 ps short at FF, from scan_in[2]
+# to its chain's first flop (runs/grade-03).
+export FLOW_SLICE_ECO := 1
 
 # TOP PORTS
 # host_valid reached the enable of the ingress clock gates 26 ps late

@@ -19,7 +19,7 @@ $(SLICE)/synth/synth.v: $(SLICE)/synth/key
 # $(call slice_stage,NAME,SCRIPT,INPUT)
 define slice_stage
 $(SLICE_PNR)/$(1).key: $(3) FORCE
-	$$(call keyed,$(2) $(3) $(FLOW_COMMON) $(SLICE_SDC),$$(strip $$(THREADS) $$(FLOW_CHANNEL_BAND_DENSITY)))
+	$$(call keyed,$(2) $(3) $(FLOW_COMMON) $(SLICE_SDC),$$(strip $$(THREADS) $$(FLOW_CHANNEL_BAND_DENSITY) $$(FLOW_SLICE_CORE)))
 
 $(SLICE_PNR)/$(1).odb: $(SLICE_PNR)/$(1).key
 	$$(call layout_stage,$(2),$(3),$(SLICE_PNR)/$(1),$(SLICE_SDC),$(SLICE_PNR)/$(1).log)
@@ -53,7 +53,12 @@ endef
 $(eval $(call slice_late_stage,11_cts,flow/slice/cts.tcl,$(SLICE_PNR)/10_repair.odb))
 $(eval $(call slice_late_stage,12_groute,flow/slice/groute.tcl,$(SLICE_PNR)/11_cts.odb))
 $(eval $(call slice_late_stage,13_droute,flow/slice/droute.tcl,$(SLICE_PNR)/12_groute.odb))
-$(eval $(call slice_late_stage,final,flow/slice/fill.tcl,$(SLICE_PNR)/13_droute.odb))
+
+# A grade may add an ECO stage on the routed slice (FLOW_SLICE_ECO) for the
+# last misses of its detailed routing, ahead of the fill.
+SLICE_ROUTED := $(SLICE_PNR)/$(if $(FLOW_SLICE_ECO),14_eco,13_droute).odb
+$(eval $(call slice_late_stage,14_eco,flow/slice/eco.tcl,$(SLICE_PNR)/13_droute.odb))
+$(eval $(call slice_late_stage,final,flow/slice/fill.tcl,$(SLICE_ROUTED)))
 
 # Timing on extracted wires at SS and FF, the tree, cells and a fresh check
 # of the routing rules.

@@ -63,3 +63,13 @@ eco-04,rde_top-eco,ECO routed; SE on the chain neighbour's scan_en branch (32 ne
 record-1.3a,rde_top-eco,whole sign-off with --record on eco-04: SIGNOFF FAIL on levels (the slice GDS had been streamed again and no slice run had judged it),+20.1,0.0,+5.6,0,0 DRC markers in the drawn windows,8078.4,39166
 record-1.3,rde_top-eco,whole sign-off with --record on eco-04 after the slice's whole run: SIGNOFF PASS,+20.1,0.0,+5.6,0,0 DRC markers in the drawn windows,8078.4,39166
 release-1.3,rde_top-eco,make signoff from a clean checkout of 0c02d65: slice and top after the ECO SIGNOFF PASS under --release; flat timing and ECO checks pass,+20.1,0.0,+5.6,0,0 DRC markers in the drawn windows,8078.4,39166
+grade-01-slice,rde_slice,release 1.3's routed slice timed at 888 ps (estimate),-1.3,-1.3,+4.6,0,0,4285.6,26996
+grade-01-top,rde_top-eco,release 1.3's top after the ECO timed at 888 ps (estimate),-14.9,-19.7,+3.8,0,0,8078.4,39166
+grade-01-flat,rde_top-eco,release 1.3's layouts timed flat at 888 ps (estimate),-14.3,-22.5,+3.1,0,0,,
+grade-02a,rde_slice-1125,global route with the 1.0625 GHz grade's settings: 16 gcell edges over,+18.0 (placed),0.0,+21.7 (placed),16 edges,not routed,4182.8,26253
+grade-02b,rde_slice-1125,routed with the channel bands and a congestion-only global route; eg_ready to the banks fails,-13.4,-277.8,+9.0,0,0,4346.5,27925
+grade-02c,rde_top-1125,routed on build 2's successor slice (eg_ready at 433 ps); scan_in into the slices fails,-36.6,-424.9,+4.4,0,0,7978.1,38468
+grade-02d,rde_slice-1125,routed with scan_in and scan_out at 660 ps; scan_out[7] fails,-4.8,-4.8,+5.9,0,0,4336.5,27478
+grade-02d-top,rde_top-1125,routed; host_valid into the ingress clock gates' enables fails,-26.0,-52.7,+7.1,0,0,7979.4,38678
+grade-02e,rde_slice-1125,routed with scan_out at 620 ps,+23.2,0.0,+4.3,0,0,4342.8,27461
+grade-02e-top,rde_top-1125,routed with SLVT input port buffers; flat +13.3 ps setup at SS and +7.2 ps hold at FF,+10.1,0.0,+7.8,0,0,8085.9,38978

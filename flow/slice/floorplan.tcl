@@ -45,11 +45,18 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set taps [expr {int(round($core_height / $row_height) * (floor($core_width / 50.0) + 2))}]
 }
 
+# A later build of the frozen design keeps the core frozen at RTL freeze
+# (FLOW_SLICE_CORE, width and height in um), since its own synthesis gives a
+# slightly different area.
+if {[info exists ::env(FLOW_SLICE_CORE)]} {
+    lassign $::env(FLOW_SLICE_CORE) core_width core_height
+}
+
 # The die height is 0.032 um over a multiple of 0.192 um, so that the
 # reserved M6 tracks (y = 0.016 + 0.192 k) fall alike in a copy mirrored
 # about x.
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_rows [expr {int(ceil($core_height / $row_height))}]
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_rows [expr {int(ceil($core_height / $row_height - 1e-6))}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$aspect * $die_width}]

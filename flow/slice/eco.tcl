@@ -1,0 +1,38 @@
+set ::clock_tree_built 1
+source [file dirname [info script]]/../common/open_corners.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+set reports $::env(FLOW_REPORTS)
+file mkdir $reports
+
+# TIMING ON EXTRACTED WIRES
+# The last misses of a routed slice are judged on its wires as sign-off
+# extracts them, and the port budgets follow the tree as built.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+    report_checks -path_delay max -corner $corner -format end -group_path_count 5
+    report_checks -path_delay min -corner $corner -format end -group_path_count 5
+}
+
+# REPAIR
+# With the margins of the global-route stage.  Only the changed nets lose
+# their wires.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+
+# RESULT
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+foreach corner $corners {
+    report_checks -path_delay max -corner $corner -format end -group_path_count 5
+    report_checks -path_delay min -corner $corner -format end -group_path_count 5
+}
+report_tns
+report_tns -min
+
+source [file dirname [info script]]/../common/save.tcl
