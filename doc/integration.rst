@@ -485,3 +485,58 @@ an estimate:
 
 The README's table of targets gives the measured figures and the run that
 made each.
+
+The 1.125 GHz grade
+-------------------
+
+The block also comes in a faster grade, with ``clk`` at 888 ps (1.125 GHz)
+and the same die, slice outline, pins, power grid, clock structure and
+function. Its RTL is the RTL with the bridge fix of release 1.3 built in, so
+its top needs no ECO. ``make signoff-1125`` builds it from synthesis to GDS
+in its own tree (``build/grade-1125``) and signs it off, and ``make
+handoff-1125`` writes the same views as ``make handoff``, from the grade's
+own layouts, into ``build/handoff-1125``. The 1.0625 GHz views above are
+unchanged.
+
+The block's budgets keep their share of the period, rounded up to the ps:
+
+============================================  =========  ========  ===========
+Ports                                         Edge       Clock     Delay
+============================================  =========  ========  ===========
+``host_*`` and ``host_done_*``, in and out    west       ``clk``   444 ps
+``mac_*``, in and out                         east       ``clk``   355 ps
+``ack_*``, in and out                         east       ``clk``   400 ps
+``ahb_*``, in and out                         north      ``hclk``  1,375 ps
+``scan_*``, ``test_mode``                     south      ``clk``   444 ps in
+                                                                   ``func``,
+                                                                   2.5 ns in
+                                                                   ``shift``
+============================================  =========  ========  ===========
+
+Every input port's buffer in the top is an SLVT ``BUFx4f``, which the
+integrator should keep: it stands at the end of about 130 um of wire from a
+side pin, and the host inputs' setup rests on it.
+
+The slice keeps 533 ps (60% of the period) on most ports. ``eg_ready``,
+which gates the payload read without a slice register, takes 433 ps, and
+the scan ports take 660 ps in and 620 ps out in ``func``, since the top's
+scan pins at the south end of the arm are timed at half the period there.
+
+Flat timing of both levels of the grade (``make flat-timing`` in the
+grade's tree, run grade-03), setup at SS and hold at FF:
+
+=====================  =========  ============  ===========  ==========
+Block port group       Direction  Budget        Setup (SS)   Hold (FF)
+=====================  =========  ============  ===========  ==========
+host ingress           in         444 ps        +29.7 ps     +22.6 ps
+``host_ready``, done   out        444 ps        +66.8 ps     +86.9 ps
+acknowledgments        in         400 ps        +198.2 ps    +12.3 ps
+``ack_ready``          out        400 ps        +131.7 ps    +90.3 ps
+``mac_ready``          in         355 ps        +51.0 ps     +48.7 ps
+egress to the MAC      out        355 ps        +72.5 ps     +55.1 ps
+AHB-Lite inputs        in         1,375 ps      +761.5 ps    +8.0 ps
+AHB-Lite outputs       out        1,375 ps      +876.1 ps    +52.6 ps
+=====================  =========  ============  ===========  ==========
+
+Through the slice pins of all four copies the least slack is +86.6 ps of
+setup at SS (register bus) and +7.4 ps of hold at FF (egress link).

@@ -73,3 +73,6 @@ grade-02d,rde_slice-1125,routed with scan_in and scan_out at 660 ps; scan_out[7]
 grade-02d-top,rde_top-1125,routed; host_valid into the ingress clock gates' enables fails,-26.0,-52.7,+7.1,0,0,7979.4,38678
 grade-02e,rde_slice-1125,routed with scan_out at 620 ps,+23.2,0.0,+4.3,0,0,4342.8,27461
 grade-02e-top,rde_top-1125,routed with SLVT input port buffers; flat +13.3 ps setup at SS and +7.2 ps hold at FF,+10.1,0.0,+7.8,0,0,8085.9,38978
+grade-03a,rde_slice-1125,whole sign-off with --record on build 5: SIGNOFF FAIL on goals (die 20586 um2; the grade's own synthesis sized the core),+20.3,0.0,+4.0,0,0 DRC markers in the drawn windows,4342.8,27461
+grade-03b,rde_slice-1125,frozen core and routed-slice ECO (10 hold buffers); whole sign-off with --record: SIGNOFF PASS,+16.9,0.0,+8.8,0,0 DRC markers in the drawn windows,4348.1,27423
+grade-03c,rde_top-1125,top on grade-03b's views; whole sign-off with --record: SIGNOFF PASS; flat +29.7 ps setup at SS and +7.4 ps hold at FF,+30.4,0.0,+7.7,0,0 DRC markers in the drawn windows,8016.6,38341
