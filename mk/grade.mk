@@ -81,3 +81,8 @@ $(ESTIMATE)/flat/run_%.log:
 	FLOW_CORNER=$* FLAT_OUT=$(@D) FLAT_SDC=constraints/1125/rde_top_func.sdc FLAT_TOP_NETLIST=$(ECO_PNR)/final.v \
 	FLAT_TOP_SPEF=$(ECO_PNR)/final.spef FLAT_SLICE_NETLIST=$(FLAT)/rde_slice.v FLAT_SLICE_SPEF=$(SLICE_PNR)/final.spef \
 	$(call layout_stage,scripts/flat_timing.tcl,$(ECO_PNR)/final.odb,$(@D)/flat,constraints/1125/rde_top_func.sdc,$@)
+
+# PICTURE
+runs/rde_top_1125_routed.png: grade-tree
+	$(GRADE_MAKE) build/rde_top/pnr/routed.png
+	cp $(GRADE_BUILD)/rde_top/pnr/routed.png $@
