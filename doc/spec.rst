@@ -908,7 +908,12 @@ Cells, sizing and placement
   weighs congestion alone. Without both, the grade's slice overflowed the
   global route by one track on 16 gcell edges.
 - Hold is repaired as before, at SS and FF on the extracted routes, and we
-  expect hold cells to stay near 1.3% of cell area.
+  expect hold cells to stay near 1.3% of cell area. The grade's slice adds
+  a scripted ECO stage on its routed database for what detailed routing
+  leaves, since it has no later repair of its own.
+- The slice's core is the one frozen at RTL freeze (123.606 x 160.650 um),
+  not sized again from the grade's own synthesis, which would have made
+  the die 0.054 um wider.
 
 The narrowest margin that implementation alone must keep is the slice's
 loop, at +7 ps on a layout built for 941 ps. The grade's run records follow
