@@ -103,16 +103,18 @@ $(ECO_FLAT)/flat_timing_%.txt: $(ECO_PNR)/final.odb $(ECO_PNR)/final.spef $(FLAT
 # make checks runs as it stands in a tree of links whose rtl/ and tb/ are the
 # patched copies, and whose top databases are the ECO's.  The linked
 # databases are held: a check that made one again would write the top's own
-# flow through the link over the ECO's database.  The ECO has one
-# database, so the checks of the placed top netlist read it too.  The slice's
-# results are the frozen flow's, and no stage of either flow runs again there.
+# flow through the link over the ECO's database.  The held slice files are
+# made here first, since make signoff builds the slice's placed netlist for
+# no other step.  The ECO has one database, so the checks of the placed top
+# netlist read it too.  The slice's results are the frozen flow's, and no
+# stage of either flow runs again there.
 ECO_TREE := $(ECO)/tree
 ECO_HELD := build/rde_slice/pnr/placed.v build/rde_slice/pnr/final.odb build/rde_slice/pnr/final.def \
     build/rde_slice/pnr/final.spef build/rde_slice/views/rde_slice.v build/rde_slice/views/rde_slice.lef \
     build/rde_slice/views/rde_slice_slow.lib build/rde_slice/views/rde_slice_fast.lib \
     build/rde_top/pnr/9_repair.odb build/rde_top/pnr/final.odb build/rde_top/pnr/final.spef
 .PHONY: eco-tree eco-checks
-eco-tree: $(ECO_SRC)/applied $(ECO_PNR)/final.odb $(ECO_PNR)/final.spef
+eco-tree: $(ECO_SRC)/applied $(ECO_PNR)/final.odb $(ECO_PNR)/final.spef $(filter build/rde_slice/%,$(ECO_HELD))
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)/build/rde_top/pnr
 	for entry in $(filter-out build rtl tb,$(wildcard *)); do ln -s $(CURDIR)/$$entry $(ECO_TREE)/$$entry; done
