@@ -53,3 +53,27 @@ slice's loop or the top's logic calls for a new structure, so the grade is
 built with the same scripts and floorplan at the new constraints, and the
 slice keeps 60% of the period as its port budget (533 ps). The plan is the
 specification's section on the 1.125 GHz grade.
+
+The estimate run again at release 1.4
+-------------------------------------
+
+``make estimate-1125`` was run again in the clean checkout of release 1.4,
+on release 1.3's layouts rebuilt there. The top's, the flat and the slice's
+loop and memory figures above came out the same. The slice's ports differ,
+because the grade's slice constraints now carry the per-port budgets that
+grade-02 set (``scan_in`` 660 ps, ``scan_out`` 620 ps, ``eg_ready``
+433 ps), which release 1.3's slice was not built for:
+
+.. code-block:: text
+
+   class               wns_ps      tns_ps   failing  under_60
+   ack_loop               7.0         0.0         0         9
+   memory                -1.3        -1.3         1        17
+   ports                -12.4       -34.9         4       781
+   slice_logic           17.9         0.0         0        19
+
+       -12.4  scan_in[2] -> u_slot_pool.tag_ctx[274]$_DFFE_PP_/SI
+       -11.1  scan_in[1] -> u_slot_pool.tag_ctx[11]$_DFFE_PP_/SI
+        -6.6  u_ingress.skid_fields[147]$_DFF_P_/QN -> scan_out[5]
+
+The grade's own slice meets those budgets (grade-03).

@@ -109,6 +109,7 @@ The hand-off of the grade (``make handoff-1125``) read back every SDC; the
 least read-back slack is +16.94 ps setup (slice, ``func``, SS) and +7.71 ps
 hold (top, ``func``, FF).
 
-Left unchecked: the tap spread's rise from 2 to 9 ps was not traced to its
-cause. The top's H-tree stage balances the taps on estimated wires, and the
-routed figure stays within the 15 ps target.
+Left unchecked in this run: the tap spread's rise from 2 to 9 ps was not
+traced to its cause. The top's H-tree stage balances the taps on estimated
+wires, and the routed figure stays within the 15 ps target. grade-04 later
+traced it to the routed trunk.

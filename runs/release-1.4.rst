@@ -62,6 +62,66 @@ Flat timing of both levels passes at SS and FF: setup +29.7 ps at SS, hold
 +17.7 ps at SS and +7.4 ps at FF, skew 80.1 ps at SS, tap spread 9.2 ps,
 insertion at slice flops 429.6 ps. ``make checks-1125`` passed every target.
 
+Clean checkout
+--------------
+
+A clone of ``f4edd41`` with an empty ``build/`` ran ``make signoff-1125``
+and then ``make handoff-1125`` (2 h 16 min), beside ``make signoff`` of
+release 1.3 in the same clone (1 h 51 min):
+
+.. code-block:: text
+
+   SIGNOFF PASS rde_slice-1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rde_top-1125: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   CHECK setup_wns_SS    29.7  >=  0.0  PASS
+   CHECK hold_wns_SS     17.7  >=  0.0  PASS
+   CHECK setup_wns_FF   135.0  >=  0.0  PASS
+   CHECK hold_wns_FF      7.4  >=  0.0  PASS
+   CHECKS PASSED
+
+The grade's final DEFs equal those of the record runs (slice
+``eaec70802b09c3b1...``, top ``e9a4bb9741bad46e...``), and the hand-off
+read back every SDC with the record's least slacks, +16.94 ps setup (slice,
+``func``, SS) and +7.71 ps hold (top, ``func``, FF).
+
+Release 1.3 rebuilt to the DEFs that its record names (slice
+``b66d2a567b65bb0e...``, frozen top ``838fe85261f53e2b...``, top after the
+ECO ``554d865ab0a6fa15...``), and both its levels passed under
+``--release`` (``rde_slice`` 29 passed, ``rde_top-eco`` 31 passed) with its
+flat timing (setup +11.7 ps at SS, hold +5.9 ps at SS and +3.1 ps at FF).
+``make eco-checks`` failed there, in seven checks of the scan shift and the
+four-state reset:
+
+.. code-block:: text
+
+   SCAN CHAINS FAIL rde_slice: [Errno 2] No such file or directory: 'build/rde_slice/pnr/placed.v'
+   CHECKS FAILED: scan-shift-slice scan-shift-top xreset-top-netlist xreset-slice scan-shift-fails scan-shift-top-fails xreset-slice-fails
+   ECO CHECKS FAILED: checks
+
+The mended ECO checks hold the slice's placed netlist so that no check
+builds it in the ECO's tree, but ``make signoff`` builds it for no other
+step, so in a clean checkout it was missing. Commit ``3a22c86`` makes the
+held slice files before the ECO's tree is entered. A second clone, of
+``3a22c86``, then ran ``make signoff`` again:
+
+That run had not ended when this record was written.
+
+The change touches only the ECO's checks, which the grade does not use, so
+the grade's clean-checkout run above stands for ``3a22c86`` as well.
+
+``make estimate-1125`` ran through make in the first clone on release 1.3's
+rebuilt layouts and repeated grade-01's figures, but for the slice's ports,
+which the later per-port budgets now fail by up to 12.4 ps (grade-01).
+
+``make cell-counts`` ran on the grade in the same clone (with its failing
+case): 23,594 and 29,594 cells synthesized, 27,423 and 38,341 placed, and
+148,033 placed in the block, taps, fill and macros aside. The top's 817
+hold cells take 0.81% of its cell area, 190 of them on the host input port.
+
+CI passed on ``3a22c86`` from a clone with an empty ``HOME`` in 19 min 57 s,
+beside the second clone's run, with the grade's ``--only lock,design`` runs
+and ``make early-slice-1125``.
+
 The 1.0625 GHz grade against the 1.125 GHz grade
 -------------------------------------------------
 
@@ -93,5 +153,22 @@ LVS                                 pass                  pass
 The top's figures for release 1.3 are those after its ECO. Release 1.3's
 slice figures come from release 1.1's layout, which 1.2 and 1.3 rebuild.
 The grade's slice uses 13.1% SLVT and its top 11.1%, within the plan's 15%
-at each level; the cause of the slice's rise from 8.7% in grade-02's build 5
-was not traced.
+at each level. The slice's share rises at the global-route stage, whose
+setup repair resized 2,149 cells (1,548 by Vt) to mend two endpoints inside
+its margin, and the tap spread comes from the router's jogs in the south
+branch of the H-tree's trunk (grade-04). Neither was changed.
+
+What was not run
+----------------
+
+- Only the default mutant draw ran on the grade's configurations; the
+  further seeds were drawn on release 1.2 alone.
+- The drc check drew 45 of the slice's 221 windows and 210 of the top's
+  1,050 in each whole run; the others were not checked.
+- No build tested a trunk drawn as fixed wires or a setup repair held to
+  the failing paths' cells (grade-04).
+- No chip-level session read the grade's hand-off views.
+- DR-29 to DR-32 stay as release 1.3 left them, and the five survivors of
+  release 1.2 that have no finished answer stay in ``signoff/pending``.
+- The bridge proofs assume 2 or 3 ``clk`` edges per ``hclk`` cycle, which
+  still holds at 888 ps (2.82).

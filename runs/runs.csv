@@ -76,3 +76,6 @@ grade-02e-top,rde_top-1125,routed with SLVT input port buffers; flat +13.3 ps se
 grade-03a,rde_slice-1125,whole sign-off with --record on build 5: SIGNOFF FAIL on goals (die 20586 um2; the grade's own synthesis sized the core),+20.3,0.0,+4.0,0,0 DRC markers in the drawn windows,4342.8,27461
 grade-03b,rde_slice-1125,frozen core and routed-slice ECO (10 hold buffers); whole sign-off with --record: SIGNOFF PASS,+16.9,0.0,+8.8,0,0 DRC markers in the drawn windows,4348.1,27423
 grade-03c,rde_top-1125,top on grade-03b's views; whole sign-off with --record: SIGNOFF PASS; flat +29.7 ps setup at SS and +7.4 ps hold at FF,+30.4,0.0,+7.7,0,0 DRC markers in the drawn windows,8016.6,38341
+release-1.4-grade,rde_slice-1125,make signoff-1125 from a clean checkout of f4edd41: SIGNOFF PASS under --release; DEF equals the record run's,+16.9,0.0,+8.8,0,0 DRC markers in the drawn windows,4348.1,27423
+release-1.4-grade,rde_top-1125,make signoff-1125 from a clean checkout of f4edd41: SIGNOFF PASS under --release; flat timing and checks pass; DEF equals the record run's,+30.4,0.0,+7.7,0,0 DRC markers in the drawn windows,8016.6,38341
+release-1.4-rel13a,rde_top-eco,make signoff of release 1.3 from a clean checkout of f4edd41: DEFs equal the record; SIGNOFF PASS at both levels; ECO checks failed (slice placed netlist held but never built),+20.1,0.0,+5.6,0,0 DRC markers in the drawn windows,8078.4,39166
