@@ -82,7 +82,9 @@ release 1.3 in the same clone (1 h 51 min):
 The grade's final DEFs equal those of the record runs (slice
 ``eaec70802b09c3b1...``, top ``e9a4bb9741bad46e...``), and the hand-off
 read back every SDC with the record's least slacks, +16.94 ps setup (slice,
-``func``, SS) and +7.71 ps hold (top, ``func``, FF).
+``func``, SS) and +7.71 ps hold (top, ``func``, FF). Each level's timing
+views are written in one session a corner, so the fast views carry the fast
+corner's clock-to-output and the top's hold is judged on them.
 
 Release 1.3 rebuilt to the DEFs that its record names (slice
 ``b66d2a567b65bb0e...``, frozen top ``838fe85261f53e2b...``, top after the
@@ -104,7 +106,19 @@ step, so in a clean checkout it was missing. Commit ``3a22c86`` makes the
 held slice files before the ECO's tree is entered. A second clone, of
 ``3a22c86``, then ran ``make signoff`` again:
 
-That run had not ended when this record was written.
+.. code-block:: text
+
+   SIGNOFF PASS rde_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rde_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   CHECK setup_wns_SS    11.7  >=  0.0  PASS
+   CHECK hold_wns_SS      5.9  >=  0.0  PASS
+   CHECK hold_wns_FF      3.1  >=  0.0  PASS
+   CHECKS PASSED
+   ECO CHECKS PASSED
+
+It took 2 h 2 min, and the three DEFs, hashed after the checks, again equal
+the record's (``b66d2a567b65bb0e...``, ``838fe85261f53e2b...``,
+``554d865ab0a6fa15...``), so no check wrote over the ECO's database.
 
 The change touches only the ECO's checks, which the grade does not use, so
 the grade's clean-checkout run above stands for ``3a22c86`` as well.

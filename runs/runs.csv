@@ -79,3 +79,4 @@ grade-03c,rde_top-1125,top on grade-03b's views; whole sign-off with --record: S
 release-1.4-grade,rde_slice-1125,make signoff-1125 from a clean checkout of f4edd41: SIGNOFF PASS under --release; DEF equals the record run's,+16.9,0.0,+8.8,0,0 DRC markers in the drawn windows,4348.1,27423
 release-1.4-grade,rde_top-1125,make signoff-1125 from a clean checkout of f4edd41: SIGNOFF PASS under --release; flat timing and checks pass; DEF equals the record run's,+30.4,0.0,+7.7,0,0 DRC markers in the drawn windows,8016.6,38341
 release-1.4-rel13a,rde_top-eco,make signoff of release 1.3 from a clean checkout of f4edd41: DEFs equal the record; SIGNOFF PASS at both levels; ECO checks failed (slice placed netlist held but never built),+20.1,0.0,+5.6,0,0 DRC markers in the drawn windows,8078.4,39166
+release-1.4-rel13b,rde_top-eco,make signoff of release 1.3 from a clean checkout of 3a22c86: DEFs equal the record after the checks; SIGNOFF PASS at both levels; flat timing and ECO checks pass,+20.1,0.0,+5.6,0,0 DRC markers in the drawn windows,8078.4,39166
