@@ -22,7 +22,7 @@ top-10,rde_top,final database; flat timing of both levels passes,-11.6,-14.7,+1.
 top-11,rde_top,whole sign-off of top-10 (stopped after lvs),-11.6,-14.7,-1.1 (sign-off FF),0,85 LVS shorts,8550.0,45687
 top-12,rde_top,final database (slice edge closed on M1 to M3); partial sign-off,-14.2 (sign-off SS),-34.3,+1.1 (sign-off),0,0 router; 12 LVS shorts,8722.4,47827
 slice-10,rde_slice,whole sign-off: SIGNOFF PASS,+44.8,0.0,+5.2,0,0,4346.9,27517
-top-13,rde_top,whole sign-off: SIGNOFF FAIL (ir, drc, levels, record; open crossings, lvs, slack, electrical),-14.2,-34.3,+1.1,0,1608 DRC markers; 12 LVS shorts,8722.4,47827
+top-13,rde_top,"whole sign-off: SIGNOFF FAIL (ir, drc, levels, record; open crossings, lvs, slack, electrical)",-14.2,-34.3,+1.1,0,1608 DRC markers; 12 LVS shorts,8722.4,47827
 slice-11,rde_slice,whole sign-off: SIGNOFF PASS (M4 tracks at 0.024 um; scan pins at the inner corner),+26.6,0.0,+6.1,0,0,4351.7,27731
 top-15,rde_top,whole sign-off: SIGNOFF FAIL (slack and electrical; open crossings ir drc lvs record),-4.6,-12.5,-3.9,0,11 DRC markers; 2 LVS shorts,8586.3,not recorded
 slice-12,rde_slice,whole sign-off: SIGNOFF PASS (supply pins cut at the top's joins),+26.6,0.0,+6.1,0,0,4351.7,27731
