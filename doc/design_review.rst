@@ -244,9 +244,8 @@ Bench runs are named by their ``+test`` argument.
        takes one-beat stores to one slice from 500 to 395 beats per 1,000
        cycles, and no test saw it.
      - minor
-     - The interface states one slice's own rate: one beat every two cycles
-       for one-beat stores, and at least two beats every five cycles for
-       stores of any one size. The specification gives the reason.
+     - The interface states one slice's own rates and the conditions under
+       which they hold. The specification gives the reason.
      - ``one_slice_rate`` in ``+test=rate400``, ``make one-slice-rate-fails``
    * - DR-25
      - The interface gave no latency for timed retransmission. A timer that

@@ -261,11 +261,12 @@ more slowly, since a slice whose stores are longer than the others' can fall
 behind on its link. Each slice takes
 half a beat a cycle on its link and writes and reads every beat through one
 payload bank, so stores whose destinations all belong to one slice enter more
-slowly. With ``mac_ready`` held at 1, each packet acknowledged once and no
-store waiting for its window or a payload slot, a stream of one-beat stores to
-one slice enters at one beat every two cycles, and a stream of stores of any
-one size at no less than two beats every five cycles (the rate of four-beat
-stores).
+slowly. The following rates hold with ``mac_ready`` held at 1, each packet
+acknowledged once, no two acknowledgments to the slice in consecutive cycles,
+and no store waiting for its window or a payload slot. A stream of one-beat
+stores to one slice then enters at one beat every two cycles, and a stream of
+stores of any one size at no less than two beats every five cycles (the rate
+of four-beat stores).
 
 A store that is cut short, by a beat with ``host_first`` = 1 before its
 ``host_last`` or by ``CTRL.enable`` falling, is sent with the beats already

@@ -400,8 +400,11 @@ packet's rows are read back to back. A waiting row write goes ahead of a
 packet's first row, so a read starts with at most one half in the two-row write
 buffer. A read of one or two rows never stops the link, but one of three or
 four rows can fill the buffer, and the link then waits for up to two cycles.
-The rate that a user can count on for one slice is given in the Ruvuma-RDE
-interface, Host store stream.
+Acknowledgments to a slice in consecutive cycles can hold a waiting store for
+a cycle in ``dest_pipe``, and a stream of one-beat stores, one every second
+cycle, never makes that cycle up. The rate that a user can count on for one
+slice, and its conditions, are given in the Ruvuma-RDE interface, Host store
+stream.
 
 A store holds its window position for the round trip, about 525 cycles in the
 workload run. With 4-beat stores and one destination a slice, ``W`` = 16 allows
