@@ -71,20 +71,19 @@ run chose.
 =========  ======  ============  ============  ============
 Level      Clock   SS (ps)       TT (ps)       FF (ps)
 =========  ======  ============  ============  ============
-rde_slice  clk     173.6/211.4   127.6/153.0   102.0/121.8
-rde_top    clk     375.1/438.9   288.6/335.5   241.9/278.5
-rde_top    hclk    224.2/255.5   166.7/189.5   134.8/153.0
+rde_slice  clk     175.7/214.0   128.9/155.1   103.4/123.4
+rde_top    clk     340.0/396.4   261.4/304.8   219.6/254.6
+rde_top    hclk    221.9/253.3   167.5/191.0   136.5/155.3
 =========  ======  ============  ============  ============
 
 The table gives the early and late clock arrival at the reference register,
-the same in ``func`` and ``shift``, in the files written from the top-23 and
-slice-16 layouts. The top's ``func`` input budget of 470 ps on ``host_*``
-thus becomes an input delay of 908.5 ps at SS and 748.6 ps at FF.
+the same in ``func`` and ``shift``, in the files written from the repair-01
+layouts. The top's ``func`` input budget of 470 ps on ``host_*`` thus
+becomes an input delay of 866.4 ps at SS and 724.6 ps at FF.
 
 In ``shift``, ``scan_en`` holds the SE pin of every ICG at 1, and OpenSTA
 then passes no rising edge through the gate. A plain session would leave the
-registers behind those gates untimed (3,596 endpoints at the slice and 24,432
-at the top in slice-16 and top-23). The ``shift`` files therefore set those
+registers behind those gates untimed. The ``shift`` files therefore set those
 gates' SE to 0, with a comment, which times them as open gates with ENA free.
 
 Read-back
@@ -104,30 +103,30 @@ handoff-readback-fails`` shows the check failing on two spoilt slice SDCs,
 one without its output delays (590 outputs unconstrained) and one that names
 a port ``scan_enable``.
 
-The read-back was last run on the top-23 and slice-16 layouts. The sign-off
-figures in the table are those of ``signoff run ... --only slack`` on the same
-layouts.
+The read-back was last run on the repair-01 layouts of the 1.0625 GHz
+grade. The sign-off figures in the table are those of the whole sign-off
+runs of ``runs/release-1.5.rst`` on the same layouts.
 
 =========  =====  ======  ===============  ==============  ==============  =============
 Level      Mode   Corner  Setup read-back  Setup sign-off  Hold read-back  Hold sign-off
 =========  =====  ======  ===============  ==============  ==============  =============
-rde_slice  func   SS      +34.87 ps        +34.88 ps       +14.69 ps       +14.69 ps
-rde_slice  func   FF      +146.44 ps       +146.45 ps      +5.14 ps        +5.14 ps
-rde_slice  shift  SS      +7,158.87 ps     +7,158.87 ps    +14.69 ps       +14.69 ps
-rde_slice  shift  FF      +7,270.45 ps     +7,270.45 ps    +5.14 ps        +5.14 ps
-rde_top    func   SS      +20.50 ps        +20.50 ps       +5.94 ps        +5.94 ps
-rde_top    func   FF      +187.05 ps       +187.05 ps      +7.64 ps        +7.64 ps
-rde_top    shift  SS      +561.19 ps       +561.19 ps      +5.94 ps        +5.94 ps
-rde_top    shift  FF      +748.55 ps       +748.55 ps      +7.64 ps        +7.64 ps
+rde_slice  func   SS      +18.76 ps        +18.77 ps       +30.25 ps       +30.25 ps
+rde_slice  func   FF      +140.79 ps       +140.79 ps      +10.58 ps       +10.58 ps
+rde_slice  shift  SS      +7,142.76 ps     +7,142.8 ps     +30.25 ps       +30.25 ps
+rde_slice  shift  FF      +7,264.79 ps     +7,264.8 ps     +10.58 ps       +10.58 ps
+rde_top    func   SS      +21.26 ps        +21.26 ps       +12.06 ps       +12.06 ps
+rde_top    func   FF      +78.21 ps        +175.80 ps      +8.00 ps        +8.00 ps
+rde_top    shift  SS      +559.33 ps       +559.33 ps      +12.06 ps       +12.06 ps
+rde_top    shift  FF      +754.52 ps       +754.52 ps      +8.00 ps        +8.00 ps
 =========  =====  ======  ===============  ==============  ==============  =============
 
-The read-back gives sign-off's worst paths and slacks. The last digit differs
-only by rounding, because sign-off reports in ns to six places. The plain
-delays lose nothing against the reference pin, since the timer gives the
-reference's clock path no common-path credit either. The worst setup and
-hold of each level in those layouts are sign-off's, +20.5 ps and +5.9 ps at
-the top and +34.9 ps and +5.1 ps at the slice. On the repair-01 slice,
-sign-off gives +18.8 ps of setup at SS and +10.6 ps of hold at FF.
+The read-back gives sign-off's worst paths and slacks, with one exception.
+At the top in ``func`` at FF its worst setup path is the 80 ps bound on
+``rst_n`` to the core reset synchronizer, which sign-off reports among its
+recovery checks rather than in its setup slack. The last digit differs only by rounding, because sign-off
+reports in ns to five significant digits. The plain delays lose nothing
+against the reference pin, since the timer gives the reference's clock path
+no common-path credit either.
 
 Parasitics by corner
 ~~~~~~~~~~~~~~~~~~~~
@@ -154,22 +153,19 @@ that arc.
 =========  =============  ==============  ========  ========  ========  ========================
 Level      Pin            Arc             SS        TT        FF        SRAM
 =========  =============  ==============  ========  ========  ========  ========================
-rde_slice  ``eg_ready``   setup           set       set       set       payload banks (address)
-rde_slice  ``eg_ready``   hold            reached   set       set       payload banks
-rde_slice  ``clk``        minimum period  set                           state register file (read data)
-rde_top    ``mac_ready``  setup           set       set       set       peer table (address)
-rde_top    ``mac_ready``  hold            reached   reached   reached   peer table (address)
+rde_slice  ``eg_ready``   setup           reached   set       set       payload banks (address)
+rde_slice  ``eg_ready``   hold            reached   reached   reached   payload banks (address)
 =========  =============  ==============  ========  ========  ========  ========================
 
-Every other arc has no SRAM on its paths in the views of slice-16 and top-23:
-1,313 of the slice's 1,316 arcs at SS and 1,314 at TT and FF, and 2,041 of
-the top's 2,043 at every corner, counting an arc's early and late groups
-once. A minimum period is judged by
-the worst register-to-register path of its clock. The clock pins'
-tree-latency and pulse-width arcs come from the clock network and the flops,
-and were not traced further. No top arc passes the slice's ``eg_ready``. The
-unregistered ``eg_ready`` and ``mac_ready`` inputs are the only ports whose
-budgets rest on an SRAM's typical view.
+Every other arc has no SRAM on its paths in the views of the repair-01
+layouts: 1,314 of the slice's 1,316 arcs at every corner, and all 2,043 of
+the top's, counting an arc's early and late groups once. A minimum period
+is judged by the worst register-to-register path of its clock. The clock
+pins' tree-latency and pulse-width arcs come from the clock network and the
+flops, and were not traced further. No top arc passes the slice's
+``eg_ready``. The unregistered ``eg_ready`` input is the only port whose budget rests on
+an SRAM's typical view. The top's ``mac_ready`` does not reach the
+peer-table banks.
 
 Clocks and resets
 -----------------
@@ -267,15 +263,15 @@ slice. ``eg_ready`` gates the payload read of the egress link directly, and
 ``rst_n`` drives the synchronous reset of every slice register. Every slice
 port meets a register in the top. The slice is closed alone with 565 ps of
 input and output delay on every port (60% of the period), against the slice
-register nearest the mean clock arrival of its own registers. In slice-16
-that register was ``u_tx_sched.eg_data[224]`` at 211.3 ps at SS and
-``u_tx_sched.skid_data[16]`` at 121.6 ps at FF, from the slice's clock pin.
+register nearest the mean clock arrival of its own registers. In repair-01
+that register is ``u_dest_pipe.g_queue[3].entry[24]`` at 213.1 ps at SS and
+``u_slot_pool.free[48]`` at 122.0 ps at FF, from the slice's clock pin.
 That 60% is the top's share, for its register, the 2:1 merge on the egress
 links, and the skew and derate of the two trees, and the slice closes its
 side in the other 40%. Flat timing is the final word, so the table gives
 both: the slack that each group met in the slice alone (``make
-slice-budgets`` on slice-16) and through the pins of all four copies in flat
-timing (repair-01).
+slice-budgets``) and through the pins of all four copies in flat timing,
+both on the repair-01 layouts.
 
 .. list-table::
    :header-rows: 1
@@ -290,64 +286,64 @@ timing (repair-01).
    * - ingress link (``in_``)
      - in
      - 273
-     - +137.5
-     - +5.4
+     - +138.0
+     - +14.7
      - +164.8
      - +58.6
    * - ``in_ready``
      - out
      - 1
-     - +209.6
-     - +25.6
+     - +190.7
+     - +33.5
      - +161.3
      - +76.0
    * - egress link (``eg_``)
      - out
      - 542
-     - +164.2
-     - +19.3
+     - +147.3
+     - +20.6
      - +241.5
      - +7.7
    * - ``eg_ready``
      - in
      - 1
-     - +35.0
      - +19.7
+     - +26.3
      - +326.2
      - +51.4
    * - acknowledgments (``ak_``)
      - in
      - 56
-     - +146.1
-     - +11.7
+     - +150.6
+     - +16.9
      - +513.0
      - +30.5
    * - completions (``done_``)
      - out
      - 6
-     - +210.8
-     - +22.9
+     - +204.5
+     - +28.2
      - +324.6
      - +32.6
    * - register bus (``rb_``)
      - in
      - 38
-     - +159.5
-     - +10.5
+     - +154.9
+     - +17.9
      - +135.6
      - +55.6
    * - register read data
      - out
      - 33
-     - +200.0
-     - +21.1
+     - +160.8
+     - +20.3
      - +128.7
      - +69.7
    * - ``rst_n``
      - in
      - 1
-     - +51.1
-     - +22.3
+     - +42.6
+     - +31.8
      - +356.6
      - +71.5
 
@@ -362,8 +358,8 @@ array on M9: VDD and VSS bumps alternate on a 30 um grid, with 16 um pads
 over the M9 straps of their rail. The block's supply pins are those straps'
 stretches under the pads, so the chip's bumps must land there. Each slice
 has its own grid on M1, M5 and M6 with supply pins on M6, joined to the top
-grid through M7. The block draws 299 mW on the workload at the typical
-corner (top-23, an estimate).
+grid through M7. The block draws 300.9 mW on the workload at the typical
+corner (release-1.5, an estimate).
 
 - Static IR drop within the block stays within 3% of the supply on each rail,
   1% inside the slices and 2% in the top grid. The chip's grid above the bumps
@@ -372,7 +368,8 @@ corner (top-23, an estimate).
   ideal supplies at the level's own supply pins: the slice from its 672 M6
   pin shapes a rail (0.74% on VDD, 0.74% on VSS, repair-01), and the top from
   its 1,650 M9 pin shapes a rail under the bumps, with each slice's cells
-  and macros drawing through the top grid (1.00% and 1.00%, top-23). Both
+  and macros drawing through the top grid (0.90% on VDD, 1.07% on VSS,
+  release-1.5). Both
   rest on the macros' stated power and the workload's activity at the
   typical corner, so both are estimates.
 - Macro power is taken as 4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per
@@ -494,8 +491,10 @@ alone:
 - the read-back of every hand-off SDC at SS and FF with the level's netlist,
   SPEF, abstract and Liberty (``make handoff-readback``), and its two
   bad-input runs,
-- the search for Liberty arcs that an SRAM sets (``make handoff-sram-arcs``),
-- the count of open M6 tracks in the slice abstract (``make open-tracks``).
+- the search for Liberty arcs that an SRAM sets (``make handoff-sram-arcs``).
+
+``make checks`` counts the open M6 tracks in the same slice abstract (``make
+open-tracks``).
 
 The sign-off command ran on the same GDS, DEF and netlists, and flat timing
 read the same netlists and SPEF files. The following were not run: a chip
@@ -571,3 +570,8 @@ AHB-Lite outputs       out        1,375 ps      +902.6 ps    +120.3 ps   +51.4 p
 
 Through the slice pins of all four copies the least slack is +105.5 ps of
 setup at SS (register bus) and +6.0 ps of hold at FF (egress link).
+
+In the grade's Liberty views the slice's ``eg_ready`` arcs are marked as in
+the 1.0625 GHz views, and the top's minimum period at SS is set by a path to
+a peer-table bank's address, so it is an estimate. No other top arc has an
+SRAM on its paths.
