@@ -100,12 +100,40 @@ port. Flat timing ran again inside the hand-off and gave repair-01's
 figures: setup +4.9 ps (1.0625 GHz) and +8.8 ps (1.125 GHz) at SS, hold
 +7.7 ps and +6.0 ps at FF.
 
+Clean checkout
+--------------
+
+A clone of ``2b0d5b8`` with an empty ``build/`` ran ``make signoff`` (2 h
+14 min) and then ``make handoff`` (15 min), and beside them ``make
+signoff-1125`` (2 h 15 min) and then ``make handoff-1125`` (15 min). Each
+ended with status 0:
+
+.. code-block:: text
+
+    SIGNOFF PASS rde_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rde_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rde_slice-1125: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rde_top-1125: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    PASS  record       17 of 17 items passed
+    CHECK setup_wns_SS                                4.9  >=      0.0  PASS
+    CHECK hold_wns_FF                                 7.7  >=      0.0  PASS
+    CHECKS PASSED
+
+The release bars (``record``) passed at every level, so every recorded
+figure equals ``runs/signoff.csv``. Flat timing gave the figures above in
+both grades, and ``make checks`` passed every target in both. The final
+DEFs of both levels in both grades are those of the working tree, byte for
+byte. In the clone every hand-off GDS is the file that its level's sign-off
+run read (same SHA-256) in both grades. The clone has no locked limits beside
+it, so its lock check was not applicable, and the working tree's runs above
+passed it.
+
 What was not run
 ----------------
 
-- The 1.125 GHz levels were not signed off again. Their reports name GDS
-  hashes that differ from the hand-off files, which ``strmcmp`` finds equal
-  in layout.
+- The working tree's 1.125 GHz levels were not signed off again. Their
+  reports name GDS hashes that differ from the working tree's hand-off
+  files, which ``strmcmp`` finds equal in layout.
 - No layout, ECO or metal change was needed, and none was made.
 - The drc check still samples windows, and the mutant draws of seeds 101
   to 105 were not run.

@@ -93,3 +93,7 @@ repair-01,rde_top-1125,"final, sign-off with --record: SIGNOFF PASS; flat +8.8 p
 repair-01,rde_top,"final, sign-off with --record: 26 checks passed, power, ir and levels failed for want of the slice report and passed on a second run; flat +4.9 ps setup, +7.7 ps hold at FF",+21.3,0.0,+8.0,0,0 DRC markers in the drawn windows,7999.7,38331
 release-1.5,rde_slice,"final, whole sign-off with --record on repair-01's layout: SIGNOFF PASS",+18.8,0.0,+10.6,0,0 DRC markers in the drawn windows,4421.2,27864
 release-1.5,rde_top,"final, whole sign-off with --record on repair-01's layout: SIGNOFF PASS; flat +4.9 ps setup, +7.7 ps hold at FF",+21.3,0.0,+8.0,0,0 DRC markers in the drawn windows,7999.7,38331
+release-1.5-clean,rde_slice,"final, make signoff from a clean checkout: SIGNOFF PASS under the release bars",+18.8,0.0,+10.6,0,0 DRC markers in the drawn windows,4421.2,27864
+release-1.5-clean,rde_top,"final, make signoff from a clean checkout: SIGNOFF PASS under the release bars; flat +4.9 ps setup, +7.7 ps hold at FF",+21.3,0.0,+8.0,0,0 DRC markers in the drawn windows,7999.7,38331
+release-1.5-clean,rde_slice-1125,"final, make signoff-1125 from a clean checkout: SIGNOFF PASS under the release bars",+10.6,0.0,+6.9,0,0 DRC markers in the drawn windows,4469.3,28517
+release-1.5-clean,rde_top-1125,"final, make signoff-1125 from a clean checkout: SIGNOFF PASS under the release bars; flat +8.8 ps setup, +6.0 ps hold at FF",+28.8,0.0,+6.7,0,0 DRC markers in the drawn windows,8028.8,38185
